@@ -1,0 +1,331 @@
+Interfaces of rohtang-cre
+=========================
+
+This document gives what is seen at the ports and registers of ``cre_top`` and of
+its partition ``cre_antenna``, in enough detail to verify the block from it. The
+signal processing that turns a window into a refined tap is defined in the plan
+(doc/plan.rst, section "Signal processing"). All times are in rising edges of the
+named clock. A transfer on a valid/ready port happens at an edge where both are
+high. Vectors are little-endian, and fields are listed from bit 0 upwards.
+
+Top-level ports
+---------------
+
+=================  ======  =======  ===========================================
+Port               Dir     Clock    Meaning
+=================  ======  =======  ===========================================
+clk_core           in      --       122.88 MHz datapath clock
+rst_core_n         in      async    core reset, active low
+clk_reg            in      --       30.72 MHz register-port clock
+rst_reg_n          in      async    register-port reset, active low
+res<a>_valid       in      clk_core residual word offered, antenna a = 0..3
+res<a>_ready       out     clk_core residual word accepted at this edge
+res<a>_first       in      clk_core word 0 of a window
+res<a>_tag[4:0]    in      clk_core window tag, read with the first word
+res<a>_data[63:0]  in      clk_core four samples (two chips)
+tap_valid          out     clk_core refined tap offered
+tap_ready          in      clk_core regenerator takes the tap
+tap_data[127:0]    out     clk_core refined tap word
+reg_req            in      clk_reg  request, four-phase
+reg_ack            out     clk_reg  acknowledge, four-phase
+reg_write          in      clk_reg  1 for a write
+reg_addr[11:0]     in      clk_reg  byte address
+reg_wdata[31:0]    in      clk_reg  write data
+reg_rdata[31:0]    out     clk_reg  read data, valid while reg_ack is high
+tck                in      --       TAP clock, 20 MHz
+tms, tdi           in      tck      TAP inputs
+tdo                out     tck      TAP output, from a rising-edge register
+trst_n             in      async    TAP reset, active low
+scan_mode          in      static   1 in scan shift and capture
+scan_en            in      clk_core 1 while shifting
+scan_in[15:0]      in      clk_core chain inputs
+scan_out[15:0]     out     clk_core chain outputs
+=================  ======  =======  ===========================================
+
+Scan ports are connected only once the chains are stitched in the layout. In
+the RTL every scan_in goes to its partition port and every scan_out is driven
+by its partition, whose own scan outputs are tied low.
+
+Residual stream
+---------------
+
+Each antenna has its own stream. A window is 2,048 words. Word ``w`` carries
+samples ``4w`` to ``4w+3`` of the window, two samples per chip, and sample
+``4w+i`` sits in bits ``16i+15:16i`` with its I part in the low byte and its Q
+part in the high byte, both two's complement.
+
+The first word of a window has ``res<a>_first`` high, and its ``res<a>_tag``
+names the window: bits 4:1 hold the slot number (0 to 14) and bit 0 the pass
+within the slot (0 or 1). The tag of the other words is not read.
+
+``res<a>_ready`` is a registered output. It is high while the partition can
+take words, and falls at the edge that accepts word 2,047, so that no further
+word is taken until the scheduler releases the window. A word accepted with
+``res<a>_first`` high always becomes word 0 of a new window, even in the middle
+of one; the words already taken for the old window are abandoned. Words accepted
+while the partition waits for a first word (after reset, after BIST, after a
+release) are discarded. ``res<a>_ready`` is low while the core is in reset,
+during BIST, and while ``win_full`` is high.
+
+The tap port
+------------
+
+``tap_valid`` rises when a refined tap is ready, and ``tap_data`` holds still
+until the edge where ``tap_ready`` is high. Taps of a pass leave in finger
+order. The output queue holds two taps. A stall of the tap port delays the
+pass by its length and loses nothing.
+
+===========  ============================================================
+Bits         Field
+===========  ============================================================
+11:0         tap of antenna 0, I
+23:12        tap of antenna 0, Q
+35:24        antenna 1, I
+47:36        antenna 1, Q
+59:48        antenna 2, I
+71:60        antenna 2, Q
+83:72        antenna 3, I
+95:84        antenna 3, Q
+111:96       delay in eighth chips
+117:112      user, 0 to 47
+119:118      finger within the user, 0 to 3
+120          lock
+121          not refreshed (the finger's span left the window)
+126:122      tag of the window that the pass read
+127          0
+===========  ============================================================
+
+Taps are signed 12-bit values. A finger that was skipped because its span left
+the window is sent with bit 121 set and with the taps, delay and lock flag that
+the finger table holds. A finger whose user is inactive, or which is disabled,
+is not read and sends nothing.
+
+Register port
+-------------
+
+The port follows a four-phase handshake on clk_reg. The host drives
+``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds
+all of them until it sees ``reg_ack``. The block performs the access in the
+core domain, drives ``reg_rdata``, and raises ``reg_ack``. The host then lowers
+``reg_req``, and the block lowers ``reg_ack``. A new request may start once
+``reg_ack`` is low. A write has taken effect in the core domain when
+``reg_ack`` rises. While the core is in reset, requests wait; ``reg_ack`` does
+not rise until the core is out of reset and the access is done.
+
+Addresses are byte addresses of 32-bit registers. Addresses that are not listed
+read as zero and ignore writes.
+
+=======  ==============  ====  ==================================================
+Address  Name            Type  Contents
+=======  ==============  ====  ==================================================
+0x000    ID              RO    0x43524501
+0x004    CONTROL         RW    bit 0 run: the scheduler may start passes
+0x008    STATUS          mixed see below
+0x010    STAGE0          RW    staging bits 31:0
+0x014    STAGE1          RW    staging bits 63:32
+0x018    STAGE2          RW    staging bits 95:64
+0x01C    STAGE3          RW    staging bits 127:96
+0x020    COMMAND         WO    table access, see below
+0x024    PASS_COUNT      RO    passes completed since core reset, 16 bits
+0x028    SKIP_COUNT      RO    fingers skipped (span) in the last pass, 8 bits
+0x02C    DISCARD_COUNT   RO    results discarded by commits since core reset, 16 bits
+=======  ==============  ====  ==================================================
+
+STATUS fields:
+
+=====  ===========  ====  =======================================================
+Bits   Name         Type  Meaning
+=====  ===========  ====  =======================================================
+0      invalid      W1C   tables not yet confirmed by the host; set by core reset
+                          and by BIST
+1      busy         RO    a pass is running
+2      bist         RO    memory BIST is running or draining towards it
+3      abandoned    W1C   a window was released without a pass
+8:4    aband_tag    RO    tag of the last abandoned window
+15:12  aband_mask   RO    antennas whose window carried that tag, cleared with bit 3
+=====  ===========  ====  =======================================================
+
+COMMAND fields: bits 7:0 give the table index, bits 9:8 the operation.
+
+==  ============  ============================================================
+Op  Name          Action
+==  ============  ============================================================
+0   write user    staging bits 63:0 go to user entry ``index`` (0 to 63)
+1   write finger  staging bits 127:0 go to finger entry ``index`` (0 to 255),
+                  both finger SRAMs in the same cycle
+2   read user     user entry ``index`` is loaded into staging bits 63:0
+3   read finger   finger entry ``index`` is loaded into staging bits 127:0
+==  ============  ============================================================
+
+The staging register, the control and status registers and the counters are
+in the core domain, so they survive a register-port reset.
+
+Table entries
+-------------
+
+User entry, 64 bits, one per user (0 to 47 are scheduled):
+
+=======  ===================================================================
+Bits     Field
+=======  ===================================================================
+24:0     x state of the long code at the first chip of the user's slot,
+         bit j holding x(n+j)
+28:25    slot number, 0 to 14
+40:29    pilot offset o: chip of the window where the user's slot starts
+41       active
+63:42    0
+=======  ===================================================================
+
+Finger entry, 128 bits, index 4u+k for finger k of user u. The first finger
+SRAM holds bits 63:0 and the second bits 127:64.
+
+=======  ===================================================================
+Bits     Field
+=======  ===================================================================
+95:0     the four complex taps, laid out as in the tap word
+111:96   delay tau in eighth chips, unsigned
+123:112  loop integrator nu, signed, in sixteenths of an eighth chip
+124      lock
+125      enable
+127:126  0
+=======  ===================================================================
+
+Requests that meet
+------------------
+
+=============================================  =====================================================
+Case                                           Outcome
+=============================================  =====================================================
+Finger write while the finger is in flight     The commit wins. The finger's write-back is
+(read for a pass, tap not yet accepted)        cancelled and its tap is dropped. If the tap is
+                                               already presented on the port it is completed
+                                               unchanged, but it is still not written back.
+                                               DISCARD_COUNT counts the finger.
+User write while a finger of that user is in   The commit wins. Every finger of that user in
+flight, or while its slot advance is pending   flight is treated as above, and a slot-advance
+                                               write-back that read the entry before the commit
+                                               is cancelled. Later fingers read the new entry.
+Finger or user write to an idle entry          Takes effect at once; order against the
+                                               scheduler is free, because nothing is in flight.
+Host read against a write-back                 Order is free: the read returns the entry before
+                                               or after the write-back, never a mixture.
+Window offered while a pass runs               Not accepted: ``res<a>_ready`` is low while
+                                               ``win_full`` is high. Accepted once the pass has
+                                               read its last finger and released the window.
+Windows full with differing tags               No pass starts. The windows whose tag is older
+                                               than the newest are released one by one, and
+                                               STATUS records the tag and antennas.
+BIST requested during a pass                   The scheduler issues no further finger. Fingers
+                                               in flight finish and their taps are sent (waiting
+                                               for the tap port). Then BIST runs. The pass is
+                                               abandoned and the windows are cleared.
+Tap port stalled                               The scheduler issues a finger only when the output
+                                               queue will have room when its result returns, so
+                                               nothing is lost; the pass takes longer.
+=============================================  =====================================================
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage reset
+synchronizer in its own domain; each partition synchronizes rst_core_n itself.
+
+``rst_core_n`` alone clears the partitions' window state, the scheduler, the
+tap update and its queue, the BIST sequencer and every core-domain register.
+``res<a>_ready`` and ``tap_valid`` are low from the assertion until two
+clk_core edges after the release, and the partitions then wait for a first
+word. The table SRAMs keep their contents, and STATUS.invalid is set, so no
+pass starts until the host clears it (after checking or rewriting the tables).
+A register request made during the reset waits and is served afterwards.
+
+``rst_reg_n`` alone clears the register port's clk_reg side: ``reg_ack`` is low
+from the assertion until a request is served after the release. A request cut
+by the reset may or may not have taken effect, and the host repeats it. The
+core domain and its registers are not affected.
+
+``trst_n`` alone resets the TAP controller to Test-Logic-Reset with IDCODE in
+the instruction register and clears the BIST run bit. A BIST already running
+finishes, but its result is not kept for the TAP, which then reads done as 0.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
+0001. ``tdo`` is driven by a register clocked on the rising edge of ``tck``
+and is read by the next device on the following rising edge, as with a
+standard TAP.
+
+===========  ====  ============================================================
+Instruction  Code  Data register
+===========  ====  ============================================================
+IDCODE       0001  32 bits, 0x00000001 until a number is assigned at integration
+MBIST_CTRL   1000  1 bit, run; Update-DR writes it
+MBIST_STAT   1001  20 bits: bit 0 done, bits 19:1 fail per macro
+BYPASS       1111  1 bit; every other code selects it too
+===========  ====  ============================================================
+
+Writing run = 1 asks for memory BIST. The request crosses into clk_core by a
+four-phase handshake. The block drains (see above), runs March C- on all 19
+macros in parallel, and raises done, which crosses back. The fail bits are
+valid while done reads 1. Writing run = 0 ends the handshake, and done falls.
+After BIST the windows are empty and STATUS.invalid is set. The macro order
+in the fail bits is: partition 0 banks 0 to 3, partition 1 banks 0 to 3,
+partition 2, partition 3, then the user table, the first finger SRAM and the
+second finger SRAM.
+
+Partition ports
+---------------
+
+Every port of ``cre_antenna`` other than the clock, the reset and the static
+test inputs is registered at the boundary.
+
+=================  ===  ==================================================
+Port               Dir  Meaning
+=================  ===  ==================================================
+clk_core           in   clock
+rst_core_n         in   raw core reset, synchronized inside
+res_valid          in   as res<a>_valid
+res_ready          out  as res<a>_ready
+res_first          in   as res<a>_first
+res_tag[4:0]       in   as res<a>_tag
+res_data[63:0]     in   as res<a>_data
+bc_start           in   start of a finger read, one cycle
+bc_sample[12:0]    in   first on-time sample m, with bc_start
+bc_pilot[5:0]      in   pilot bit of each of the six symbols, with bc_start
+bc_code[15:0]      in   code of eight chips per cycle
+bc_release         in   clears the window, one cycle
+win_full           out  a whole window is held
+win_tag[4:0]       out  its tag, valid while win_full is high
+corr_valid         out  correlation beat
+corr_data[59:0]    out  correlation, two beats
+mbist_start        in   level: run BIST while high
+mbist_done         out  level: BIST finished
+mbist_fail[3:0]    out  per bank, valid while mbist_done is high
+scan_mode          in   static
+scan_en            in   scan shift enable
+scan_in[3:0]       in   chain inputs
+scan_out[3:0]      out  chain outputs
+=================  ===  ==================================================
+
+Timing of a finger, counted in edges at which the partition samples its ports:
+``bc_start`` is high at edge t0, with ``bc_sample`` and ``bc_pilot``. Code word
+j (chips 8j to 8j+7 of the pilot field, j = 0 to 191) is on ``bc_code`` at edge
+t0+1+j, with bits 2i and 2i+1 holding the a and b bits of chip 8j+i (see the
+plan). The next ``bc_start`` comes no earlier than t0+200. ``corr_valid`` is
+high in two consecutive cycles, the first carrying beat 0, at a fixed latency
+after t0 that is the same in every partition.
+
+=====  =================================================
+Beat   corr_data[19:0], [39:20], [59:40]
+=====  =================================================
+0      early I, early Q, on-time I
+1      on-time Q, late I, late Q
+=====  =================================================
+
+``bc_release`` clears ``win_full`` and lets ``res_ready`` rise. The top sends it
+only when no finger read is in progress.
+
+``mbist_start`` rising starts BIST: the partition drops ``res_ready`` and
+``win_full``, runs March C- on its four banks, and raises ``mbist_done`` with
+the fail bits. Both stay until ``mbist_start`` falls. The partition then waits
+for a first word.
