@@ -3,44 +3,44 @@ Interfaces of rohtang-cre
 
 This document gives what is seen at the ports and registers of ``cre_top`` and of
 its partition ``cre_antenna``, in enough detail to verify the block from it. The
-signal processing that turns a window into a refined tap is defined in the plan
-(doc/plan.rst, section "Signal processing"). All times are in rising edges of the
+signal processing that turns a window into a refined tap is defined in the
+rohtang-cre specification, section Signal processing. All times are in rising edges of the
 named clock. A transfer on a valid/ready port happens at an edge where both are
 high. Vectors are little-endian, and fields are listed from bit 0 upwards.
 
 Top-level ports
 ---------------
 
-=================  ======  =======  ===========================================
-Port               Dir     Clock    Meaning
-=================  ======  =======  ===========================================
-clk_core           in      --       122.88 MHz datapath clock
-rst_core_n         in      async    core reset, active low
-clk_reg            in      --       30.72 MHz register-port clock
-rst_reg_n          in      async    register-port reset, active low
-res<a>_valid       in      clk_core residual word offered, antenna a = 0..3
-res<a>_ready       out     clk_core residual word accepted at this edge
-res<a>_first       in      clk_core word 0 of a window
-res<a>_tag[4:0]    in      clk_core window tag, read with the first word
-res<a>_data[63:0]  in      clk_core four samples (two chips)
-tap_valid          out     clk_core refined tap offered
-tap_ready          in      clk_core regenerator takes the tap
-tap_data[127:0]    out     clk_core refined tap word
-reg_req            in      clk_reg  request, four-phase
-reg_ack            out     clk_reg  acknowledge, four-phase
-reg_write          in      clk_reg  1 for a write
-reg_addr[11:0]     in      clk_reg  byte address
-reg_wdata[31:0]    in      clk_reg  write data
-reg_rdata[31:0]    out     clk_reg  read data, valid while reg_ack is high
-tck                in      --       TAP clock, 20 MHz
-tms, tdi           in      tck      TAP inputs
-tdo                out     tck      TAP output, from a rising-edge register
-trst_n             in      async    TAP reset, active low
-scan_mode          in      static   1 in scan shift and capture
-scan_en            in      clk_core 1 while shifting
-scan_in[15:0]      in      clk_core chain inputs
-scan_out[15:0]     out     clk_core chain outputs
-=================  ======  =======  ===========================================
+=================  ======  ========  ==========================================
+Port               Dir     Clock     Meaning
+=================  ======  ========  ==========================================
+clk_core           in      --        122.88 MHz datapath clock
+rst_core_n         in      async     core reset, active low
+clk_reg            in      --        30.72 MHz register-port clock
+rst_reg_n          in      async     register-port reset, active low
+res<a>_valid       in      clk_core  residual word offered, antenna a = 0..3
+res<a>_ready       out     clk_core  residual word accepted at this edge
+res<a>_first       in      clk_core  word 0 of a window
+res<a>_tag[4:0]    in      clk_core  window tag, read with the first word
+res<a>_data[63:0]  in      clk_core  four samples (two chips)
+tap_valid          out     clk_core  refined tap offered
+tap_ready          in      clk_core  regenerator takes the tap
+tap_data[127:0]    out     clk_core  refined tap word
+reg_req            in      clk_reg   request, four-phase
+reg_ack            out     clk_reg   acknowledge, four-phase
+reg_write          in      clk_reg   1 for a write
+reg_addr[11:0]     in      clk_reg   byte address
+reg_wdata[31:0]    in      clk_reg   write data
+reg_rdata[31:0]    out     clk_reg   read data, valid while reg_ack is high
+tck                in      --        TAP clock, 20 MHz
+tms, tdi           in      tck       TAP inputs
+tdo                out     tck       TAP output, from a rising-edge register
+trst_n             in      async     TAP reset, active low
+scan_mode          in      static    1 in scan shift and capture
+scan_en            in      clk_core  1 while shifting
+scan_in[15:0]      in      clk_core  chain inputs
+scan_out[15:0]     out     clk_core  chain outputs
+=================  ======  ========  ==========================================
 
 Scan ports are connected only once the chains are stitched in the layout. In
 the RTL every scan_in goes to its partition port and every scan_out is driven
@@ -120,7 +120,7 @@ Address  Name            Type  Contents
 =======  ==============  ====  ==================================================
 0x000    ID              RO    0x43524501
 0x004    CONTROL         RW    bit 0 run: the scheduler may start passes
-0x008    STATUS          mixed see below
+0x008    STATUS          RW    see below
 0x010    STAGE0          RW    staging bits 31:0
 0x014    STAGE1          RW    staging bits 63:32
 0x018    STAGE2          RW    staging bits 95:64
@@ -310,8 +310,7 @@ scan_out[3:0]      out  chain outputs
 Timing of a finger, counted in edges at which the partition samples its ports:
 ``bc_start`` is high at edge t0, with ``bc_sample`` and ``bc_pilot``. Code word
 j (chips 8j to 8j+7 of the pilot field, j = 0 to 191) is on ``bc_code`` at edge
-t0+1+j, with bits 2i and 2i+1 holding the a and b bits of chip 8j+i (see the
-plan). The next ``bc_start`` comes no earlier than t0+200. ``corr_valid`` is
+t0+1+j, with bits 2i and 2i+1 holding the a and b bits of chip 8j+i (rohtang-cre specification, section Signal processing). The next ``bc_start`` comes no earlier than t0+200. ``corr_valid`` is
 high in two consecutive cycles, the first carrying beat 0, at a fixed latency
 after t0 that is the same in every partition.
 

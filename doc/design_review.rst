@@ -1,0 +1,128 @@
+Design review of the plan
+=========================
+
+The plan was reviewed twice by people who had no part in it, working from the requirements and the plan alone
+and reporting only faults they could show with a concrete case. The first review gave R1 to R12, the second
+S1 to S4, which were found by reading and not by running anything. Each finding below has the fix now in the
+specification and the bench run (``+test=NAME``) or layout run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - One antenna's stream stalls mid-window while the others finish, and the next window is offered early.
+       Without a window state the early words overwrite rows of the window still being read, and a pass mixes
+       two windows.
+     - high
+     - The partition owns the window: res_ready falls as word 2,047 is taken, win_full goes to the scheduler,
+       and only a release clears both. Words before a first word are discarded. An assertion in u_write checks
+       that no word is written while the window is full.
+     - ``stall_early``; the assertion in every run
+   * - R2
+     - A path 0.1 chip after a sample point gives the same nearest sample, and so the same early-late error,
+       for estimates a quarter chip apart, so the loop dithers. Restoring only the on-time arm leaves early and
+       late symmetric and the error loses its sign.
+     - high
+     - The loop's error is (4s - tau) plus the gained normalized early-late error, and the previous tap is
+       restored on all three arms, scaled by the pulse autocorrelation at each arm's offset.
+     - ``fractional`` (convergence within an eighth chip, bit-exact taps)
+   * - R3
+     - In the next slot the user table still holds the old slot's code state, and stepping the generator chip
+       by chip would cost 128 cycles a user and run past the frame end.
+     - high
+     - Jump-ahead by fixed GF(2) matrices, with a wrap matrix from slot 14 to slot 0; the entry is written
+       back whole; the slot selects the pilot pattern.
+     - ``slots`` (one advance, two advances, the frame wrap)
+   * - R4
+     - BIST started mid-pass breaks the macro's rule on enables around A_BIST_EN, gives garbage taps, drops
+       canceller words and leaves the tables cleared.
+     - high
+     - BIST only from idle: the scheduler drains, res_ready is low, enables are low a cycle each side of every
+       A_BIST_EN edge, windows are cleared and the tables marked invalid afterwards, enables forced off in
+       scan_mode. The wrapper asserts the enable rule.
+     - ``bist_midpass``, ``bist``; the assertion in every run; BIST on the final netlist
+   * - R5
+     - A shift path from a clk_reg flop through a lockup latch to a clk_core flop gets no hold check if the
+       clocks are asynchronous in shift.
+     - high
+     - In shift and capture clk_core and clk_reg are one tester clock at 40 ns and are timed as synchronous.
+     - sign-off hold in shift and capture at the fast corner; shift simulation through all 16 chains
+   * - R6
+     - A long tap_ready stall while finger results keep arriving loses a result or overwrites the previous one.
+     - medium
+     - Two-entry output queue; a finger is issued only when the queue will have room at its return; write-back
+       at acceptance.
+     - ``tap_stall`` (random and 300-cycle stalls, tables read back against the taps sent)
+   * - R7
+     - The host moves a finger's delay while it is in flight, and the write-back restores the old delay. A
+       user row written as two halves can be read between them.
+     - medium
+     - Staged commit of the whole entry in one cycle; a commit to a finger in flight wins and its result is
+       dropped.
+     - ``host_writes``
+   * - R8
+     - Chains ending on a partition-to-top lockup latch launch on the falling edge far from scan_out and miss
+       setup in shift.
+     - medium
+     - Every chain ends with a segment of the top's rising-edge flops.
+     - sign-off setup in shift on scan_out; chain report
+   * - R9
+     - A falling-edge TDO with half a TCK period outside leaves nothing inside against the receiver's rising
+       edge.
+     - medium
+     - TDO leaves a rising-edge flop at its pin, timed against the rising edge; the chip's TDO pin stage
+       retimes to the falling edge.
+     - sign-off port budget on tdo in every mode; the TAP in ``bist`` and ``resets``
+   * - R10
+     - A pilot near the end of the window with a late finger reads past sample 8,191, the row address wraps,
+       and the finger correlates against the window's start with no flag. The loop can also walk a delay out.
+     - medium
+     - The scheduler checks the span before issue and sends a skipped finger as not refreshed; the loop clamps
+       the delay; the specification states the served offset and delay.
+     - ``edges``
+   * - R11
+     - About 170 pins through the partition's 80 um south gap take half of every vertical track there.
+     - medium
+     - The correlation returns in two 60-bit beats, about 120 pins; the latency stays inside 40 cycles.
+     - partition global route without overflow; pin and gap check in CI
+   * - R12
+     - With 18 to 20% growth from the tree and repair, the first outline ends at 54 to 55% utilization.
+     - low
+     - The first outline is a floorplan only; the frozen outline is set from the growth measured on the first
+       routed pass.
+     - utilization from the project's script on the routed partition
+   * - S1
+     - The stream carried only res_first, so the block could only count passes. A core reset while a window
+       arrives makes it count the next window as the wrong pass, and from then on one pass a slot uses the
+       previous slot's code and pilot pattern.
+     - high
+     - Each window carries its slot and pass in res_tag with the first word. The code state is advanced on
+       demand until the user's slot equals the window's, so no pass count is kept.
+     - ``resets``, ``slots``
+   * - S2
+     - A finger entry spans two 64-bit SRAM words, and a staging register that committed 64 bits at a time
+       let the scheduler issue a finger between the two halves.
+     - high
+     - The staging register holds all 128 bits and one command writes both finger SRAMs in one cycle.
+     - ``host_writes``
+   * - S3
+     - The code-state advance reads a user entry and writes it back; a host commit in between was lost
+       without any sign.
+     - medium
+     - A host commit to a user cancels a pending advance write-back read before it, drops that user's
+       results in flight, and makes the scheduler read the entry again.
+     - ``host_writes`` (the commit lands while the user's finger is in flight; the narrower race between the
+       advance read and its write-back is not reached by a bench run)
+   * - S4
+     - After a core reset in mid-traffic the antennas can hold different windows. The AND of the full flags
+       then starts a pass over two windows, and the offset never goes away.
+     - high
+     - A pass starts only when all four tags agree; older windows are released one group at a time and
+       reported in STATUS (tag and antennas), so the canceller can resend or skip them.
+     - ``resets``

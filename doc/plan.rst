@@ -1,0 +1,389 @@
+rohtang-cre specification
+=========================
+
+rohtang-cre re-estimates every finger of a four-antenna WCDMA uplink sector between two
+interference-cancellation stages. The canceller writes a fresh residual window for each antenna, the block
+correlates each finger of each of 48 users against it over the DPCCH pilot field, restores the user's own signal,
+refines the tap and the delay, and sends the result to the regenerator. The block is built in IHP SG13G2 as one
+top level, ``cre_top``, holding four copies of one hardened partition, ``cre_antenna``, one per antenna.
+The ports and registers are specified in Interfaces of rohtang-cre; this document gives the
+architecture, the arithmetic, the floorplan and the clocking.
+
+Main figures
+------------
+
+clk_core runs at 122.88 MHz (8.138 ns), 32 cycles per chip at 3.84 Mcps, so a slot of 2,560 chips is 81,920
+cycles.
+
+=============================  =========================================================================
+Figure                         Derivation
+=============================  =========================================================================
+Window                         4,096 chips x 2 samples x 16 bits = 131,072 bits = four 512 x 64 banks
+Stream word                    64 bits = 4 samples = 2 chips, so a window is 2,048 words
+Bank row                       word w in bank w mod 4, row w div 4; a row of all four banks = 16 samples
+                               = 8 consecutive chips
+Finger                         6 pilot symbols x 256 chips = 1,536 chips = 192 cycles at 8 chips a cycle;
+                               its span of 3,073 samples always covers 193 rows
+Finger period                  200 cycles (193 reads and the gap to the next finger)
+Pass                           192 fingers x 200 = 38,400 cycles
+Window rewrite                 2,048 cycles, the four antennas in parallel
+Pass with rewrite              2,048 + 38,400 + result latency (about 240) = about 40,690 of 40,960
+                               (half a slot), so two passes fit in a slot
+Correlation word               each descrambled chip is at most 128 + 128 = 256 in magnitude, and 1,536 x 256
+                               = 393,216 < 2^19, so each part is 20 bits signed; three arms x I and Q = 120 bits,
+                               returned in two 60-bit beats
+Served delay                   pilot offset plus finger delay from half a chip to 2,560 chips, because the span
+                               from m - 1 to m + 3,071 must lie in samples 0 to 8,191 (m = 2o + s)
+BIST                           March C-, 10 operations a word: 5,120 cycles for a 512-word bank, all 19 macros
+                               in parallel, about 5,200 cycles with the handshakes, against 30,000
+=============================  =========================================================================
+
+Units
+-----
+
+==============  ==============  ======================================================================
+Level           Instance        Function
+==============  ==============  ======================================================================
+cre_antenna     u_write         stream into the window, bank and row addressing, window tag and full flag
+                u_bank0..3      RM_IHPSG13_1P_512x64_c2_bm_bist behind the SRAM wrapper
+                u_read          193 row reads a finger, all four banks at once
+                u_align         joins two rows and picks the 17 samples of eight chips with early and late
+                u_despread      descrambles eight chips by three arms
+                u_accumulate    adder trees, symbol sums, pilot signs, six-symbol sums, the -j rotation
+                u_mbist         March C- on the four banks, and the window clearing around BIST
+cre_top         u_long_code     long code, eight chips a cycle, the per-slot y states and pilot bits, the
+                                one-slot advance of a user's x state
+                u_user_table    64 x 64 SRAM of code states, slots and pilot offsets
+                u_finger_table  two 256 x 64 SRAMs of taps, delay, loop state and flags
+                u_scheduler     window matching, pass start, finger walk, span check, issue, release, table
+                                access and the host's commits
+                u_tap_update    restore, powers, normalized error, delay loop, refined taps, output queue,
+                                write-back
+                u_registers     register port, its crossing into clk_core, the staging register
+                u_jtag          IEEE 1149.1 TAP with the BIST registers
+                u_mbist_top     BIST sequencing over the five engines and the top's own engines
+==============  ==============  ======================================================================
+
+The correlator width (chips a cycle) is a parameter, ``CORR_CHIPS``. It is 8, because two passes a slot need
+8. Only 8 is built and simulated. At 4 each finger would take about 400 cycles and a pass would need a whole
+slot, so only one refresh a slot would be possible.
+
+SRAMs, clock gates, synchronizers and reset synchronizers are instantiated only through wrappers
+(``cre_sram``, ``cre_clock_gate``, ``cre_sync``, ``cre_reset_sync``). Every macro has A_DLY tied high and its
+mask inputs held high.
+
+Data flow
+---------
+
+Windows and tags
+~~~~~~~~~~~~~~~~
+
+Each partition owns its window. u_write takes words from a first word on, drops res_ready as it takes word
+2,047 and raises win_full, with the window's tag on win_tag. The tag names the slot (0 to 14) and the pass within
+the slot (0 or 1) that the canceller meant the window for. Only a release from the scheduler clears win_full, so
+a stalled stream or an early next window cannot mix two windows in the banks.
+
+The scheduler starts a pass when all four windows are full and carry the same tag. When all four are full but
+the tags differ, for example after a core reset cut one antenna's window, the windows older than the newest tag
+are released and reported in STATUS, so that the canceller can send the newest window on those antennas. The
+order of tags is taken modulo the 30 windows of a frame, with the newest tag being the one that is at most 14
+windows ahead of each of the others.
+
+A pass
+~~~~~~
+
+The scheduler walks fingers 0 to 191 in order, finger k of user u at index 4u + k. For each it reads the user
+entry and the finger entry. An inactive user or a disabled finger is passed over and sends nothing. If the user's
+slot differs from the window's slot, u_long_code advances the user's x state one slot at a time until they agree,
+and the entry is written back. Because the window carries its slot, a lost pass or a reset spanning a slot
+boundary costs nothing: the next window brings the code back into step.
+
+From the delay tau and the pilot offset o, the scheduler forms the on-time sample point s and the first on-time
+sample m (section Signal processing). A finger whose span leaves the window is not read. It is sent as a
+not-refreshed tap with its stored values and keeps its entry. Any other finger is issued: the start, the first
+sample and the slot's pilot bits go to all four partitions in one broadcast bundle, and u_long_code starts at the
+user's x state and the slot's y state. The code, 16 bits a cycle, follows the start in the same bundle through
+registers of equal depth, so the four partitions work in lockstep. A finger is issued every 200 cycles.
+
+The partitions read their banks, align, descramble and accumulate, and return their correlations in the same
+cycle. u_tap_update combines the four, forms the refined taps and the new delay, and offers the tap word on the
+tap port. The finger entry is written back when the regenerator accepts the tap. The tap port may stall, but the
+partitions cannot, so a finger is issued only when the two-entry output queue will have room when it returns.
+A stall of S cycles delays the pass by S cycles.
+
+Once the last finger's rows have been read, the scheduler releases all four windows, and the canceller can write
+the next ones while the last results finish.
+
+Host table writes
+~~~~~~~~~~~~~~~~~
+
+The host writes a table entry through a 128-bit staging register and a command that writes the whole entry in
+one cycle, both finger SRAMs together. A host commit to a finger that is in flight (read for the pass, tap not yet
+accepted) wins: the finger's result is dropped and never written back. A commit to a user drops the results of
+that user's fingers in flight and cancels an advance write-back that read the entry before the commit. A commit
+that lands between the scheduler's read of an entry and the issue of that finger makes the scheduler read the
+entry again. The outcomes are listed in Interfaces of rohtang-cre, section Requests that meet.
+
+Latency
+~~~~~~~
+
+The latency from a partition's last pilot read to the refined tap at the top's output is budgeted at 33 cycles,
+against the architecture's 40.
+
+=========================================  ======
+Stage                                      Cycles
+=========================================  ======
+SRAM read and capture register             2
+alignment                                  2
+descramble                                 1
+adder tree, symbol and pilot accumulation  4
+partition output register, two beats       2
+top-level transport                        2
+tap restore, powers, antenna sum           5
+normalization                              10
+loop filter, tap and delay update          4
+output register                            1
+total                                      33
+=========================================  ======
+
+Signal processing
+-----------------
+
+
+This section defines the arithmetic exactly, because the reference model and
+the RTL must agree bit for bit. Chip k of a finger counts from the first chip
+of the user's slot, where the DPCCH pilot field starts, and runs from 0 to
+1,535 (six symbols of 256 chips).
+
+Long code
+~~~~~~~~~
+
+The uplink long scrambling code follows TS 25.213, section 4.3.2.2. Two 25-bit
+registers hold the x and y sequences. A step shifts each down by one:
+``X'[j] = X[j+1]`` for j < 24, ``X'[24] = X[3] ^ X[0]``, and
+``Y'[24] = Y[3] ^ Y[2] ^ Y[1] ^ Y[0]``. At the start of a frame, X holds the
+24-bit code number in bits 23:0 and a 1 in bit 24, and Y holds all ones.
+
+With X and Y at chip k, the code bits of that chip are
+
+* ``z1(k) = X[0] ^ Y[0]``
+* ``z2(k) = X[4] ^ X[7] ^ X[18] ^ Y[4] ^ Y[6] ^ Y[17]``, which is the second
+  code, 16,777,232 chips later, by the shift-and-add property.
+
+For descrambling, each chip gets two bits, where 1 stands for -1:
+
+* ``a(k) = z1(k)``
+* ``b(k) = z1(k) ^ (k mod 2) ^ z2(2*floor(k/2))``
+
+so that the code chip is ``(-1)^a + j (-1)^b``.
+
+The user entry holds X at the first chip of the user's current slot. Y at the
+start of slot n is the frame-start Y stepped 2,560 n times, a constant per slot
+(15 values). Advancing a user by one slot multiplies X by the matrix of 2,560
+steps, except from slot 14, where X is multiplied by the matrix of
+2^25 - 1 - 35,840 steps, which returns it to the frame start, and the slot
+number becomes 0. The x polynomial is primitive, so the x sequence repeats every
+2^25 - 1 chips and this is exact.
+
+Pilot pattern
+~~~~~~~~~~~~~
+
+The slot's six pilot bits (``Npilot = 6``), bit 0 first:
+
+====  ======  ====  ======  ====  ======
+Slot  Bits    Slot  Bits    Slot  Bits
+====  ======  ====  ======  ====  ======
+0     111110  5     111100  10    101101
+1     100110  6     111100  11    110111
+2     101101  7     110100  12    110100
+3     100100  8     101110  13    100111
+4     110101  9     111111  14    100111
+====  ======  ====  ======  ====  ======
+
+A pilot bit of 1 stands for -1, the usual mapping of binary 0 to +1.
+
+Window and sample positions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window holds samples 0 to 8,191, two per chip. For a finger with delay tau
+(eighth chips) of a user with pilot offset o (chips), the on-time sample point
+is ``s = floor((tau + 2) / 4)`` half chips after the user's slot start, so
+``d = tau - 4s`` lies in -2 to 1. Chip k then takes
+
+* early sample ``m + 2k - 1``, on-time ``m + 2k``, late ``m + 2k + 1``,
+  with ``m = 2o + s``.
+
+The span from ``m - 1`` to ``m + 3071`` must lie in 0 to 8,191, or the finger is
+skipped. Rows of the banks hold 16 samples, so the span always covers 193 rows.
+
+Correlation
+~~~~~~~~~~~
+
+For a sample r = rI + j rQ (8-bit signed parts) and code bits a, b, with
+``A = (-1)^a`` and ``B = (-1)^b``, the descrambled chip is
+
+* ``u = rI A + rQ B`` (real part)
+* ``v = rQ A - rI B`` (imaginary part)
+
+Symbol n of an arm sums u and v over chips 256n to 256n+255. With ``P(n)`` the
+sign of pilot bit n, the arm's correlation is
+
+* ``I = sum over n of P(n) * V(n)``
+* ``Q = - sum over n of P(n) * U(n)``
+
+which multiplies by -j, because the DPCCH rides on the Q branch. Each part is a
+20-bit signed value (1,536 times 256 is under 2^19). The three arms are early
+(E), on-time (O) and late (L).
+
+Tap update
+~~~~~~~~~~
+
+For each antenna, the previous tap h (12-bit signed parts, from the finger
+entry) is added back to all three arms, scaled by the pulse autocorrelation
+``R`` at the arm's offset from tau:
+
+* offsets in eighth chips: early ``-4 - d``, on-time ``-d``, late ``4 - d``
+* ``X' = X + 2 h R(|offset|)`` for the I and Q parts alike (21-bit signed)
+* ``R(0..6) = 128, 125, 115, 100, 81, 59, 37``, the raised cosine with
+  roll-off 0.22 in units of 1/128.
+
+Powers use the top bits: ``q = X' >>> 9`` (12-bit signed) and
+``pow = qI^2 + qQ^2``. Summed over the four antennas, ``PE`` is the early
+power and ``PL`` the late power. The normalized error is
+
+* ``e = 0`` if ``PE + PL = 0``, else
+  ``e = sign(PL - PE) * floor(|PL - PE| * 256 / (PL + PE))``, from -256 to 256.
+
+The loop works in sixteenths of an eighth chip:
+
+* ``err = 16 (4s - tau) + ((48 e) >>> 8)``
+* ``nu' = sat12(nu + (err >>> 3))``
+* ``tau' = max(2, min(tau + ((err + nu' + 16) >>> 5), taumax))`` with
+  ``taumax = 4 (5120 - 2o) + 1``, computed signed
+* ``lock = 1`` when ``-8 <= err <= 8``
+
+The refined tap of each antenna is ``h' = sat12((O' + 128) >>> 8)`` for the I
+and Q parts. Here ``>>>`` is an arithmetic shift (rounding towards minus
+infinity) and ``sat12`` clamps to -2,048 to 2,047. The finger entry is written
+back with the new taps, tau', nu' and lock, and its enable bit unchanged.
+
+Clocks, resets and modes
+------------------------
+
+========  ===================================  ==========================
+Clock     Period                               Use
+========  ===================================  ==========================
+clk_core  8.138 ns (40 ns in shift, capture)   datapath, tables, BIST
+clk_reg   32.552 ns (40 ns in shift, capture)  register port
+tck       50 ns in every mode                  TAP
+========  ===================================  ==========================
+
+In func and bist the three clocks are asynchronous to each other. Every crossing and asynchronous input is
+bounded at 8.0 ns by set_max_delay with the hold check removed. The register port crosses by a four-phase
+request and acknowledge with two-flop synchronizers and held data, and the BIST start and done cross between tck
+and clk_core the same way. In shift and capture the tester drives clk_core and clk_reg in phase from one source
+at 40 ns, so they are timed as one synchronous pair, and the lockup latches between them get setup and hold
+checks. tck stays asynchronous in every mode.
+
+Each clock has its own reset, asserted asynchronously and released through a reset synchronizer. Each
+partition synchronizes rst_core_n itself. In scan_mode the synchronizers pass the reset straight through, so that
+the tester controls it. What each reset alone does is given in Interfaces of rohtang-cre, section Resets.
+
+=======  =========  =======  =============================================
+Mode     scan_mode  scan_en  Clocks
+=======  =========  =======  =============================================
+func     0          0        functional periods
+bist     0          0        functional periods, BIST started from the TAP
+shift    1          1        clk_core and clk_reg at 40 ns, tck at 50 ns
+capture  1          0        as shift
+=======  =========  =======  =============================================
+
+BIST is entered only from idle. The scheduler issues no further finger, the fingers in flight finish, and
+then the engines start. While BIST runs, res_ready is low. The SRAM wrappers hold both enables low for one cycle
+on each side of every A_BIST_EN edge, as the macro's datasheet asks; the macro's Liberty has no arc on A_BIST_EN,
+so an assertion in the wrapper checks the rule in every simulation. After BIST the windows are empty and
+STATUS.invalid marks the tables, which March C- has overwritten, until the host rewrites them. In scan_mode the
+wrappers force both enables low and A_BIST_EN to 0.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The four strips (784.48 by 191.34 um each) sit in two rows facing one central band. Banks 0 and 1 are in the
+north row at R0 with their pins facing south, banks 2 and 3 in the south row at MX with their pins facing north.
+All logic is in the band, with the SRAM capture registers under the pins and the alignment at the centre. Metal1
+to Metal4 are blocked over the strips, so an 80 um gap is left between the two strips of each row. The north gap
+brings the 72 res_* pins from the north edge, and the south gap carries the other ports (about 120 pins) to the
+south edge on Metal2 and Metal4.
+
+Utilization is the standard-cell area (without fill and decap) over the core area less the macro footprints,
+measured on the layout by the project's own script. The target is 53% within one point. The outline follows from
+the synthesized area: with A cells' area after synthesis and about 15% added by the tree and repair, the free area
+is 1.15 A / 0.53, the width is two strips and the gap plus margins (about 1,670 um), and the band takes the rest of
+the height. Sign-off's own utilisation figure counts the macros too and is not the target's figure. The outline is
+a first floorplan; the frozen outline is set from the growth measured on the first routed pass.
+
+Top
+~~~
+
+The partitions sit in a row, P0 to P3 from west to east, with 50 um channels. The outline is 5:1, so a row of
+about 6,830 um gives a die of about 6,870 by 1,374 um. A north band of about 60 um carries the residual ports
+straight down into each partition's north gap. The south band, about 530 um, holds all of the top's logic and
+its three table strips near the centre, below the boundary of P1 and P2, clear of the partitions' south pins and
+of the tap port. The top routes over a partition only on TopMetal1 between the partition's straps, so the
+broadcast and the correlation returns run along the south band. The longest return, from P0, is about 2.6 mm,
+about 1.6 ns buffered at the slow corner, inside the top's 5.0 ns share. The register port, TAP, scan ports,
+clk_reg and rst_reg_n are on the west edge; the tap port, clk_core and rst_core_n at the centre of the south edge.
+
+Timing budgets
+--------------
+
+The SRAM's clock-to-output is 6.48 ns at the slow corner, 6.8 ns with the 5% derate. With 0.25 ns uncertainty
+and a scan flop's setup, about 0.8 ns is left for wire and skew, so each data output goes straight into a capture
+flop placed under its pin, and the macro's clock must not arrive later than the capture flops'. The same holds in
+the top for the table reads.
+
+Every partition port other than the clock, the reset and the static test inputs is registered at the boundary.
+The partition's constraints give 4.0 ns outside to res_* (3.3 ns at the top's pins plus the short wire) and 5.0
+ns outside to bc_*, win_*, corr_* and mbist_*, which leaves 3.1 ns inside. A top-level path is therefore one flop to
+one flop over at most 2.6 mm. If placed timing shows one that does not fit, a register stage is added at the same
+depth for all four partitions and the latency table is updated.
+
+Power
+-----
+
+Power at the typical corner is estimated at about 310 mW, of which the sixteen banks reading every cycle take
+180 mW. The static drop limit of 2% per rail at 1.25 times the workload's power is shared equally, 1.0% to the
+top and 1.0% to the partition. Drop scales with current, so each level's limit at the workload's own power is
+0.8%.
+
+The partition's grid has Metal5 straps, which also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps,
+which are its supply pins. The top's grid uses TopMetal1 and TopMetal2, and TopMetal2 carries the feeds. Each rail
+(VDD, VSS) is fed by six taps on TopMetal2, three along each long edge at one sixth, one half and five sixths of
+the length. VDDARRAY is joined to VDD.
+
+Test
+----
+
+Every flop on clk_core and clk_reg is a scan flop, in 16 chains. Chain i starts at scan_in[i] on the west edge,
+runs through a first segment of the top's flops, crosses into partition i div 4 as its chain i mod 4, runs through
+a second segment of the top's flops, and ends at scan_out[i]. Each chain holds a sixteenth of the top's flops and a
+quarter of one partition's, so the lengths match within 2% when each level balances its own segments. A chain
+ends on a rising-edge flop, never on a lockup latch, whose falling-edge launch would leave 3.75 ns for up to 6.3
+mm back to the west edge. The chains are ordered by placement within each segment. A lockup latch sits at every
+crossing between clk_core and clk_reg and between a partition and the top, in both directions. The TAP's
+registers are not on the chains, because the TAP controls BIST and must keep working while the chains shift.
+Clock gates gate the correlator pipeline and the registers around the tables, with their test enable on scan_en.
+
+Memory BIST runs March C- through each macro's own BIST port. The five engines (one per partition and the top's
+own for its three tables) run in parallel, started and read through the TAP; only start, done and one fail bit
+per macro travel the length of the block.
+
+Open points
+-----------
+
+* The pilot pattern above was typed from the pattern table for six pilot bits in TS 25.211 (section 5.2.1); it has
+  not been compared with the standard's text on this project's machines, and must be before tape-out.
+* Only CORR_CHIPS = 8 is simulated.
