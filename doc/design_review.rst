@@ -1,10 +1,10 @@
 Design review of the plan
 =========================
 
-The plan was reviewed twice by people who had no part in it, working from the requirements and the plan alone
-and reporting only faults they could show with a concrete case. The first review gave R1 to R12, the second
-S1 to S4, which were found by reading and not by running anything. Each finding below has the fix now in the
-specification and the bench run (``+test=NAME``) or layout run that shows it.
+Two reviews of the plan, made from the requirements and the plan alone, reported the faults below, each with
+a concrete failing case. The first gave R1 to R12. The second gave S1 to S4, found by reading, with nothing run.
+Each finding has the fix now in the specification and the bench run (``+test=NAME``) or layout run that shows
+it.
 
 .. list-table::
    :header-rows: 1
