@@ -2,7 +2,9 @@
 // correlate, the scheduler walks the fingers of a pass and broadcasts each
 // finger's start and code words to all four, and the tap update turns the four
 // correlation returns into the refined tap. Register port, TAP and memory BIST
-// sit beside them. CORR_CHIPS: 8 is built and simulated, 4 elaborates.
+// sit beside them. CORR_CHIPS: 8 is built and simulated, 4 elaborates. The
+// hardened partitions take their own default of CORR_CHIPS, so the two defaults
+// change together.
 module cre_top #(
   parameter int CORR_CHIPS = 8
 ) (
@@ -241,7 +243,7 @@ module cre_top #(
   assign res2_ready   = res_ready[2];
   assign res3_ready   = res_ready[3];
 
-  cre_antenna #(.CORR_CHIPS(CORR_CHIPS)) u_ant0 (
+  cre_antenna u_ant0 (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
     .res_valid   (res_valid[0]),
@@ -267,7 +269,7 @@ module cre_top #(
     .scan_out    (scan_out[3:0])
   );
 
-  cre_antenna #(.CORR_CHIPS(CORR_CHIPS)) u_ant1 (
+  cre_antenna u_ant1 (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
     .res_valid   (res_valid[1]),
@@ -293,7 +295,7 @@ module cre_top #(
     .scan_out    (scan_out[7:4])
   );
 
-  cre_antenna #(.CORR_CHIPS(CORR_CHIPS)) u_ant2 (
+  cre_antenna u_ant2 (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
     .res_valid   (res_valid[2]),
@@ -319,7 +321,7 @@ module cre_top #(
     .scan_out    (scan_out[11:8])
   );
 
-  cre_antenna #(.CORR_CHIPS(CORR_CHIPS)) u_ant3 (
+  cre_antenna u_ant3 (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
     .res_valid   (res_valid[3]),
