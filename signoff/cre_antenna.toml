@@ -1,0 +1,80 @@
+include = "signoff/cre_antenna.limits.toml"
+design = "designs/cre_antenna.json"
+
+[files]
+synth = "build/cre_antenna/synth/cre_antenna.v"
+def = "build/cre_antenna/final.def"
+gds = "build/cre_antenna/final.gds"
+
+# Modes: one constraints file, which reads SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/cre_antenna.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/cre_antenna.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cre_antenna.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/cre_antenna.sdc"]
+
+# Port budgets outside the partition
+[[timing.port]]
+name = "res_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["bc_*", "win_*", "corr_*", "mbist_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 3.255]
+output_ns = [0.0, 3.255]
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Window banks
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops, chains and lockup latches are put in by the layout after the floorplan"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+reason = "core reset from the pin, asserted asynchronously and released by the partition's own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift", "capture"]
+reason = "in scan_mode the reset synchronizer passes the reset straight through, and the tester times it like data"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode"]
+reason = "test mode select, set before the tester starts the clocks and held for the whole mode"
