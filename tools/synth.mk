@@ -1,0 +1,75 @@
+# Synthesis and equivalence rules of both levels, included by the top Makefile
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+PYTHON ?= python3
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# RTL files of a level, in the order of its design description
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# The top times its partitions by the layout's slow view, or by one of the synthesized partition until that exists
+ANTENNA_SLOW_LIB ?= build/cre_antenna/abstract/cre_antenna_slow.lib
+ANTENNA_SYNTH_LIB = build/cre_antenna/synth/cre_antenna_slow.lib
+antenna_lib = $(if $(wildcard $(ANTENNA_SLOW_LIB)),$(ANTENNA_SLOW_LIB),$(ANTENNA_SYNTH_LIB))
+
+ANTENNA_NETLIST = build/cre_antenna/synth/cre_antenna.v
+TOP_NETLIST = build/cre_top/synth/cre_top.v
+
+.PHONY: synth synth-antenna synth-top eqcheck eqcheck-antenna eqcheck-top
+
+synth: synth-antenna synth-top
+synth-antenna: $(ANTENNA_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+$(ANTENNA_NETLIST): designs/cre_antenna.json constraints/cre_antenna.sdc tools/synth.tcl $(call design_files,cre_antenna)
+	mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl cre_antenna $(@D) - $(call design_files,cre_antenna) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]' $(@D)/synth.log
+
+# Slow view of the synthesized partition, with ideal clocks and no wires
+ANTENNA_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+ANTENNA_VIEW_COMMANDS = \
+  read_lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef; \
+  read_lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef; \
+  read_lef $(KIT_REF)/sg13g2_sram/lef/$(ANTENNA_SRAM).lef; \
+  read_liberty $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
+  read_liberty $(KIT_REF)/sg13g2_sram/lib/$(ANTENNA_SRAM)_slow_1p08V_125C.lib; \
+  read_verilog $(ANTENNA_NETLIST); \
+  link_design cre_antenna; \
+  read_sdc constraints/cre_antenna.sdc; \
+  write_timing_model -library_name cre_antenna_synth_slow $(ANTENNA_SYNTH_LIB)
+
+$(ANTENNA_SYNTH_LIB): $(ANTENNA_NETLIST) constraints/cre_antenna.sdc
+	rm -f $@
+	echo '$(ANTENNA_VIEW_COMMANDS)' | openroad -no_init -exit > $(@D)/view.log 2>&1 || { tail -20 $(@D)/view.log; exit 1; }
+	test -s $@
+
+$(TOP_NETLIST): designs/cre_top.json constraints/cre_top.sdc tools/synth.tcl $(call design_files,cre_top) $(antenna_lib)
+	mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl cre_top $(@D) $(antenna_lib) $(call design_files,cre_top) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]' $(@D)/synth.log
+
+# Equivalence of a synthesized netlist with its RTL. The checker refuses paths through links and inputs in its
+# working folder, so it runs in the real build folder with its inputs copied into in/ below it.
+eqcheck: eqcheck-antenna eqcheck-top
+eqcheck-antenna: build/cre_antenna/eqcheck/passed
+eqcheck-top: build/cre_top/eqcheck/passed
+
+# $(1): the level
+define eqcheck_recipe
+rm -rf $(@D)
+mkdir -p $(@D)/in
+cp build/$(1)/synth/$(1).v build/$(1)/synth/reference.v build/$(1)/synth/reference.v.boxes $(@D)/in/
+cp -r build/$(1)/synth/stages $(@D)/in/stages
+sed -e 's|@KIT_REF@|$(KIT_REF)|g' -e 's|@ANTENNA_LIB@|$(realpath $(antenna_lib))|g' tools/eqcheck/$(1).yaml > $(@D)/job.yaml
+cd "$$(realpath $(@D))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -20 eqcheck.out; exit 1; }
+tail -3 $(@D)/eqcheck.out
+touch $@
+endef
+
+build/cre_antenna/eqcheck/passed: $(ANTENNA_NETLIST) tools/eqcheck/cre_antenna.yaml
+	$(call eqcheck_recipe,cre_antenna)
+
+build/cre_top/eqcheck/passed: $(TOP_NETLIST) $(antenna_lib) tools/eqcheck/cre_top.yaml
+	$(call eqcheck_recipe,cre_top)
