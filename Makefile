@@ -1,0 +1,108 @@
+# Build of rohtang-cre. Tool commands come from tools/*.mk.
+
+LEVELS := cre_antenna cre_top
+BUILD := build
+PYTHON ?= python3
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+# Make includes may add their own CI steps to CI_TARGETS.
+CI_TARGETS :=
+
+include $(wildcard tools/*.mk)
+
+.PHONY: all ci vectors bench ci-place clean clean-all picture FORCE
+.DELETE_ON_ERROR:
+
+all: place-cre_top
+
+FORCE:
+
+# A stage's .sum file is rewritten only when the content of its inputs changes, so a
+# stage runs again only then, whatever the files' times.
+define content_sum
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) tools/layout.mk
+SCAN_SCRIPTS := $(sort $(wildcard flow/scan/*.tcl))
+BLOCK_LIBS := $(foreach corner,slow fast typ,$(BUILD)/cre_antenna/abstract/cre_antenna_$(corner).lib)
+BLOCK_VIEWS := $(BUILD)/cre_antenna/abstract/cre_antenna.lef $(BLOCK_LIBS) $(BUILD)/cre_antenna/scan_chains.rpt
+VIEWS_cre_top := $(BLOCK_VIEWS)
+
+define level_rules
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) check-$(1) early-$(1)
+
+# The netlist's own rule stands in the synthesis make include.
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
+pdn-$(1): $(BUILD)/$(1)/pdn.odb
+place-$(1): $(BUILD)/$(1)/place.odb
+
+$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth/$(1).v $$(VIEWS_$(1)) FORCE
+	$$(call content_sum,$$(filter-out FORCE,$$^) constraints/$(1).sdc $$(FLOW_LIB) $$(SCAN_SCRIPTS) \
+	  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl)
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sum
+	$$(call layout,$(1),flow/$(1)/floorplan.tcl,floorplan)
+
+$(BUILD)/$(1)/pdn.sum: $(BUILD)/$(1)/floorplan.odb FORCE
+	$$(call content_sum,$$(filter-out FORCE,$$^) $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/pdn.tcl)
+
+$(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.sum
+	$$(call layout,$(1),flow/$(1)/pdn.tcl,pdn)
+
+$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/pdn.odb FORCE
+	$$(call content_sum,$$(filter-out FORCE,$$^) $$(FLOW_LIB) $$(SCAN_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/place.tcl)
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sum
+	$$(call layout,$(1),flow/$(1)/place.tcl,place)
+
+$(BUILD)/$(1)/global_place.odb: $(BUILD)/$(1)/place.sum
+	$$(call layout,$(1),flow/$(1)/place.tcl,global_place,PLACE_STOP=global)
+
+check-$(1): $(BUILD)/$(1)/place.odb
+	$(PYTHON) scripts/check_floorplan.py $(1) $(BUILD)/$(1)/place.def
+
+early-$(1): $(BUILD)/$(1)/place.odb
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Views of the placed partition for the top, one corner a session
+$(BUILD)/cre_antenna/views.sum: $(BUILD)/cre_antenna/place.odb FORCE
+	$(call content_sum,$(filter-out FORCE,$^) $(FLOW_LIB) flow/cre_antenna/setup.tcl constraints/cre_antenna.sdc)
+
+$(BUILD)/cre_antenna/abstract/cre_antenna.lef: $(BUILD)/cre_antenna/views.sum
+	$(foreach corner,slow fast typ,$(call layout,cre_antenna,flow/lib/views.tcl,views_$(corner),VIEW_CORNER=$(corner)) && ) true
+
+$(BLOCK_LIBS): $(BUILD)/cre_antenna/abstract/cre_antenna.lef ;
+$(BUILD)/cre_antenna/scan_chains.rpt: $(BUILD)/cre_antenna/place.odb ;
+
+ci: $(CI_TARGETS) ci-place
+
+# CI: the partition through global placement, then the floorplan and scan checks
+ci-place: $(BUILD)/cre_antenna/global_place.odb
+	$(PYTHON) scripts/check_floorplan.py cre_antenna $(BUILD)/cre_antenna/global_place.def
+
+picture: doc/images/cre_antenna_place.png
+
+doc/images/cre_antenna_place.png: $(BUILD)/cre_antenna/place.odb scripts/layout_picture.tcl
+	PICTURE_DEF=$(BUILD)/cre_antenna/place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_picture.tcl
+
+vectors:
+	$(PYTHON) model/gen_cases.py
+
+# The bench comes from the simulator's make include: $(call run_bench).
+bench:
+	$(if $(run_bench),$(call run_bench),@echo "bench: no recipe in tools/*.mk" >&2; exit 1)
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,*.odb *.def *.v *.log *.sum *.sum.new *.metrics *.rpt *.toml abstract))
+
+clean-all: clean
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth)

@@ -1,0 +1,78 @@
+# Settings of the antenna partition, read by every stage and by the floorplan check
+
+set design cre_antenna
+set flow_root [file normalize [file join [file dirname [info script]] ../..]]
+set build_root [file join $flow_root build]
+set build_dir [flow_env BUILD_DIR [file join $build_root $design]]
+
+# Inputs
+set netlist [flow_env NETLIST [file join $build_dir synth $design.v]]
+set sdc_file [flow_env SDC [file join $flow_root constraints $design.sdc]]
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set hard_blocks {}
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Floorplan
+# Utilization: cells over the core less the macros, 53% within a point once the tree and
+# repairs have added their share (util_growth), which the outline leaves room for.
+set util_target 0.53
+set util_tolerance 0.01
+set util_growth 1.15
+set site CoreSite
+# Core margins are whole sites across and whole rows up
+set core_margin_x 10.56
+set core_margin_y 11.34
+set strip_gap 80.0
+set band_min 60.0
+set macro_halo 3.0
+set macro_block_layers {Metal1 Metal2 Metal3 Metal4}
+set macro_pin_side_gap 0.6
+# Bank n sits in row (n / 2), column (n % 2); the north row faces south.
+set bank_pattern {u_bank([0-9])}
+set bank_orient {0 R0 1 R0 2 MX 3 MX}
+
+# Routing
+set signal_layers {Metal2 Metal5}
+set pin_layers_vertical {Metal2 Metal4}
+set pin_layers_horizontal {Metal3}
+# Pin sides as {ports edge span}; a port takes the first rule that matches.
+# The residual stream enters through the north gap between the strips, all else the south gap.
+set pin_rules {
+  {res_*} top strip_gap
+  {*} bottom strip_gap
+}
+
+# Power grid
+set rail_width 0.44
+set m5_strap_width 2.0
+set m5_strap_pitch 30.24
+set m5_strap_offset 8.45
+set tm1_strap_width 2.2
+set tm1_strap_pitch 75.6
+set grid_pin_layer TopMetal1
+
+# Scan
+set scan_domains {clk_core}
+set scan_chains 4
+set scan_balance 0.02
+set scan_enable_port scan_en
+set scan_in_ports scan_in
+set scan_out_ports scan_out
+set scan_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_keep_out {}
+set scan_pair_patterns {*sync*}
+set lockup_master sg13g2_dllrq_1
+set scan_band_height 30.0
+set scan_order rows
+set scan_domain_order {}
+set tie_high_master sg13g2_tiehi
+set port_buffer_master sg13g2_buf_2
+
+# Placement
+set place_density 0.62
+set threads [flow_env LAYOUT_THREADS 4]

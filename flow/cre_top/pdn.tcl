@@ -1,0 +1,75 @@
+source [file join [file dirname [info script]] ../lib/common.tcl]
+source [file join [file dirname [info script]] setup.tcl]
+set_thread_count $threads
+flow_load_stage floorplan
+
+# Supplies; the array supply of the SRAMs is joined to VDD
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails, TopMetal1 straps, and TopMetal2 straps that carry the feeds
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch \
+  -offset [expr {$tm1_strap_pitch / 4}] -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -pitch $tm2_strap_pitch \
+  -offset [expr {$tm2_strap_pitch / 4}] -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Table strips: Metal5 straps over their Metal4 supply pins
+define_pdn_grid -name tables -macro -cells $sram_masters -voltage_domains CORE
+add_pdn_stripe -grid tables -layer Metal5 -width $m5_strap_width -pitch $m5_strap_pitch -offset $m5_strap_offset
+add_pdn_connect -grid tables -layers {Metal4 Metal5}
+add_pdn_connect -grid tables -layers {Metal5 TopMetal1}
+
+# Partitions bring their own TopMetal1 straps; TopMetal2 joins them.
+define_pdn_grid -name partitions -macro -cells $hard_blocks -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+# The partitions leave their grid pin layer open for the top's signals, so the top's own
+# straps on it are kept off them while the grid is built.
+set tech [ord::get_db_tech]
+set covers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $hard_blocks} { continue }
+  set box [$inst getBBox]
+  lappend covers [odb::dbObstruction_create [ord::get_db_block] [$tech findLayer TopMetal1] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+pdngen
+foreach cover $covers { odb::dbObstruction_destroy $cover }
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Feed points on the outermost TopMetal2 straps, for the drop analysis
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set file [open [file join $build_dir power_sources.toml] w]
+puts $file "# Feed points written by the power grid step of the layout"
+foreach name {VDD VSS} {
+  set ys {}
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} { continue }
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set ys [lsort -integer -unique $ys]
+  set points {}
+  foreach y [list [lindex $ys 0] [lindex $ys end]] {
+    foreach share $feed_shares {
+      set x [expr {[$die xMin] + $share * [$die dx]}]
+      lappend points "\[\"TopMetal2\", [format %.2f [flow_um $x]], [format %.2f [flow_um $y]]\]"
+    }
+  }
+  puts $file "sources.$name = \[[join $points {, }]\]"
+}
+close $file
+
+flow_save_stage pdn

@@ -1,0 +1,90 @@
+# Settings of the top, read by every stage and by the floorplan check
+
+set design cre_top
+set flow_root [file normalize [file join [file dirname [info script]] ../..]]
+set build_root [file join $flow_root build]
+set build_dir [flow_env BUILD_DIR [file join $build_root $design]]
+set block_build_dir [flow_env BLOCK_BUILD_DIR [file join $build_root cre_antenna]]
+
+# Inputs
+set netlist [flow_env NETLIST [file join $build_dir synth $design.v]]
+set sdc_file [flow_env SDC [file join $flow_root constraints $design.sdc]]
+set sram_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set hard_blocks {cre_antenna}
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Floorplan: partitions west to east over the south band
+# The top has no utilization target: its south band is sized by the plan.
+set util_range {0.02 0.68}
+set site CoreSite
+set core_margin_x 10.56
+set core_margin_y 11.34
+set partition_gap 50.0
+set north_band 60.0
+set south_band 530.0
+set block_pattern {u_ant([0-9])}
+set macro_halo 3.0
+set macro_block_layers {Metal1 Metal2 Metal3 Metal4}
+set macro_pin_side_gap 0.6
+# Table strips, top to bottom of a stack under the middle channel, with the space above each.
+# The finger tables face each other across one pin channel; the user table abuts the second
+# one back to back, because a narrow channel there overflowed.
+set table_stack {
+  {u_finger_table*u_sram0*} R0 20.0
+  {u_finger_table*u_sram1*} MX 50.0
+  {u_user_table*} R0 6.0
+}
+
+# Routing
+set signal_layers {Metal2 TopMetal1}
+set pin_layers_vertical {Metal2 Metal4}
+set pin_layers_horizontal {Metal3}
+# res<a> pins stand right over partition a's own pins; the rest by rule
+set port_block_index {^res([0-9])}
+set pin_rules {
+  {res*} top over_block
+  {tap_* clk_core rst_core_n} bottom centre
+  {*} left any
+}
+set pin_centre_reach 300.0
+
+# Power grid: TopMetal2 carries the feeds
+set rail_width 0.44
+set m5_strap_width 2.0
+set m5_strap_pitch 30.24
+set m5_strap_offset 8.45
+set tm1_strap_width 2.2
+set tm1_strap_pitch 75.6
+set tm2_strap_width 5.0
+set tm2_strap_pitch 100.0
+set grid_pin_layer TopMetal2
+# Feed points on each long edge, as shares of the length
+set feed_shares {0.1667 0.5 0.8333}
+
+# Scan: chain n runs through a first piece of the top's flops, partition n / 4 as its
+# chain n % 4, and a second piece. The TAP's flops (tck) stay off the chains.
+set scan_domains {clk_core clk_reg}
+set scan_chains 16
+set scan_balance 0.02
+set scan_enable_port scan_en
+set scan_in_ports scan_in
+set scan_out_ports scan_out
+set scan_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_keep_out {}
+set scan_pair_patterns {*sync*}
+set lockup_master sg13g2_dllrq_1
+set scan_band_height 60.0
+set scan_order columns
+set scan_domain_order {clk_core clk_reg}
+set scan_block_segments [list {u_ant*} clk_core [file join $block_build_dir scan_chains.rpt]]
+set tie_high_master sg13g2_tiehi
+set port_buffer_master sg13g2_buf_2
+
+# Placement
+set place_density 0.55
+set threads [flow_env LAYOUT_THREADS 4]
