@@ -73,3 +73,21 @@ build/cre_antenna/eqcheck/passed: $(ANTENNA_NETLIST) tools/eqcheck/cre_antenna.y
 
 build/cre_top/eqcheck/passed: $(TOP_NETLIST) $(antenna_lib) tools/eqcheck/cre_top.yaml
 	$(call eqcheck_recipe,cre_top)
+
+# Equivalence of the globally placed partition (scan flops, repair buffers) with its RTL. The scan outputs exist in
+# the RTL only as ties, so they come off the reference and off a copy of the netlist; scan_en is held at 0.
+PLACED_NETLIST = build/cre_antenna/global_place.v
+
+build/cre_antenna/eqcheck_placed/passed: $(PLACED_NETLIST) tools/eqcheck/cre_antenna.yaml $(call design_files,cre_antenna)
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(GATESYN) ref --top cre_antenna --ignore-assertions --remove-port scan_out \
+	  --lib $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --lib $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	  -o $(@D)/in/reference.v $(call design_files,cre_antenna) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+	$(PYTHON) scripts/drop_port.py scan_out < $(PLACED_NETLIST) > $(@D)/in/cre_antenna.v
+	cp -r build/cre_antenna/synth/stages $(@D)/in/stages
+	sed -e 's|@KIT_REF@|$(KIT_REF)|g' tools/eqcheck/cre_antenna.yaml > $(@D)/job.yaml
+	cd "$$(realpath $(@D))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -20 eqcheck.out; exit 1; }
+	tail -3 $(@D)/eqcheck.out
+	touch $@
