@@ -10,6 +10,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 CI_TARGETS :=
 
 include $(wildcard tools/*.mk)
+include .ci/ci.mk
 
 .PHONY: all ci vectors bench ci-place clean clean-all picture FORCE
 .DELETE_ON_ERROR:
@@ -81,8 +82,6 @@ $(BUILD)/cre_antenna/abstract/cre_antenna.lef: $(BUILD)/cre_antenna/views.sum
 
 $(BLOCK_LIBS): $(BUILD)/cre_antenna/abstract/cre_antenna.lef ;
 $(BUILD)/cre_antenna/scan_chains.rpt: $(BUILD)/cre_antenna/place.odb ;
-
-ci: $(CI_TARGETS) ci-place
 
 # CI: the partition through global placement, then the floorplan and scan checks
 ci-place: $(BUILD)/cre_antenna/global_place.odb

@@ -1,0 +1,29 @@
+# Continuous-integration rules, included by the Makefile. `make ci` is the project's test command.
+
+CI_OUT := $(BUILD)/ci
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-model ci-function ci-early ci-eqcheck
+
+ci: ci-model ci-function ci-place ci-eqcheck ci-early
+	@echo "CI: all steps passed"
+
+# The reference model's self-checks, and the committed cases equal a fresh generation
+ci-model:
+	$(PYTHON) model/test_model.py
+	rm -rf $(CI_OUT)/cases
+	$(PYTHON) model/gen_cases.py --out $(CI_OUT)/cases
+	diff -r -q tests/cases $(CI_OUT)/cases --exclude README.rst
+
+# Function checks at both levels: lock, design description, every bench run, mutants
+ci-function:
+	signoff run signoff/cre_antenna.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/function_cre_antenna
+	signoff run signoff/cre_top.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/function_cre_top
+
+# Constraints and taps on every level: the partition as CI placed it, the top as synthesized
+ci-early: $(BUILD)/cre_antenna/global_place.odb $(BUILD)/cre_top/synth/cre_top.v
+	signoff run signoff/cre_antenna.toml --early $(BUILD)/cre_antenna/global_place.def --out $(CI_OUT)/early_cre_antenna
+	signoff run signoff/cre_top.toml --early $(BUILD)/cre_top/synth/cre_top.v --out $(CI_OUT)/early_cre_top
+
+# Equivalence of the globally placed partition with its RTL
+ci-eqcheck: $(BUILD)/cre_antenna/eqcheck_placed/passed
