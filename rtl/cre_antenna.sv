@@ -120,11 +120,12 @@ module cre_antenna #(
   assign bank_addr = read_enable ? read_row : write_row;
 
   no_bank_write_while_full : assert property (
-    @(posedge clk_core) win_full |-> (bank_wen == '0)
+    @(posedge clk_core) disable iff (!rst_n) win_full |-> (bank_wen == '0)
   );
 
   cre_sram #(.DEPTH(512)) u_bank0 (
     .clk      (clk_core),
+    .rst_n    (rst_n),
     .scan_mode(scan_mode),
     .men      (bank_men[0]),
     .wen      (bank_wen[0]),
@@ -142,6 +143,7 @@ module cre_antenna #(
 
   cre_sram #(.DEPTH(512)) u_bank1 (
     .clk      (clk_core),
+    .rst_n    (rst_n),
     .scan_mode(scan_mode),
     .men      (bank_men[1]),
     .wen      (bank_wen[1]),
@@ -159,6 +161,7 @@ module cre_antenna #(
 
   cre_sram #(.DEPTH(512)) u_bank2 (
     .clk      (clk_core),
+    .rst_n    (rst_n),
     .scan_mode(scan_mode),
     .men      (bank_men[2]),
     .wen      (bank_wen[2]),
@@ -176,6 +179,7 @@ module cre_antenna #(
 
   cre_sram #(.DEPTH(512)) u_bank3 (
     .clk      (clk_core),
+    .rst_n    (rst_n),
     .scan_mode(scan_mode),
     .men      (bank_men[3]),
     .wen      (bank_wen[3]),

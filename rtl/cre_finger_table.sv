@@ -1,6 +1,7 @@
 // Finger table, 256 entries of 128 bits in two SRAMs written together
 module cre_finger_table (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         scan_mode,
 
   input  logic         men,
@@ -20,6 +21,7 @@ module cre_finger_table (
 
   cre_sram #(.DEPTH(256)) u_sram0 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .men       (men),
     .wen       (wen),
@@ -37,6 +39,7 @@ module cre_finger_table (
 
   cre_sram #(.DEPTH(256)) u_sram1 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .men       (men),
     .wen       (wen),

@@ -4,6 +4,7 @@ module cre_sram #(
   localparam int AW    = $clog2(DEPTH)
 ) (
   input  logic          clk,
+  input  logic          rst_n,
   input  logic          scan_mode,
   input  logic          men,
   input  logic          wen,
@@ -29,9 +30,10 @@ module cre_sram #(
   assign macro_bist_en  = bist_en & ~scan_mode;
 
   // The macro forbids any access at the edge before and the edge after a change of
-  // A_BIST_EN, and its Liberty has no arc for the rule, so it is checked here.
+  // A_BIST_EN, and its Liberty has no arc for the rule, so it is checked here. rst_n
+  // only disables the check: a reset in the middle of BIST drops A_BIST_EN at once.
   macro_quiet_at_bist_switch : assert property (
-    @(posedge clk) $changed(macro_bist_en) |->
+    @(posedge clk) disable iff (!rst_n) $changed(macro_bist_en) |->
       !(macro_men || macro_bist_men) && !$past(macro_men || macro_bist_men)
   );
 

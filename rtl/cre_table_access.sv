@@ -178,7 +178,7 @@ module cre_table_access (
   // The tap update writes back in the cycle after an acceptance, which the
   // arbitration has kept free, so an operation never meets a write-back.
   finger_port_free : assert property (
-    @(posedge clk) wb_valid |-> !finger_op
+    @(posedge clk) disable iff (!rst_n) wb_valid |-> !finger_op
   );
 
   // user table port

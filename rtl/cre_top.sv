@@ -212,7 +212,7 @@ module cre_top #(
 
   // The partitions return at the same latency, so antenna 0 stands for all.
   corr_returns_aligned : assert property (
-    @(posedge clk_core) corr_valid == '0 || corr_valid == '1
+    @(posedge clk_core) disable iff (!rst_n) corr_valid == '0 || corr_valid == '1
   );
 
   // partitions
@@ -433,7 +433,7 @@ module cre_top #(
   // The partitions count the code words from their start, so the valid flag
   // is only checked here.
   code_word_with_start : assert property (
-    @(posedge clk_core) bc_start |-> code_valid
+    @(posedge clk_core) disable iff (!rst_n) bc_start |-> code_valid
   );
 
   cre_tap_update u_tap_update (
@@ -467,6 +467,7 @@ module cre_top #(
   // tables
   cre_sram #(.DEPTH(64)) u_user_table (
     .clk       (clk_core),
+    .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .men       (user_men),
     .wen       (user_wen),
@@ -484,6 +485,7 @@ module cre_top #(
 
   cre_finger_table u_finger_table (
     .clk       (clk_core),
+    .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .men       (finger_men),
     .wen       (finger_wen),
