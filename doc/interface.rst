@@ -95,7 +95,8 @@ Bits         Field
 127          0
 ===========  ============================================================
 
-Taps are signed 12-bit values. A finger that was skipped because its span left
+Taps are signed 12-bit values. The delay and lock of a refreshed finger are the
+refined ones, the same values that are written back to its entry. A finger that was skipped because its span left
 the window is sent with bit 121 set and with the taps, delay and lock flag that
 the finger table holds. A finger whose user is inactive, or which is disabled,
 is not read and sends nothing.
@@ -246,6 +247,13 @@ core domain and its registers are not affected.
 ``trst_n`` alone resets the TAP controller to Test-Logic-Reset with IDCODE in
 the instruction register and clears the BIST run bit. A BIST already running
 finishes, but its result is not kept for the TAP, which then reads done as 0.
+The release passes a two-stage synchronizer on tck, so the controller stays in
+Test-Logic-Reset for the first two rising edges of tck after ``trst_n`` rises;
+the driver holds tms high for those edges, as IEEE 1149.1 advises after a reset.
+
+A core reset during BIST ends it at once, so A_BIST_EN falls while a macro may
+be enabled, against the macro's rule. The contents of the macros are undefined
+afterwards, as they are after any BIST, and STATUS.invalid is set.
 
 TAP
 ---

@@ -92,10 +92,12 @@ windows ahead of each of the others.
 A pass
 ~~~~~~
 
-The scheduler walks fingers 0 to 191 in order, finger k of user u at index 4u + k. For each it reads the user
+The scheduler walks fingers 0 to 191 in order, finger k of user u at index 4u + k. Entries of users 48 to 63
+and of fingers 192 to 255 are never read by a pass. For each it reads the user
 entry and the finger entry. An inactive user or a disabled finger is passed over and sends nothing. If the user's
 slot differs from the window's slot, u_long_code advances the user's x state one slot at a time until they agree,
-and the entry is written back. Because the window carries its slot, a lost pass or a reset spanning a slot
+and the entry is written back. The advance comes before the span check, so the user of a finger that is
+then skipped is advanced too. Because the window carries its slot, a lost pass or a reset spanning a slot
 boundary costs nothing: the next window brings the code back into step.
 
 From the delay tau and the pilot offset o, the scheduler forms the on-time sample point s and the first on-time
