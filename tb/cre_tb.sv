@@ -1,0 +1,1353 @@
+// Self-checking top-level testbench of cre_top
+`timescale 1ns/1ps
+
+module cre_tb;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_STAGE0 = 12'h010;
+  localparam logic [11:0] ADDR_COMMAND = 12'h020;
+  localparam logic [11:0] ADDR_PASS_COUNT = 12'h024;
+  localparam logic [11:0] ADDR_SKIP_COUNT = 12'h028;
+  localparam logic [11:0] ADDR_DISCARD_COUNT = 12'h02C;
+  localparam logic [31:0] ID_VALUE = 32'h4352_4501;
+  localparam logic [31:0] STATUS_MASK = 32'h0000_F1FF;
+
+  // TAP instructions
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STAT = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [31:0] IDCODE_VALUE = 32'h0000_0001;
+
+  localparam int WORDS = 2048;
+  localparam int BIST_CYCLE_LIMIT = 30000;
+  localparam int PASS_CYCLE_LIMIT = 40960;
+  localparam int REG_ACK_LIMIT = 400;
+
+  // Clocks and resets
+  real period_ns = 8.138;
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic tck = 1'b0;
+  logic rst_core_n;
+  logic rst_reg_n;
+  logic trst_n;
+
+  // Asserted by an edge at time zero, so that asynchronous resets act at once
+  initial begin
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    trst_n = 1'b0;
+  end
+
+  // Ports
+  logic [3:0] res_valid = '0;
+  logic [3:0] res_first = '0;
+  logic [4:0] res_tag [4] = '{default: '0};
+  logic [63:0] res_data [4] = '{default: '0};
+  wire [3:0] res_ready;
+  logic tap_ready = 1'b0;
+  wire tap_valid;
+  wire [127:0] tap_data;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  wire tdo;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  cre_top dut (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .clk_reg     (clk_reg),
+    .rst_reg_n   (rst_reg_n),
+    .res0_valid  (res_valid[0]),
+    .res0_ready  (res_ready[0]),
+    .res0_first  (res_first[0]),
+    .res0_tag    (res_tag[0]),
+    .res0_data   (res_data[0]),
+    .res1_valid  (res_valid[1]),
+    .res1_ready  (res_ready[1]),
+    .res1_first  (res_first[1]),
+    .res1_tag    (res_tag[1]),
+    .res1_data   (res_data[1]),
+    .res2_valid  (res_valid[2]),
+    .res2_ready  (res_ready[2]),
+    .res2_first  (res_first[2]),
+    .res2_tag    (res_tag[2]),
+    .res2_data   (res_data[2]),
+    .res3_valid  (res_valid[3]),
+    .res3_ready  (res_ready[3]),
+    .res3_first  (res_first[3]),
+    .res3_tag    (res_tag[3]),
+    .res3_data   (res_data[3]),
+    .tap_valid   (tap_valid),
+    .tap_ready   (tap_ready),
+    .tap_data    (tap_data),
+    .reg_req     (reg_req),
+    .reg_ack     (reg_ack),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_rdata   (reg_rdata),
+    .tck         (tck),
+    .tms         (tms),
+    .tdi         (tdi),
+    .tdo         (tdo),
+    .trst_n      (trst_n),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Failure reporting
+  string test_name = "";
+  string step = "start";
+  bit finished = 1'b0;
+
+  function automatic void fail(input string reason);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL %s [run %s, step '%s', %0.3f ns]", reason, test_name, step, $realtime);
+      $error("%s", reason);
+      $finish;
+    end
+  endfunction
+
+  // Pseudo-random source, the same in every simulator
+  logic [31:0] rng_state = 32'h1F2E_3D4C;
+
+  function automatic logic [31:0] rng();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  // Clock generation with unrelated phases
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    #1.37;
+    forever begin
+      clk_core = 1'b1;
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    #5.91;
+    forever begin
+      clk_reg = 1'b1;
+      #16.276;
+      clk_reg = 1'b0;
+      #16.276;
+    end
+  end
+
+  initial begin
+    #13.03;
+    forever begin
+      tck = 1'b1;
+      #25.0;
+      tck = 1'b0;
+      #25.0;
+    end
+  end
+
+  longint core_cycle = 0;
+  always @(posedge clk_core) core_cycle = core_cycle + 1;
+
+  // Edges of clk_core since rst_core_n was last released
+  int core_edges_out = 0;
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) core_edges_out <= 0;
+    else if (core_edges_out < 1000000) core_edges_out <= core_edges_out + 1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Case files
+  // ---------------------------------------------------------------------------
+
+  typedef logic [159:0] line_t;
+  typedef line_t line_q_t[$];
+
+  string case_dir;
+
+  function automatic int hex_digit(input byte c);
+    if (c >= "0" && c <= "9") return c - "0";
+    if (c >= "a" && c <= "f") return c - "a" + 10;
+    if (c >= "A" && c <= "F") return c - "A" + 10;
+    return -1;
+  endfunction
+
+  // Every line must hold exactly the given number of hex digits
+  function automatic line_q_t read_case(input string name, input int digits);
+    line_q_t lines;
+    string path;
+    string text;
+    int fd;
+    int count;
+    int number;
+    path = {case_dir, "/", name};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("case file %s is missing", path));
+      return lines;
+    end
+    number = 0;
+    while (1) begin
+      line_t value;
+      int len;
+      count = $fgets(text, fd);
+      if (count <= 0) break;
+      number++;
+      len = text.len();
+      while (len > 0 && (text[len-1] == "\n" || text[len-1] == "\r")) len--;
+      if (len != digits) begin
+        fail($sformatf("case file %s line %0d: %0d characters, expected %0d hex digits", path, number, len,
+                       digits));
+        break;
+      end
+      value = '0;
+      for (int i = 0; i < len; i++) begin
+        int nibble;
+        nibble = hex_digit(text[i]);
+        if (nibble < 0) begin
+          fail($sformatf("case file %s line %0d: '%s' is not a hex digit", path, number, text.substr(i, i)));
+          break;
+        end
+        value = (value << 4) | line_t'(nibble);
+      end
+      lines.push_back(value);
+    end
+    $fclose(fd);
+    if (lines.size() == 0) fail($sformatf("case file %s is empty", path));
+    return lines;
+  endfunction
+
+  // Case contents
+  int pass_total = 0;
+  logic [4:0] pass_tag [$];
+  logic [63:0] win_words [$];                 // index ((pass * 4) + antenna) * WORDS + word
+  logic [127:0] taps_of_pass [$][$];
+  logic [7:0] table_op [$];
+  logic [7:0] table_index [$];
+  logic [127:0] table_data [$];
+  logic [127:0] final_entry [320];
+  logic [7:0] event_pass [$];
+  logic [7:0] event_trigger [$];
+  logic [7:0] event_op [$];
+  logic [7:0] event_index [$];
+  logic [127:0] event_data [$];
+  logic [7:0] truth_finger [$];
+  logic [15:0] truth_tau [$];
+  bit finger_written [256] = '{default: '0};
+  bit user_written [64] = '{default: '0};
+
+  task automatic load_case();
+    line_q_t lines;
+    step = "reading case files";
+
+    lines = read_case("tables.hex", 36);
+    if (lines[lines.size()-1][143:136] != 8'hff) fail("tables.hex does not end with op ff");
+    for (int i = 0; i + 1 < lines.size(); i++) begin
+      logic [7:0] op;
+      logic [7:0] index;
+      op = lines[i][143:136];
+      index = lines[i][135:128];
+      if (op > 8'h01) fail($sformatf("tables.hex line %0d: op %h", i + 1, op));
+      if (op == 8'h00 && index > 8'd63) fail($sformatf("tables.hex line %0d: user index %0d", i + 1, index));
+      table_op.push_back(op);
+      table_index.push_back(index);
+      table_data.push_back(lines[i][127:0]);
+      if (op == 8'h00) user_written[index] = 1'b1;
+      else finger_written[index] = 1'b1;
+    end
+
+    lines = read_case("passes.hex", 2);
+    if (lines[lines.size()-1][7:0] != 8'hff) fail("passes.hex does not end with ff");
+    pass_total = lines.size() - 1;
+    for (int p = 0; p < pass_total; p++) begin
+      if (lines[p][7:5] != 3'b000) fail($sformatf("passes.hex line %0d: %h is not a tag", p + 1, lines[p][7:0]));
+      pass_tag.push_back(lines[p][4:0]);
+    end
+
+    for (int p = 0; p < pass_total; p++) begin
+      logic [127:0] taps [$];
+      for (int a = 0; a < 4; a++) begin
+        lines = read_case($sformatf("win_p%0d_a%0d.hex", p, a), 16);
+        if (lines.size() != WORDS)
+          fail($sformatf("win_p%0d_a%0d.hex holds %0d words, expected %0d", p, a, lines.size(), WORDS));
+        for (int w = 0; w < WORDS; w++) win_words.push_back(lines[w][63:0]);
+      end
+      lines = read_case($sformatf("taps_p%0d.hex", p), 32);
+      if (lines[lines.size()-1][127:0] != {128{1'b1}}) fail($sformatf("taps_p%0d.hex does not end with its marker", p));
+      for (int i = 0; i + 1 < lines.size(); i++) begin
+        if (lines[i][127]) fail($sformatf("taps_p%0d.hex line %0d: bit 127 set", p, i + 1));
+        taps.push_back(lines[i][127:0]);
+      end
+      taps_of_pass.push_back(taps);
+    end
+
+    lines = read_case("final.hex", 32);
+    if (lines.size() != 320) fail($sformatf("final.hex holds %0d lines, expected 320", lines.size()));
+    for (int i = 0; i < 320 && i < lines.size(); i++) final_entry[i] = lines[i][127:0];
+    for (int u = 0; u < 64 && 256 + u < lines.size(); u++)
+      if (lines[256 + u][127:64] != '0) fail($sformatf("final.hex line %0d: user entry with upper bits set", 257 + u));
+
+    lines = read_case("events.hex", 40);
+    if (lines[lines.size()-1][159:152] != 8'hff) fail("events.hex does not end with pass ff");
+    for (int i = 0; i + 1 < lines.size(); i++) begin
+      if (lines[i][143:136] > 8'h01) fail($sformatf("events.hex line %0d: op %h", i + 1, lines[i][143:136]));
+      if (lines[i][159:152] >= pass_total) fail($sformatf("events.hex line %0d: no pass %0d", i + 1, lines[i][159:152]));
+      event_pass.push_back(lines[i][159:152]);
+      event_trigger.push_back(lines[i][151:144]);
+      event_op.push_back(lines[i][143:136]);
+      event_index.push_back(lines[i][135:128]);
+      event_data.push_back(lines[i][127:0]);
+      if (lines[i][143:136] == 8'h00) user_written[lines[i][135:128] & 8'h3f] = 1'b1;
+      else finger_written[lines[i][135:128]] = 1'b1;
+    end
+
+    lines = read_case("truth.hex", 6);
+    if (lines[lines.size()-1][23:0] != 24'hff0000) fail("truth.hex does not end with ff0000");
+    for (int i = 0; i + 1 < lines.size(); i++) begin
+      truth_finger.push_back(lines[i][23:16]);
+      truth_tau.push_back(lines[i][15:0]);
+    end
+  endtask
+
+  function automatic logic [63:0] window_word(input int p, input int a, input int w);
+    return win_words[((p * 4) + a) * WORDS + w];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Tap word fields
+  // ---------------------------------------------------------------------------
+
+  function automatic int tap_finger(input logic [127:0] t);
+    return int'(t[117:112]) * 4 + int'(t[119:118]);
+  endfunction
+
+  function automatic string tap_text(input logic [127:0] t);
+    return $sformatf("user %0d finger %0d tag %h delay %0d lock %0d nr %0d taps %h", t[117:112], t[119:118],
+                     t[126:122], t[111:96], t[120], t[121], t[95:0]);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core-domain stimulus and monitors, all decided at the falling edge of clk_core
+  // ---------------------------------------------------------------------------
+
+  // Residual feed: each entry is pass * WORDS + word, or -N for N idle cycles
+  int feed [4][$];
+  int idle_left [4] = '{default: '0};
+  int current_word [4] = '{default: '0};
+  bit presenting [4] = '{default: '0};
+  int words_taken [4] = '{default: '0};
+  longint first_word_edge = -1;
+
+  // Model of each partition's window as seen at its ports
+  int window_fill [4] = '{default: '0};           // -1 while waiting for a first word
+  bit window_held [4] = '{default: '0};
+  bit window_may_release [4] = '{default: '0};
+  logic [4:0] window_tag [4] = '{default: '0};
+  bit ready_must_fall [4] = '{default: '0};
+  bit host_run_ok = 1'b0;        // invalid cleared and run set since the last core reset or BIST
+  bit bist_cleared = 1'b0;       // a BIST has ended, so held windows may empty
+  bit bist_ready_low = 1'b0;     // every res<a>_ready must be low
+  bit checks_on = 1'b0;
+
+  // Tap port
+  logic [127:0] expected_taps [$];
+  int expected_pass [$];
+  int taps_taken = 0;
+  int taps_checked = 0;
+  int entries_checked = 0;
+  longint last_tap_edge = -1;
+  bit tap_random = 1'b0;
+  int tap_stall_after = -1;      // taps before the long stall
+  int tap_stall_left = 0;
+  int tap_stall_length = 300;
+  bit tap_held = 1'b0;
+  logic [127:0] tap_held_data = '0;
+  logic [127:0] last_tap [256];
+  bit have_last_tap [256] = '{default: '0};
+  int bist_trigger_finger = -1;
+  bit bist_triggered = 1'b0;
+
+  // Host commits triggered by taps
+  int events_fired = 0;
+  bit event_armed = 1'b0;
+
+  function automatic void take_tap(input logic [127:0] t, input longint edge_number);
+    int index;
+    index = taps_taken;
+    if (index >= expected_taps.size()) begin
+      fail($sformatf("unexpected tap %0d (%s)", index, tap_text(t)));
+      return;
+    end
+    if (t !== expected_taps[index]) begin
+      fail($sformatf("tap %0d of pass %0d differs: got %h (%s), expected %h (%s)", index, expected_pass[index], t,
+                     tap_text(t), expected_taps[index], tap_text(expected_taps[index])));
+      return;
+    end
+    taps_taken = index + 1;
+    last_tap_edge = edge_number;
+    last_tap[tap_finger(t)] = t;
+    have_last_tap[tap_finger(t)] = 1'b1;
+    if (tap_stall_after >= 0 && taps_taken == tap_stall_after) begin
+      tap_stall_left = tap_stall_length;
+      tap_stall_after = -1;
+    end
+    if (bist_trigger_finger >= 0 && !bist_triggered && tap_finger(t) == bist_trigger_finger) bist_triggered = 1'b1;
+    if (events_fired < event_pass.size() && expected_pass[index] == int'(event_pass[events_fired]) &&
+        t[119:112] == event_trigger[events_fired]) begin
+      if (!event_armed) fail($sformatf("host commit %0d triggered before the staging registers were loaded",
+                                       events_fired));
+      event_armed = 1'b0;
+      events_fired++;
+    end
+  endfunction
+
+  function automatic void window_reset();
+    for (int a = 0; a < 4; a++) begin
+      window_fill[a] = -1;
+      window_held[a] = 1'b0;
+      window_may_release[a] = 1'b0;
+      ready_must_fall[a] = 1'b0;
+    end
+  endfunction
+
+  function automatic void word_accepted(input int a, input int code, input longint edge_number);
+    if (first_word_edge < 0) first_word_edge = edge_number;
+    words_taken[a]++;
+    if (code % WORDS == 0) begin
+      window_fill[a] = 1;
+      window_tag[a] = pass_tag[code / WORDS];
+    end else if (window_fill[a] > 0) begin
+      window_fill[a]++;
+    end
+    if (window_fill[a] == WORDS) begin
+      window_held[a] = 1'b1;
+      ready_must_fall[a] = 1'b1;
+      window_fill[a] = -1;
+    end
+  endfunction
+
+  always @(negedge clk_core) begin : core_side
+    bit in_reset;
+    bit all_held;
+    bit tags_differ;
+    longint next_edge;
+
+    next_edge = core_cycle + 1;
+    in_reset = !rst_core_n || core_edges_out < 2;
+
+    // Reset and BIST rules on the outputs
+    if (checks_on) begin
+      if ($isunknown(res_ready) || $isunknown(tap_valid)) fail("res<a>_ready or tap_valid is unknown");
+      if (in_reset && res_ready != 4'b0000)
+        fail($sformatf("res_ready %b while the core reset is asserted or not two edges released", res_ready));
+      if (in_reset && tap_valid) fail("tap_valid high while the core reset is asserted or not two edges released");
+      if (bist_ready_low && res_ready != 4'b0000) fail($sformatf("res_ready %b during BIST", res_ready));
+    end
+
+    if (!rst_core_n) begin
+      window_reset();
+      tap_held = 1'b0;
+    end
+
+    // Window holding rules
+    all_held = 1'b1;
+    tags_differ = 1'b0;
+    for (int a = 0; a < 4; a++) begin
+      all_held &= window_held[a];
+      if (window_tag[a] != window_tag[0]) tags_differ = 1'b1;
+    end
+    for (int a = 0; a < 4; a++) begin
+      if (all_held && (host_run_ok || tags_differ)) window_may_release[a] = 1'b1;
+      if (ready_must_fall[a] && rst_core_n) begin
+        if (res_ready[a]) fail($sformatf("res%0d_ready did not fall at the edge that accepted word 2047", a));
+        ready_must_fall[a] = 1'b0;
+      end else if (window_held[a] && res_ready[a] && rst_core_n) begin
+        if (!window_may_release[a] && !bist_cleared)
+          fail($sformatf("res%0d_ready rose while its window (tag %h) was held and not released", a, window_tag[a]));
+        window_held[a] = 1'b0;
+        window_may_release[a] = 1'b0;
+      end
+    end
+
+    // Tap port: a stalled tap must hold still
+    if (rst_core_n && tap_held) begin
+      if (tap_valid !== 1'b1) fail("tap_valid fell before the tap was taken");
+      else if (tap_data !== tap_held_data)
+        fail($sformatf("tap_data changed from %h to %h while tap_ready was low", tap_held_data, tap_data));
+    end
+
+    // Residual streams
+    for (int a = 0; a < 4; a++) begin
+      if (!presenting[a]) begin
+        if (idle_left[a] > 0) begin
+          idle_left[a]--;
+        end else if (feed[a].size() > 0) begin
+          int code;
+          code = feed[a].pop_front();
+          if (code < 0) idle_left[a] = -code - 1;
+          else begin
+            current_word[a] = code;
+            presenting[a] = 1'b1;
+          end
+        end
+      end
+      if (presenting[a]) begin
+        res_valid[a] = 1'b1;
+        res_first[a] = (current_word[a] % WORDS) == 0;
+        res_tag[a] = res_first[a] ? pass_tag[current_word[a] / WORDS] : 5'(rng());
+        res_data[a] = window_word(current_word[a] / WORDS, a, current_word[a] % WORDS);
+        if (res_ready[a] === 1'b1) begin
+          word_accepted(a, current_word[a], next_edge);
+          presenting[a] = 1'b0;
+        end
+      end else begin
+        logic [31:0] noise;
+        noise = rng();
+        res_valid[a] = 1'b0;
+        res_first[a] = noise[0];
+        res_tag[a] = noise[5:1];
+        res_data[a] = {noise, ~noise};
+      end
+    end
+
+    // Tap port: ready pattern and taps taken at the next edge
+    begin
+      bit ready;
+      ready = 1'b1;
+      if (tap_random) ready = (rng() % 8) < 5;
+      if (tap_stall_left > 0) begin
+        ready = 1'b0;
+        tap_stall_left--;
+      end
+      tap_ready = ready;
+      if (rst_core_n && tap_valid === 1'b1 && ready) take_tap(tap_data, next_edge);
+      tap_held = rst_core_n && tap_valid === 1'b1 && !ready;
+      tap_held_data = tap_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register port: four-phase host, driven at the falling edge of clk_reg
+  // ---------------------------------------------------------------------------
+
+  logic reg_req_at_edge = 1'b0;
+  logic reg_ack_seen = 1'b0;
+  logic [31:0] reg_rdata_seen = '0;
+
+  always @(posedge clk_reg) reg_req_at_edge <= reg_req;
+
+  always @(negedge clk_reg) begin : reg_monitor
+    if (checks_on) begin
+      if ($isunknown(reg_ack)) fail("reg_ack is unknown");
+      if (!rst_reg_n && reg_ack) fail("reg_ack high while rst_reg_n is asserted");
+      if (rst_reg_n && reg_ack && !reg_ack_seen) begin
+        if (!reg_req_at_edge) fail("reg_ack rose without reg_req");
+        if (!rst_core_n || core_edges_out < 2) fail("reg_ack rose while the core was in reset");
+      end
+      if (rst_reg_n && !reg_ack && reg_ack_seen && reg_req_at_edge) fail("reg_ack fell while reg_req was high");
+      if (rst_reg_n && reg_ack && reg_ack_seen && reg_rdata !== reg_rdata_seen)
+        fail("reg_rdata changed while reg_ack was high");
+    end
+    reg_ack_seen = rst_reg_n && reg_ack;
+    reg_rdata_seen = reg_rdata;
+  end
+
+  // One process serves every request in order, so callers may overlap
+  bit reg_queue_write [int];
+  logic [11:0] reg_queue_addr [int];
+  logic [31:0] reg_queue_wdata [int];
+  logic [31:0] reg_results [int];
+  int reg_tickets = 0;
+  int reg_served = 0;
+  event reg_request;
+  event reg_done;
+
+  initial begin : reg_host
+    forever begin
+      int index;
+      int waited;
+      if (reg_tickets == reg_served) @(reg_request);
+      index = reg_served;
+      @(negedge clk_reg);
+      waited = 0;
+      while (reg_ack !== 1'b0) begin
+        @(negedge clk_reg);
+        if (++waited > REG_ACK_LIMIT) fail($sformatf("reg_ack stuck high before access to %h", reg_queue_addr[index]));
+      end
+      reg_write = reg_queue_write[index];
+      reg_addr = reg_queue_addr[index];
+      reg_wdata = reg_queue_wdata[index];
+      reg_req = 1'b1;
+      waited = 0;
+      do begin
+        @(negedge clk_reg);
+        if (++waited > REG_ACK_LIMIT)
+          fail($sformatf("no reg_ack within %0d clk_reg cycles for %s of %h", REG_ACK_LIMIT,
+                         reg_write ? "write" : "read", reg_addr));
+      end while (reg_ack !== 1'b1);
+      reg_results[index] = reg_rdata;
+      reg_req = 1'b0;
+      waited = 0;
+      do begin
+        @(negedge clk_reg);
+        if (++waited > REG_ACK_LIMIT) fail($sformatf("reg_ack did not fall after access to %h", reg_addr));
+      end while (reg_ack !== 1'b0);
+      reg_write = rng() & 1;
+      reg_addr = 12'(rng());
+      reg_wdata = rng();
+      reg_queue_write.delete(index);
+      reg_queue_addr.delete(index);
+      reg_queue_wdata.delete(index);
+      reg_served = index + 1;
+      -> reg_done;
+    end
+  end
+
+  task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int ticket;
+    ticket = reg_tickets;
+    reg_queue_write[ticket] = write;
+    reg_queue_addr[ticket] = addr;
+    reg_queue_wdata[ticket] = wdata;
+    reg_tickets = ticket + 1;
+    -> reg_request;
+    while (reg_served <= ticket) @(reg_done);
+    rdata = reg_results[ticket];
+    reg_results.delete(ticket);
+  endtask
+
+  task automatic reg_wr(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic reg_rd(input logic [11:0] addr, output logic [31:0] data);
+    reg_access(1'b0, addr, '0, data);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] value,
+                            input string what);
+    logic [31:0] data;
+    reg_rd(addr, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, addr, data, value, mask));
+  endtask
+
+  task automatic table_write(input logic [7:0] op, input logic [7:0] index, input logic [127:0] data);
+    reg_wr(ADDR_STAGE0, data[31:0]);
+    reg_wr(ADDR_STAGE0 + 12'h4, data[63:32]);
+    if (op == 8'h01) begin
+      reg_wr(ADDR_STAGE0 + 12'h8, data[95:64]);
+      reg_wr(ADDR_STAGE0 + 12'hC, data[127:96]);
+    end
+    reg_wr(ADDR_COMMAND, {22'b0, op[1:0], index});
+  endtask
+
+  task automatic table_read(input bit finger, input logic [7:0] index, output logic [127:0] data);
+    data = '0;
+    reg_wr(ADDR_COMMAND, {22'b0, 1'b1, finger, index});
+    reg_rd(ADDR_STAGE0, data[31:0]);
+    reg_rd(ADDR_STAGE0 + 12'h4, data[63:32]);
+    if (finger) begin
+      reg_rd(ADDR_STAGE0 + 12'h8, data[95:64]);
+      reg_rd(ADDR_STAGE0 + 12'hC, data[127:96]);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // TAP host: tms and tdi change after the falling edge, tdo is read at the rising edge
+  // ---------------------------------------------------------------------------
+
+  task automatic tap_clock(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  // One process serves scans in order: length -1 resets to Run-Test/Idle, else an instruction or data scan
+  // from and back to Run-Test/Idle
+  bit tap_queue_ir [int];
+  int tap_queue_length [int];
+  logic [31:0] tap_queue_in [int];
+  logic [31:0] tap_results [int];
+  longint tap_capture_cycle = 0;
+  longint tap_update_cycle = 0;
+  int tap_tickets = 0;
+  int tap_served = 0;
+  event tap_request;
+  event tap_done;
+
+  initial begin : tap_host
+    forever begin
+      int index;
+      int length;
+      bit b;
+      logic [31:0] shift_out;
+      if (tap_tickets == tap_served) @(tap_request);
+      index = tap_served;
+      length = tap_queue_length[index];
+      shift_out = '0;
+      if (length < 0) begin
+        repeat (5) tap_clock(1'b1, 1'b0, b);
+        tap_clock(1'b0, 1'b0, b);
+      end else begin
+        tap_clock(1'b1, 1'b0, b);
+        if (tap_queue_ir[index]) tap_clock(1'b1, 1'b0, b);
+        tap_clock(1'b0, 1'b0, b);
+        tap_clock(1'b0, 1'b0, b);
+        tap_capture_cycle = core_cycle;
+        for (int i = 0; i < length; i++) begin
+          tap_clock(i == length - 1, tap_queue_in[index][i], b);
+          shift_out[i] = b;
+        end
+        tap_clock(1'b1, 1'b0, b);
+        tap_update_cycle = core_cycle;
+        tap_clock(1'b0, 1'b0, b);
+      end
+      tap_results[index] = shift_out;
+      tap_queue_ir.delete(index);
+      tap_queue_length.delete(index);
+      tap_queue_in.delete(index);
+      tap_served = index + 1;
+      -> tap_done;
+    end
+  end
+
+  task automatic tap_scan(input bit ir, input int length, input logic [31:0] shift_in, output logic [31:0] shift_out);
+    int ticket;
+    ticket = tap_tickets;
+    tap_queue_ir[ticket] = ir;
+    tap_queue_length[ticket] = length;
+    tap_queue_in[ticket] = shift_in;
+    tap_tickets = ticket + 1;
+    -> tap_request;
+    while (tap_served <= ticket) @(tap_done);
+    shift_out = tap_results[ticket];
+    tap_results.delete(ticket);
+  endtask
+
+  task automatic tap_reset_idle();
+    logic [31:0] unused;
+    tap_scan(1'b0, -1, '0, unused);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
+    logic [31:0] value;
+    tap_scan(1'b1, 4, {28'b0, code}, value);
+    captured = value[3:0];
+  endtask
+
+  task automatic tap_load_ir(input logic [3:0] code);
+    logic [3:0] captured;
+    tap_ir(code, captured);
+    if (captured !== 4'b0001) fail($sformatf("instruction register captured %b, expected 0001", captured));
+  endtask
+
+  task automatic tap_dr(input int length, input logic [31:0] shift_in, output logic [31:0] shift_out);
+    tap_scan(1'b0, length, shift_in, shift_out);
+  endtask
+
+  task automatic tap_expect_idcode(input string what);
+    logic [31:0] value;
+    tap_dr(32, rng(), value);
+    if (value !== IDCODE_VALUE) fail($sformatf("%s: IDCODE reads %h, expected %h", what, value, IDCODE_VALUE));
+  endtask
+
+  // MBIST_STAT polled until done equals the wanted value
+  task automatic tap_wait_done(input bit want, input int polls, output logic [19:0] status);
+    logic [31:0] value;
+    for (int i = 0; i < polls; i++) begin
+      tap_dr(20, '0, value);
+      status = value[19:0];
+      if (status[0] === want) return;
+    end
+    fail($sformatf("MBIST_STAT done did not read %0d within %0d reads (last %h)", want, polls, status));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequences shared by the runs
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic bring_up();
+    step = "bring-up";
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    window_reset();
+    repeat (4) @(posedge clk_reg);
+    checks_on = 1'b1;
+    @(posedge clk_core);
+    #(period_ns / 4.0);
+    rst_core_n = 1'b1;
+    @(posedge clk_reg);
+    #7.1;
+    rst_reg_n = 1'b1;
+    @(negedge tck);
+    #11.0;
+    trst_n = 1'b1;
+    wait_core(4);
+
+    step = "register reset values";
+    reg_expect(ADDR_ID, '1, ID_VALUE, "ID");
+    reg_expect(ADDR_STATUS, STATUS_MASK, 32'h0000_0001, "STATUS after reset");
+    reg_expect(ADDR_CONTROL, 32'h1, 32'h0, "CONTROL after reset");
+    reg_expect(ADDR_PASS_COUNT, 32'hFFFF, 32'h0, "PASS_COUNT after reset");
+    reg_expect(ADDR_DISCARD_COUNT, 32'hFFFF, 32'h0, "DISCARD_COUNT after reset");
+  endtask
+
+  // Entries that tables.hex leaves out start from zero, as in the model: every user entry, and every finger
+  // entry of a user that tables.hex makes active
+  bit user_cleared [64] = '{default: '0};
+  bit finger_cleared [256] = '{default: '0};
+
+  task automatic load_tables();
+    bit active [64] = '{default: 1'b0};
+    step = "clearing the tables";
+    for (int i = 0; i < table_op.size(); i++)
+      if (table_op[i] == 8'h00) active[table_index[i]] = table_data[i][41];
+    for (int i = 0; i < 4; i++) reg_wr(ADDR_STAGE0 + 12'(4 * i), 32'h0);
+    for (int u = 0; u < 64; u++) begin
+      if (!user_written[u]) begin
+        reg_wr(ADDR_COMMAND, {22'b0, 2'd0, 8'(u)});
+        user_cleared[u] = 1'b1;
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (active[u] && !finger_written[4 * u + k]) begin
+          reg_wr(ADDR_COMMAND, {22'b0, 2'd1, 8'(4 * u + k)});
+          finger_cleared[4 * u + k] = 1'b1;
+        end
+      end
+    end
+    step = "loading tables";
+    for (int i = 0; i < table_op.size(); i++) table_write(table_op[i], table_index[i], table_data[i]);
+  endtask
+
+  task automatic start_scheduler();
+    step = "clearing invalid and setting run";
+    reg_wr(ADDR_STATUS, 32'h1);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h0, "STATUS.invalid after clearing");
+    reg_wr(ADDR_CONTROL, 32'h1);
+    reg_expect(ADDR_CONTROL, 32'h1, 32'h1, "CONTROL.run");
+    host_run_ok = 1'b1;
+  endtask
+
+  task automatic feed_window(input int a, input int p, input int from, input int to);
+    for (int w = from; w <= to; w++) feed[a].push_back(p * WORDS + w);
+  endtask
+
+  task automatic expect_pass_taps(input int p);
+    for (int i = 0; i < taps_of_pass[p].size(); i++) begin
+      expected_taps.push_back(taps_of_pass[p][i]);
+      expected_pass.push_back(p);
+    end
+  endtask
+
+  task automatic wait_taps();
+    step = $sformatf("waiting for %0d taps", expected_taps.size());
+    while (taps_taken != expected_taps.size()) @(posedge clk_core);
+  endtask
+
+  // Skipped fingers are sent with bit 121 set
+  function automatic int pass_skips(input int p);
+    int n = 0;
+    for (int i = 0; i < taps_of_pass[p].size(); i++) n += taps_of_pass[p][i][121];
+    return n;
+  endfunction
+
+  // After the last tap: the pass must end and the counters agree
+  task automatic finish_passes(input int passes_done, input int discards);
+    logic [31:0] status;
+    int skips;
+    int reads;
+    wait_taps();
+    step = "waiting for the pass to end";
+    reads = 0;
+    do begin
+      reg_rd(ADDR_STATUS, status);
+      if (++reads > 200) fail("STATUS.busy stayed high after the last tap");
+    end while (status[1]);
+    wait_core(200);
+    skips = 0;
+    for (int p = pass_total - 1; p >= 0; p--) begin
+      if (taps_of_pass[p].size() > 0) begin
+        skips = pass_skips(p);
+        break;
+      end
+    end
+    step = "counters";
+    reg_expect(ADDR_PASS_COUNT, 32'hFFFF, passes_done, "PASS_COUNT");
+    reg_expect(ADDR_SKIP_COUNT, 32'hFF, skips, "SKIP_COUNT after the last pass");
+    reg_expect(ADDR_DISCARD_COUNT, 32'hFFFF, discards, "DISCARD_COUNT");
+  endtask
+
+  // Every entry that the run wrote, or every entry, must read back as final.hex gives it
+  task automatic check_tables(input bit every_entry, input bit compare_taps);
+    logic [127:0] entry;
+    step = "reading back the tables";
+    for (int f = 0; f < 256; f++) begin
+      if (!every_entry && !finger_written[f] && !finger_cleared[f]) continue;
+      table_read(1'b1, f[7:0], entry);
+      entries_checked++;
+      if (entry !== final_entry[f])
+        fail($sformatf("finger entry %0d reads %h, final.hex gives %h", f, entry, final_entry[f]));
+      if (compare_taps && have_last_tap[f]) begin
+        if (entry[111:0] !== last_tap[f][111:0] || entry[124] !== last_tap[f][120])
+          fail($sformatf("finger entry %0d (%h) does not match its last tap (%s)", f, entry, tap_text(last_tap[f])));
+      end
+    end
+    for (int u = 0; u < 64; u++) begin
+      if (!every_entry && !user_written[u] && !user_cleared[u]) continue;
+      table_read(1'b0, u[7:0], entry);
+      entries_checked++;
+      if (entry[63:0] !== final_entry[256 + u][63:0])
+        fail($sformatf("user entry %0d reads %h, final.hex gives %h", u, entry[63:0], final_entry[256 + u][63:0]));
+    end
+  endtask
+
+  // Host commits of events.hex, each staged before its trigger tap
+  task automatic run_events();
+    for (int e = 0; e < event_pass.size(); e++) begin
+      step = $sformatf("staging host commit %0d", e);
+      reg_wr(ADDR_STAGE0, event_data[e][31:0]);
+      reg_wr(ADDR_STAGE0 + 12'h4, event_data[e][63:32]);
+      reg_wr(ADDR_STAGE0 + 12'h8, event_data[e][95:64]);
+      reg_wr(ADDR_STAGE0 + 12'hC, event_data[e][127:96]);
+      event_armed = 1'b1;
+      step = $sformatf("waiting for the trigger of host commit %0d (finger %h of pass %0d)", e, event_trigger[e],
+                       event_pass[e]);
+      while (events_fired <= e) begin
+        @(posedge clk_core);
+        if (taps_taken == expected_taps.size())
+          fail($sformatf("the trigger tap of host commit %0d never came", e));
+      end
+      reg_wr(ADDR_COMMAND, {22'b0, event_op[e][1:0], event_index[e]});
+      if (event_op[e] == 8'h01) have_last_tap[event_index[e]] = 1'b0;
+    end
+  endtask
+
+  bit bist_requested = 1'b0;
+
+  task automatic bist_run_through_tap(output int cycles, input int poll_limit);
+    logic [31:0] unused;
+    logic [19:0] status;
+    longint start;
+    tap_load_ir(IR_MBIST_CTRL);
+    tap_dr(1, 32'h1, unused);
+    start = tap_update_cycle;
+    bist_requested = 1'b1;
+    tap_load_ir(IR_MBIST_STAT);
+    tap_wait_done(1'b1, poll_limit, status);
+    bist_ready_low = 1'b1;
+    cycles = int'(tap_capture_cycle - start);
+    if (status[19:1] !== '0) fail($sformatf("MBIST fail bits %b", status[19:1]));
+  endtask
+
+  task automatic bist_release_through_tap();
+    logic [31:0] unused;
+    logic [19:0] status;
+    tap_load_ir(IR_MBIST_CTRL);
+    tap_dr(1, 32'h0, unused);
+    bist_ready_low = 1'b0;
+    tap_load_ir(IR_MBIST_STAT);
+    tap_wait_done(1'b0, 20, status);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+
+  task automatic run_workload();
+    longint pass_cycles;
+    bring_up();
+    load_tables();
+    start_scheduler();
+    expect_pass_taps(0);
+    for (int a = 0; a < 4; a++) feed_window(a, 0, 0, WORDS - 1);
+    step = "first tap";
+    while (taps_taken == 0) @(posedge clk_core);
+    reg_expect(ADDR_STATUS, 32'h7, 32'h2, "STATUS during the pass");
+    finish_passes(1, 0);
+    pass_cycles = last_tap_edge - first_word_edge;
+    $display("FIGURE pass_cycles %0d", pass_cycles);
+    if (pass_cycles > PASS_CYCLE_LIMIT) fail($sformatf("pass took %0d cycles, over %0d", pass_cycles, PASS_CYCLE_LIMIT));
+    check_tables(1'b0, 1'b1);
+  endtask
+
+  task automatic run_bist();
+    logic [11:0] unlisted_addr [4] = '{12'h00C, 12'h030, 12'h404, 12'hFFC};
+    logic [3:0] bypass_codes [4] = '{IR_BYPASS, 4'b0110, 4'b0000, 4'b1010};
+    logic [31:0] value;
+    logic [3:0] captured;
+    int cycles;
+    bring_up();
+
+    step = "register map";
+    reg_wr(ADDR_ID, 32'hFFFF_FFFF);
+    reg_expect(ADDR_ID, '1, ID_VALUE, "ID after a write");
+    reg_wr(ADDR_PASS_COUNT, 32'hFFFF_FFFF);
+    reg_expect(ADDR_PASS_COUNT, 32'hFFFF, 32'h0, "PASS_COUNT after a write");
+    for (int i = 0; i < 4; i++) begin
+      logic [11:0] addr;
+      addr = unlisted_addr[i];
+      reg_wr(addr, 32'hFFFF_FFFF);
+      reg_expect(addr, '1, 32'h0, "unlisted address");
+    end
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] pattern;
+      pattern = 32'h5A00_00A5 ^ (32'h0101_0101 << i);
+      reg_wr(ADDR_STAGE0 + 12'(4 * i), pattern);
+    end
+    for (int i = 0; i < 4; i++)
+      reg_expect(ADDR_STAGE0 + 12'(4 * i), '1, 32'h5A00_00A5 ^ (32'h0101_0101 << i), "STAGE readback");
+    reg_wr(ADDR_CONTROL, 32'h1);
+    reg_expect(ADDR_CONTROL, 32'h1, 32'h1, "CONTROL.run set");
+    reg_wr(ADDR_CONTROL, 32'h0);
+    reg_expect(ADDR_CONTROL, 32'h1, 32'h0, "CONTROL.run cleared");
+    reg_wr(ADDR_STATUS, 32'h1);
+    reg_expect(ADDR_STATUS, STATUS_MASK, 32'h0, "STATUS after clearing invalid");
+
+    step = "TAP identification";
+    tap_reset_idle();
+    tap_expect_idcode("IDCODE after Test-Logic-Reset");
+    tap_ir(IR_BYPASS, captured);
+    if (captured !== 4'b0001) fail($sformatf("instruction register captured %b, expected 0001", captured));
+    tap_load_ir(IR_IDCODE);
+    tap_expect_idcode("IDCODE instruction");
+    for (int k = 0; k < 4; k++) begin
+      logic [7:0] pattern;
+      tap_load_ir(bypass_codes[k]);
+      pattern = 8'(rng()) | 8'h81;
+      tap_dr(9, {23'b0, pattern, 1'b1}, value);
+      if (value[8:0] !== {pattern[6:0], 2'b10})
+        fail($sformatf("bypass with instruction %b shifted out %b for %b", bypass_codes[k], value[8:0],
+                       {pattern, 1'b1}));
+    end
+    tap_load_ir(IR_MBIST_STAT);
+    tap_dr(20, '0, value);
+    if (value[0] !== 1'b0) fail("MBIST_STAT done reads 1 before any BIST");
+
+    step = "memory BIST";
+    fork
+      bist_run_through_tap(cycles, 400);
+      begin
+        while (!bist_requested) @(posedge clk_core);
+        wait_core(300);
+        bist_ready_low = 1'b1;
+        reg_expect(ADDR_STATUS, 32'h6, 32'h4, "STATUS during BIST");
+      end
+    join
+    $display("FIGURE bist_cycles %0d", cycles);
+    if (cycles >= BIST_CYCLE_LIMIT) fail($sformatf("BIST took %0d cycles, limit %0d", cycles, BIST_CYCLE_LIMIT));
+    bist_cleared = 1'b1;
+    bist_release_through_tap();
+
+    step = "after BIST";
+    reg_expect(ADDR_STATUS, STATUS_MASK, 32'h1, "STATUS after BIST");
+    wait_core(4);
+    if (res_ready !== 4'b1111) fail($sformatf("res_ready %b after BIST, windows should be empty", res_ready));
+    reg_expect(ADDR_PASS_COUNT, 32'hFFFF, 32'h0, "PASS_COUNT after BIST");
+    check_tables(1'b1, 1'b0);
+    table_write(8'h00, 8'd37, 128'h0000_0000_0000_0000_0000_02AB_CDEF_1234);
+    table_write(8'h01, 8'd201, 128'h2345_6789_ABCD_EF01_2345_6789_ABCD_EF01 & {2'b00, {126{1'b1}}});
+    begin
+      logic [127:0] entry;
+      table_read(1'b0, 8'd37, entry);
+      if (entry[63:0] !== 64'h0000_02AB_CDEF_1234) fail($sformatf("user entry 37 reads %h after BIST", entry[63:0]));
+      table_read(1'b1, 8'd201, entry);
+      if (entry !== (128'h2345_6789_ABCD_EF01_2345_6789_ABCD_EF01 & {2'b00, {126{1'b1}}}))
+        fail($sformatf("finger entry 201 reads %h after BIST", entry));
+    end
+  endtask
+
+  task automatic run_bist_midpass();
+    int prefix;
+    bring_up();
+    load_tables();
+    start_scheduler();
+    tap_reset_idle();
+    tap_load_ir(IR_MBIST_CTRL);
+    bist_trigger_finger = 9;
+    expect_pass_taps(0);
+    for (int a = 0; a < 4; a++) feed_window(a, 0, 0, WORDS - 1);
+
+    step = "waiting for the tap of finger 9";
+    while (!bist_triggered) @(posedge clk_core);
+    step = "BIST during the pass";
+    begin
+      logic [31:0] unused;
+      logic [19:0] status;
+      longint start;
+      tap_dr(1, 32'h1, unused);
+      start = tap_update_cycle;
+      tap_load_ir(IR_MBIST_STAT);
+      tap_wait_done(1'b1, 400, status);
+      bist_ready_low = 1'b1;
+      if (status[19:1] !== '0) fail($sformatf("MBIST fail bits %b", status[19:1]));
+      $display("BIST during the pass took %0d cycles", tap_capture_cycle - start);
+    end
+    prefix = taps_taken;
+    if (prefix < 10 || prefix > 14)
+      fail($sformatf("%0d taps of pass 0 left before BIST, expected 10 (up to finger 9) plus at most 4 in flight",
+                     prefix));
+    host_run_ok = 1'b0;
+    bist_cleared = 1'b1;
+    bist_release_through_tap();
+
+    step = "after BIST";
+    reg_expect(ADDR_STATUS, 32'h7, 32'h1, "STATUS after BIST");
+    reg_expect(ADDR_PASS_COUNT, 32'hFFFF, 32'h0, "PASS_COUNT after the abandoned pass");
+    wait_core(4);
+    if (res_ready !== 4'b1111) fail($sformatf("res_ready %b after BIST, windows should be empty", res_ready));
+    if (taps_taken != prefix) fail("taps arrived after BIST");
+    bist_cleared = 1'b0;
+
+    load_tables();
+    start_scheduler();
+    expected_taps.delete();
+    expected_pass.delete();
+    taps_checked = taps_taken;
+    taps_taken = 0;
+    expect_pass_taps(1);
+    for (int a = 0; a < 4; a++) feed_window(a, 1, 0, WORDS - 1);
+    finish_passes(1, 0);
+    check_tables(1'b0, 1'b1);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    bit b;
+    bring_up();
+    load_tables();
+    start_scheduler();
+    tap_reset_idle();
+    expect_pass_taps(0);
+    expect_pass_taps(1);
+
+    // Core reset after antenna 0 has given word 0 of A
+    step = "core reset in mid-stream";
+    feed_window(0, 0, 0, 0);
+    while (words_taken[0] == 0) @(posedge clk_core);
+    #(period_ns / 4.0);
+    rst_core_n = 1'b0;
+    host_run_ok = 1'b0;
+    feed_window(0, 0, 1, WORDS - 1);
+    feed_window(0, 1, 0, WORDS - 1);
+    fork
+      begin
+        // Served only once the core is out of reset
+        reg_rd(ADDR_STATUS, value);
+        if ((value & STATUS_MASK) !== 32'h1) fail($sformatf("STATUS read across the core reset gives %h", value));
+      end
+      begin
+        repeat (20) @(posedge clk_core);
+        #(period_ns / 4.0);
+        rst_core_n = 1'b1;
+        for (int a = 1; a < 4; a++) begin
+          feed_window(a, 0, 0, WORDS - 1);
+          feed_window(a, 1, 0, WORDS - 1);
+        end
+      end
+    join
+    reg_expect(ADDR_CONTROL, 32'h1, 32'h0, "CONTROL after the core reset");
+    reg_expect(ADDR_PASS_COUNT, 32'hFFFF, 32'h0, "PASS_COUNT after the core reset");
+
+    step = "tables after the core reset";
+    for (int i = 0; i < table_op.size(); i++) begin
+      logic [127:0] entry;
+      table_read(table_op[i] == 8'h01, table_index[i], entry);
+      if (table_op[i] == 8'h01 ? entry !== table_data[i] : entry[63:0] !== table_data[i][63:0])
+        fail($sformatf("%s entry %0d lost its contents in the core reset: %h", table_op[i] == 8'h01 ? "finger" : "user",
+                       table_index[i], entry));
+    end
+    start_scheduler();
+
+    step = "first tap of pass B";
+    while (taps_taken == 0) @(posedge clk_core);
+
+    // Register-port reset in the middle of a read, then a read in the first cycle after it
+    step = "register reset in mid-read";
+    while (reg_served != reg_tickets) @(reg_done);
+    @(negedge clk_reg);
+    reg_write = 1'b0;
+    reg_addr = ADDR_PASS_COUNT;
+    reg_req = 1'b1;
+    repeat (2) @(posedge clk_reg);
+    #8.0;
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (3) @(posedge clk_reg);
+    @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    reg_addr = ADDR_ID;
+    reg_req = 1'b1;
+    begin
+      int waited = 0;
+      do begin
+        @(negedge clk_reg);
+        if (++waited > REG_ACK_LIMIT) fail("no reg_ack for the read after the register reset");
+      end while (reg_ack !== 1'b1);
+      if (reg_rdata !== ID_VALUE) fail($sformatf("ID read after the register reset gives %h", reg_rdata));
+      reg_req = 1'b0;
+      waited = 0;
+      do begin
+        @(negedge clk_reg);
+        if (++waited > REG_ACK_LIMIT) fail("reg_ack did not fall after the read after the register reset");
+      end while (reg_ack !== 1'b0);
+    end
+    reg_expect(ADDR_CONTROL, 32'h1, 32'h1, "CONTROL after the register reset");
+
+    // TAP reset while IDCODE shifts, then IDCODE from the first tck cycle after it
+    step = "TAP reset in mid-shift";
+    while (tap_served != tap_tickets) @(tap_done);
+    tap_clock(1'b1, 1'b0, b);
+    tap_clock(1'b0, 1'b0, b);
+    tap_clock(1'b0, 1'b0, b);
+    for (int i = 0; i < 12; i++) tap_clock(1'b0, 1'b1, b);
+    @(negedge tck);
+    #9.0;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    repeat (3) @(posedge tck);
+    // tms stays high through the release and the first two rising edges after it, so a two-stage synchronizer
+    // on trst_n sees the same sequence as an asynchronous TAP reset
+    @(negedge tck);
+    trst_n = 1'b1;
+    @(posedge tck);
+    tap_clock(1'b1, 1'b0, b);
+    tap_clock(1'b0, 1'b0, b);
+    tap_expect_idcode("IDCODE after the TAP reset");
+    if (taps_taken == expected_taps.size()) fail("pass B ended before the register and TAP resets were done");
+
+    finish_passes(1, 0);
+    step = "abandoned windows";
+    reg_expect(ADDR_STATUS, STATUS_MASK, {16'b0, 4'b1110, 3'b000, pass_tag[0], 4'b1000},
+               "STATUS after windows with differing tags");
+    reg_wr(ADDR_STATUS, 32'h8);
+    reg_expect(ADDR_STATUS, 32'hF00F, 32'h0, "STATUS after clearing abandoned");
+    check_tables(1'b0, 1'b1);
+  endtask
+
+  // Runs whose passes follow one another with no host action in between
+  task automatic run_passes();
+    bring_up();
+    load_tables();
+    start_scheduler();
+    for (int p = 0; p < pass_total; p++) expect_pass_taps(p);
+    for (int a = 0; a < 4; a++) begin
+      for (int p = 0; p < pass_total; p++) begin
+        if (test_name == "stall_early" && a == 2 && p == 0) begin
+          feed_window(a, 0, 0, 1000);
+          feed[a].push_back(-1000);
+          feed_window(a, 0, 1001, WORDS - 1);
+        end else begin
+          feed_window(a, p, 0, WORDS - 1);
+        end
+      end
+    end
+    if (test_name == "tap_stall") begin
+      tap_random = 1'b1;
+      tap_stall_after = 5;
+      step = "waiting for the long tap stall";
+      while (tap_stall_left == 0) @(posedge clk_core);
+      reg_expect(ADDR_STATUS, 32'h2, 32'h2, "STATUS.busy during the tap stall");
+    end
+    step = "passes";
+    if (test_name == "host_writes") fork run_events(); join
+    finish_passes(pass_total, event_pass.size());
+    if (events_fired != event_pass.size())
+      fail($sformatf("%0d of %0d host commits were triggered", events_fired, event_pass.size()));
+    check_tables(1'b0, 1'b1);
+    for (int i = 0; i < truth_finger.size(); i++) begin
+      int f;
+      int delay;
+      f = truth_finger[i];
+      if (!have_last_tap[f]) begin
+        fail($sformatf("no tap of finger %0d for the convergence check", f));
+        break;
+      end
+      delay = int'(last_tap[f][111:96]);
+      if (delay - int'(truth_tau[i]) > 1 || int'(truth_tau[i]) - delay > 1)
+        fail($sformatf("finger %0d ends at delay %0d, true delay %0d", f, delay, truth_tau[i]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------------
+
+  // Simulated-time limits, each well inside the wall-time budget
+  function automatic real run_limit_us(input string name);
+    case (name)
+      "bist": return 800.0;
+      "workload", "bist_midpass", "resets": return 2500.0;
+      default: return 2000.0;
+    endcase
+  endfunction
+
+  initial begin : watchdog
+    real limit_us;
+    #1;
+    limit_us = run_limit_us(test_name);
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: no end after %0.0f us of simulated time", limit_us));
+  end
+
+  initial begin : main
+    window_reset();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    if (!$value$plusargs("period_ns=%f", period_ns)) fail("no +period_ns");
+    case_dir = {"tests/cases/", test_name};
+    #0.5;
+    if (test_name == "") fail("no +test");
+    load_case();
+
+    case (test_name)
+      "workload": run_workload();
+      "bist": run_bist();
+      "bist_midpass": run_bist_midpass();
+      "resets": run_resets();
+      "stall_early", "fractional", "slots", "tap_stall", "host_writes", "edges": run_passes();
+      default: fail($sformatf("unknown run '%s'", test_name));
+    endcase
+
+    step = "end";
+    wait_core(20);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("checked %0d taps, %0d table entries and %0d register accesses", taps_checked + taps_taken,
+               entries_checked, reg_served);
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
