@@ -1,0 +1,69 @@
+# Own checks beyond sign-off, simulated in poppy, included by the top Makefile
+
+PYTHON ?= python3
+LEVEL ?= cre_antenna
+STAGE ?= place
+CHECKS := $(BUILD)/checks
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# Four-state runs from X. Timing checks are off because the cells have no delays. The RTL's assertions
+# are dropped: several fire at the first clock edge on unknown operands while the reset is still held,
+# and the testbench runs judge them from a known start.
+CHECK_SIM ?= timeout 900 poppy sim
+CHECK_SIM_OPTIONS := -nospecify --no-assert --timescale 1ns/1ps --threads 1
+
+# Netlist of a level at a stage (synth, floorplan, place, cts, route or final). The top's netlist holds
+# the partitions as black boxes, which the partition's netlist of the same stage fills, or its RTL where
+# that netlist is missing.
+check_netlist = $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth/$(1).v,$(BUILD)/$(1)/$(2).v)
+check_files = $(PYTHON) scripts/checks/sim_files.py $(1) --netlist $(call check_netlist,$(1),$(STAGE)) \
+  $(if $(filter cre_top,$(1)),--partition $(call check_netlist,cre_antenna,$(STAGE)))
+
+# $(call check_run,NAME,FILE LIST,HARNESS,TOP,PLUSARGS,PASS LINE[,OPTIONS]) passes only when the simulator
+# exits 0 and the log holds the pass line
+define check_run
+	$(CHECK_SIM) $(CHECK_SIM_OPTIONS) $(7) --top $(4) $(3) -f $(2) $(5) > $(CHECKS)/$(1).log 2>&1 || \
+	  { tail -n 30 $(CHECKS)/$(1).log; echo "$(1): FAIL, the simulation ended with an error"; exit 1; }
+	@grep -E '(PASS|FAIL|FIGURE|unknown|length)' $(CHECKS)/$(1).log | head -n 40
+	@grep -q '$(6)' $(CHECKS)/$(1).log || { echo "$(1): FAIL, no '$(6)' in $(CHECKS)/$(1).log"; exit 1; }
+endef
+
+.PHONY: check-xreset check-latency check-bist-netlist check-shift check-util
+
+# control outputs known after reset, RTL and the top's netlist at STAGE
+check-xreset:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/checks/sim_files.py cre_top > $(CHECKS)/xreset_rtl.f
+	$(call check_run,xreset_rtl,$(CHECKS)/xreset_rtl.f,tests/x_after_reset/xreset_tb.sv,xreset_tb,,^XRESET PASS)
+	$(call check_files,cre_top) > $(CHECKS)/xreset_$(STAGE).f
+	$(call check_run,xreset_$(STAGE),$(CHECKS)/xreset_$(STAGE).f,tests/x_after_reset/xreset_tb.sv,xreset_tb,,^XRESET PASS)
+
+# last pilot row read to refined tap, RTL
+check-latency:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/checks/sim_files.py cre_top > $(CHECKS)/latency.f
+	$(call check_run,latency,$(CHECKS)/latency.f,tests/latency/latency_tb.sv,latency_tb,,^LATENCY PASS)
+
+# the testbench's bist run on the top's netlist at STAGE
+check-bist-netlist:
+	@mkdir -p $(CHECKS)
+	$(call check_files,cre_top) > $(CHECKS)/bist_$(STAGE).f
+	$(call check_run,bist_$(STAGE),$(CHECKS)/bist_$(STAGE).f,tb/cre_tb.sv,cre_tb,+test=bist +period_ns=8.138,^BENCH PASS)
+	@! grep -q 'BENCH FAIL' $(CHECKS)/bist_$(STAGE).log
+	@grep -q '^FIGURE bist_cycles' $(CHECKS)/bist_$(STAGE).log
+
+# shift, capture and shift-out through every chain of LEVEL at STAGE
+check-shift:
+	@mkdir -p $(CHECKS)
+	$(call check_files,$(LEVEL)) > $(CHECKS)/shift_$(LEVEL).f
+	$(PYTHON) scripts/checks/scan_chains.py $(LEVEL) $(if $(filter cre_top,$(LEVEL)),16,4) \
+	  $(call check_netlist,$(LEVEL),$(STAGE)) $(if $(filter cre_top,$(LEVEL)),$(call check_netlist,cre_antenna,$(STAGE))) \
+	  $(patsubst %,--report %,$(wildcard $(BUILD)/$(LEVEL)/scan_chains.rpt)) > $(CHECKS)/shift_$(LEVEL).args
+	$(call check_run,shift_$(LEVEL),$(CHECKS)/shift_$(LEVEL).f,tests/shift/shift_tb.sv,shift_tb,$$(cat $(CHECKS)/shift_$(LEVEL).args),^SHIFT PASS,$(if $(filter cre_top,$(LEVEL)),+define+SHIFT_TOP))
+
+# utilization of LEVEL's layout at STAGE; STRICT=1 fails outside the target
+check-util:
+	$(PYTHON) scripts/checks/utilization.py $(BUILD)/$(LEVEL)/$(STAGE).def $(if $(STRICT),--strict) --lef \
+	  $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	  $(foreach size,512x64 256x64 64x64,$(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef) \
+	  $(if $(filter cre_top,$(LEVEL)),$(BUILD)/cre_antenna/abstract/cre_antenna.lef)
