@@ -64,6 +64,17 @@ cre_top         u_long_code     long code, eight chips a cycle, the per-slot y s
                 u_mbist_top     BIST sequencing over the five engines and the top's own engines
 ==============  ==============  ======================================================================
 
+Size
+~~~~
+
+The first estimate was 15,000 cells a partition and 14,000 in the top's own logic. The first synthesis at the
+planned correlator width (commit 19352ea) gave 10,922 cells in the partition (2,332 registers) and 16,310 in the
+top (3,079 registers), with registers kept as written and no scan. The estimate is therefore corrected to about
+11,000 a partition and 16,300 in the top, or about 60,000 synthesized cells for the block. Placement with scan flops,
+repair buffers and ties gave 13,109 and 19,585 cells, about 72,000 placed. The partition is smaller than first
+thought because the correlator's adder trees work on sums and differences of 8-bit samples, and the top is larger
+because the tap update's powers, divider and loop take more than allowed for.
+
 The correlator width (chips a cycle) is a parameter, ``CORR_CHIPS``. It is 8, because two passes a slot need
 8. Only 8 is built and simulated. At 4 each finger would take about 400 cycles and a pass would need a whole
 slot, so only one refresh a slot would be possible.
