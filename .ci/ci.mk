@@ -3,7 +3,7 @@
 CI_OUT := $(BUILD)/ci
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: ci ci-model ci-function ci-early ci-eqcheck
+.PHONY: ci ci-model ci-function ci-function-cre_antenna ci-function-cre_top ci-early ci-eqcheck
 
 ci: ci-model ci-function ci-place ci-eqcheck ci-early
 	@echo "CI: all steps passed"
@@ -16,9 +16,10 @@ ci-model:
 	diff -r -q tests/cases $(CI_OUT)/cases --exclude README.rst
 
 # Function checks at both levels: lock, design description, every bench run, mutants
-ci-function:
-	signoff run signoff/cre_antenna.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/function_cre_antenna
-	signoff run signoff/cre_top.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/function_cre_top
+ci-function: ci-function-cre_antenna ci-function-cre_top
+
+ci-function-%:
+	signoff run signoff/$*.toml --only $(CI_SIGNOFF_CHECKS) -j 4 --out $(CI_OUT)/function_$*
 
 # Constraints and taps on every level: the partition as CI placed it, the top as synthesized
 ci-early: $(BUILD)/cre_antenna/global_place.odb $(BUILD)/cre_top/synth/cre_top.v
@@ -27,3 +28,10 @@ ci-early: $(BUILD)/cre_antenna/global_place.odb $(BUILD)/cre_top/synth/cre_top.v
 
 # Equivalence of the globally placed partition with its RTL
 ci-eqcheck: $(BUILD)/cre_antenna/eqcheck_placed/passed
+
+# Gates on the placed partition: unconstrained endpoints, constraints matching nothing, illegal macros, open supplies
+.PHONY: ci-gates
+ci: ci-gates
+ci-gates: $(BUILD)/cre_antenna/global_place.odb
+	$(call layout,cre_antenna,flow/lib/ci_gates.tcl,ci_gates,GATE_STAGE=global_place)
+	grep 'GATE PASS' $(BUILD)/cre_antenna/ci_gates.log

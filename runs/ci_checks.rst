@@ -1,0 +1,32 @@
+Checks that CI and the own scripts add, each seen to fail
+=========================================================
+
+Every check that the project writes was run once on a deliberately broken input, made in a scratch folder
+outside the repository, and failed as below. The unbroken inputs pass.
+
+===========================  ===================================================  ==============================================
+Check                        Broken input                                         Result
+===========================  ===================================================  ==============================================
+gates: constraints           SDC with ``set_load 5 [get_ports no_such_port]``     GATE FAIL sdc: get_ports no_such_port matches
+                                                                                  nothing
+gates: constrained           SDC without its set_output_delay lines               GATE FAIL timing: unconstrained endpoints
+gates: macros                bank 1 moved onto bank 0                             GATE FAIL macro: u_bank1... overlaps u_bank0...
+gates: supplies              one cell's VDD pin disconnected                      GATE FAIL supply: ... /VDD is not on a POWER net
+equivalence, placed          one AND gate of the netlist turned into an OR        NOT-EQUIVALENT (exit 1), the changed gate named
+floorplan: utilization       cells shrunk to 16% utilization                      FAIL utilization 0.161 ... allowed 0.451 to 0.540
+floorplan: keep-outs         blockages over the strips removed                    FAIL keep-outs missing: u_bank0... on Metal2
+floorplan: pins              res_valid moved off the north gap                    FAIL pins 1 misplaced
+floorplan: orientation       bank 2 at N                                          FAIL orientation ... is N, wants FS
+floorplan: chains            one chain cut at 404 flops                           FAIL chains ... lengths 404 to 583 differ
+floorplan: layers            res_first on TopMetal2                               FAIL layers res_first on TopMetal2
+reset check (four-state)     tap_valid's register left without reset              XRESET FAIL tap_valid is x
+latency                      12 extra transport stages in the top                 LATENCY FAIL latency 41 cycles, limit 40
+BIST on a netlist            A_BIST_DIN[63] of bank 2 tied low                    BENCH FAIL MBIST fail bits (bank 2 of each
+                                                                                  partition)
+shift                        one scan link cut; a report one flop long; a chain   chain trace stops; SHIFT FAIL chain 1 pattern
+                             ending on a lockup latch                             0 bit 3; length mismatch; ends on the latch
+utilization (own)            bank 1 moved onto bank 0                             macros overlap
+model self-checks            a wrong input to each of the 16 checks               16 of 16 failed
+testbench case reader        a flipped tap, a missing file, a short line, a       each run fails
+                             missing end marker, a wrong final entry
+===========================  ===================================================  ==============================================
