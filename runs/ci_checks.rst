@@ -13,7 +13,7 @@ gates: constrained           SDC without its set_output_delay lines             
 gates: macros                bank 1 moved onto bank 0                             GATE FAIL macro: u_bank1... overlaps u_bank0...
 gates: supplies              one cell's VDD pin disconnected                      GATE FAIL supply: ... /VDD is not on a POWER net
 equivalence, placed          one AND gate of the netlist turned into an OR        NOT-EQUIVALENT (exit 1), the changed gate named
-floorplan: utilization       cells shrunk to 16% utilization                      FAIL utilization 0.161 ... allowed 0.451 to 0.540
+floorplan: utilization       a DEF that reads 16% utilization                     FAIL utilization 0.161 ... allowed 0.451 to 0.540
 floorplan: keep-outs         blockages over the strips removed                    FAIL keep-outs missing: u_bank0... on Metal2
 floorplan: pins              res_valid moved off the north gap                    FAIL pins 1 misplaced
 floorplan: orientation       bank 2 at N                                          FAIL orientation ... is N, wants FS
