@@ -21,8 +21,8 @@
     "rtl/cre_sched_engine.sv",
     "rtl/cre_table_access.sv",
     "rtl/cre_scheduler.sv",
-    "rtl/cre_tap_divider.sv",
-    "rtl/cre_tap_square.sv",
+    "rtl/cre_tap_error.sv",
+    "rtl/cre_tap_power.sv",
     "rtl/cre_tap_update.sv",
     "rtl/cre_top.sv"
   ],

@@ -59,9 +59,6 @@ module cre_tap_update (
   localparam logic [1:0] OnTime = 2'd1;
   localparam logic [1:0] Late = 2'd2;
 
-  // Raised cosine at 0 to 6 eighth chips, in 1/128
-  localparam logic [6:0][7:0] Pulse = {8'd37, 8'd59, 8'd81, 8'd100, 8'd115, 8'd125, 8'd128};
-
   typedef struct packed {
     logic        skip;
     logic        done;
@@ -116,6 +113,19 @@ module cre_tap_update (
     arm_distance = 3'((offset < 0) ? -offset : offset);
   endfunction
 
+  // Raised cosine at 0 to 6 eighth chips, in 1/128
+  function automatic logic [7:0] pulse(input logic [2:0] distance);
+    case (distance)
+      3'd0:    pulse = 8'd128;
+      3'd1:    pulse = 8'd125;
+      3'd2:    pulse = 8'd115;
+      3'd3:    pulse = 8'd100;
+      3'd4:    pulse = 8'd81;
+      3'd5:    pulse = 8'd59;
+      default: pulse = 8'd37;
+    endcase
+  endfunction
+
   function automatic logic [11:0] saturate12(input logic signed [12:0] value);
     if (value > 13'sd2047) begin
       saturate12 = 12'h7ff;
@@ -140,7 +150,7 @@ module cre_tap_update (
   // Slots and output port state
   slot_t [1:0]  slots;
   logic  [1:0]  slot_valid;
-  logic  [1:0]  discards_owed;
+  logic         discard_owed;
 
   // Pipeline control
   logic [4:0]   step;
@@ -160,14 +170,10 @@ module cre_tap_update (
   logic         product_round;
   logic signed [15:0] product_high;
   logic signed [15:0] product_low;
-  logic [22:0]  square_in_phase;
-  logic [22:0]  square_quadrature;
-  logic [25:0]  power_sum;
-  logic [25:0]  early_power;
   logic signed [9:0] error;
   logic signed [7:0] loop_error;
   logic         offset_far;
-  logic [14:0]  tau_max;
+  logic [11:0]  tau_max_eighth;
   logic [11:0]  nu_new;
   logic         lock_new;
   logic signed [12:0] loop_sum;
@@ -238,7 +244,7 @@ module cre_tap_update (
     arm = lane_arm(coef_count);
     operand_lane <= coef_count;
     operand_tap <= lane_quadrature(coef_count) ? active_taps[24*antenna+12 +: 12] : active_taps[24*antenna +: 12];
-    operand_factor <= Pulse[arm_distance(arm, active_tau[1:0])];
+    operand_factor <= pulse(arm_distance(arm, active_tau[1:0]));
     product_lane <= operand_lane;
     product_round <= lane_arm(operand_lane) == OnTime;
     product_high <= 16'(operand_tap * $signed({1'b0, operand_factor[7:4]}));
@@ -291,10 +297,11 @@ module cre_tap_update (
     end
   end
 
-  // Powers: two squarers take I and Q of one antenna and arm each cycle, early arms first
+  // Powers: one antenna and arm each cycle, early arms first
   logic [2:0]         item;
   logic signed [11:0] in_phase_value;
   logic signed [11:0] quadrature_value;
+  logic [23:0]        power;
 
   assign item = 3'(step - 5'(FirstSquare));
 
@@ -308,38 +315,46 @@ module cre_tap_update (
     end
   end
 
-  cre_tap_square u_square_in_phase (
-    .clk    (clk),
-    .value  (in_phase_value),
-    .square (square_in_phase)
+  cre_tap_power u_power (
+    .clk        (clk),
+    .in_phase   (in_phase_value),
+    .quadrature (quadrature_value),
+    .power      (power)
   );
 
-  cre_tap_square u_square_quadrature (
-    .clk    (clk),
-    .value  (quadrature_value),
-    .square (square_quadrature)
-  );
+  // The controls of the error unit are decoded a step ahead, so they leave registers. A running step always
+  // advances by one, so the decode of step - 1 is exact.
+  logic sum_accumulate;
+  logic sum_first;
+  logic sum_late;
+  logic divide_load;
+  logic divide_iterate;
 
-  always_ff @(posedge clk) begin
-    if (step >= 5'(FirstSum) && step <= 5'(LastSum)) begin
-      if (step == 5'(FirstSum) || step == 5'(LateSum)) begin
-        power_sum <= 26'(square_in_phase) + 26'(square_quadrature);
-      end else begin
-        power_sum <= power_sum + 26'(square_in_phase) + 26'(square_quadrature);
-      end
-    end
-    if (step == 5'(LateSum)) begin
-      early_power <= power_sum;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_accumulate <= 1'b0;
+      sum_first <= 1'b0;
+      sum_late <= 1'b0;
+      divide_load <= 1'b0;
+      divide_iterate <= 1'b0;
+    end else begin
+      sum_accumulate <= step >= 5'(FirstSum - 1) && step <= 5'(LastSum - 1);
+      sum_first <= step == 5'(FirstSum - 1);
+      sum_late <= step >= 5'(LateSum - 1);
+      divide_load <= step == 5'(DividerLoad - 1);
+      divide_iterate <= step >= 5'(DividerLoad) && step <= 5'(LastDivide - 1);
     end
   end
 
-  cre_tap_divider u_divider (
-    .clk         (clk),
-    .load        (step == 5'(DividerLoad)),
-    .iterate     (step > 5'(DividerLoad) && step <= 5'(LastDivide)),
-    .early_power (early_power),
-    .late_power  (power_sum),
-    .error       (error)
+  cre_tap_error u_error (
+    .clk        (clk),
+    .power      (power),
+    .accumulate (sum_accumulate),
+    .first      (sum_first),
+    .late       (sum_late),
+    .load       (divide_load),
+    .iterate    (divide_iterate),
+    .error      (error)
   );
 
   // Loop: err = 16 (4 s - tau) + ((48 e) >>> 8), where 4 s - tau is 0, -1, 2, 1 for tau mod 4 = 0 to 3
@@ -369,7 +384,7 @@ module cre_tap_update (
     if (offset_far || 18'(delay_move) < room_down) begin
       tau_new = 16'd2;
     end else if (18'(delay_move) > room_up) begin
-      tau_new = {1'b0, tau_max};
+      tau_new = {1'b0, tau_max_eighth, 3'b001};
     end else begin
       tau_new = active_tau + 16'(delay_move);
     end
@@ -379,7 +394,8 @@ module cre_tap_update (
     if (step == 5'(LoopError)) begin
       loop_error <= 8'((13'(error) * 13'sd3 + 13'(phase_error) * 13'sd256) >>> 4);
       offset_far <= active_offset >= 12'd2560;
-      tau_max <= 15'(16'd20481 - {active_offset, 3'b000});
+      // taumax = 8 (2560 - o) + 1, kept without its constant low bits
+      tau_max_eighth <= 12'd2560 - active_offset;
     end
     if (step == 5'(LoopFilter)) begin
       nu_new <= saturate12(nu_sum);
@@ -392,7 +408,7 @@ module cre_tap_update (
       end else begin
         loop_sum <= 13'(loop_error) + 13'sd16 + nu_sum;
       end
-      room_up <= $signed({3'b000, tau_max}) - tau_extended;
+      room_up <= $signed({3'b000, tau_max_eighth, 3'b001}) - tau_extended;
       room_down <= 18'sd2 - tau_extended;
     end
   end
@@ -488,8 +504,10 @@ module cre_tap_update (
     tap_valid_next = slot_valid_next[0] && slots_next[0].done && !wb_valid_next;
   end
 
-  logic [2:0] discards_total;
-  assign discards_total = 3'(discards_owed) + 3'(discards_new);
+  // A commit can meet at most the two contexts in the slots, and new fresh contexts arrive one at a time, so
+  // no more than two pulses are ever due.
+  logic [1:0] discards_total;
+  assign discards_total = 2'(discard_owed) + discards_new;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -498,14 +516,14 @@ module cre_tap_update (
       tap_valid <= 1'b0;
       wb_valid <= 1'b0;
       discard <= 1'b0;
-      discards_owed <= '0;
+      discard_owed <= 1'b0;
     end else begin
       slots <= slots_next;
       slot_valid <= slot_valid_next;
       tap_valid <= tap_valid_next;
       wb_valid <= wb_valid_next;
-      discard <= discards_total != 3'd0;
-      discards_owed <= 2'(discards_total - ((discards_total != 3'd0) ? 3'd1 : 3'd0));
+      discard <= discards_total != 2'd0;
+      discard_owed <= discards_total == 2'd2;
     end
   end
 
@@ -515,19 +533,20 @@ module cre_tap_update (
   assign wb_index = slots[0].finger;
   assign wb_data = {2'b00, slots[0].enable, slots[0].lock, slots[0].nu, slots[0].tau, slots[0].taps};
   assign busy_slots = 2'(slot_valid[0] && !wb_valid) + 2'(slot_valid[1]);
-  assign idle = slot_valid == 2'b00 && discards_owed == 2'd0;
+  // Slot 1 is never valid alone.
+  assign idle = !slot_valid[0] && !discard_owed;
 
   // Protocol of the neighbours
   // The checks sample the reset synchronously, which is harmless in simulation.
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) ctx_valid |-> busy_slots < 2'd2)
+  assert property (@(posedge clk) disable iff (!rst_n) !ctx_valid || busy_slots < 2'd2)
     else $error("context pushed while two slots are busy");
-  assert property (@(posedge clk) disable iff (!rst_n) beat_first |-> take_beat)
+  assert property (@(posedge clk) disable iff (!rst_n) !beat_first || take_beat)
     else $error("correlation beat 0 without a finger waiting for it");
-  assert property (@(posedge clk) disable iff (!rst_n) step == 5'd1 |-> corr_valid)
+  assert property (@(posedge clk) disable iff (!rst_n) step != 5'd1 || corr_valid)
     else $error("correlation beat 1 missing");
-  assert property (@(posedge clk) disable iff (!rst_n) discards_total < 3'd4)
-    else $error("discard pulses overflow");
+  assert property (@(posedge clk) disable iff (!rst_n) discards_total != 2'd3 && (slot_valid[0] || !slot_valid[1]))
+    else $error("discard pulses or slot order broken");
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -1,51 +1,63 @@
-// Normalized early-late error, sign(late - early) * floor(|late - early| * 256 / (late + early)), zero when
-// both powers are zero. A load captures the powers and four radix-4 steps follow, one a cycle, so the error
-// holds its value from the fourth step on.
-module cre_tap_divider (
-  input  logic               clk,
-  input  logic               load,
-  input  logic               iterate,
-  input  logic [25:0]        early_power,
-  input  logic [25:0]        late_power,
-  output logic signed [9:0]  error
+// Normalized early-late error, sign(PL - PE) * floor(|PL - PE| * 256 / (PL + PE)), zero when both powers are
+// zero. The antenna powers are summed as they arrive into the total and the difference, a load takes the
+// magnitude of the difference, and four radix-4 steps follow, one a cycle. The error holds its value from
+// the fourth step on.
+module cre_tap_error (
+  input  logic              clk,
+  input  logic [23:0]       power,
+  input  logic              accumulate,
+  input  logic              first,
+  input  logic              late,
+  input  logic              load,
+  input  logic              iterate,
+  output logic signed [9:0] error
 );
 
+  // Sums
+  logic [26:0]        total;
+  logic signed [26:0] difference;
+  logic               early_zero;
+  logic               late_zero;
+  logic               power_zero;
+
+  assign power_zero = power == '0;
+
+  always_ff @(posedge clk) begin
+    if (accumulate) begin
+      total <= (first ? 27'd0 : total) + 27'(power);
+      if (late) begin
+        difference <= difference + $signed(27'(power));
+        late_zero <= late_zero && power_zero;
+      end else begin
+        difference <= (first ? 27'sd0 : difference) - $signed(27'(power));
+        early_zero <= (first || early_zero) && power_zero;
+        late_zero <= 1'b1;
+      end
+    end
+  end
+
+  // Division
   logic [25:0] remainder;
-  logic [26:0] divisor;
-  logic [27:0] divisor_triple;
+  logic [27:0] total_triple;
   logic        negative;
   logic        saturated;
 
-  // Operands
-  logic [26:0] total;
-  logic [26:0] late_minus_early;
-  logic [25:0] early_minus_late;
-  logic        early_zero;
-  logic        late_zero;
-
-  assign total = 27'(early_power) + 27'(late_power);
-  assign late_minus_early = 27'(late_power) - 27'(early_power);
-  assign early_minus_late = early_power - late_power;
-  assign early_zero = early_power == '0;
-  assign late_zero = late_power == '0;
-
-  // Radix-4 step
-  logic [27:0] shifted;
   // Only the sign and the low bits of a difference are needed, because a kept remainder is below the divisor.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [28:0] less_one;
   logic [28:0] less_two;
   logic [28:0] less_three;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [27:0] shifted;
   logic [1:0]  digit;
   logic [25:0] next_remainder;
   logic [7:0]  error_less_one;
   logic signed [9:0] next_error;
 
   assign shifted = {remainder, 2'b00};
-  assign less_one = {1'b0, shifted} - {2'b00, divisor};
-  assign less_two = {1'b0, shifted} - {1'b0, divisor, 1'b0};
-  assign less_three = {1'b0, shifted} - {1'b0, divisor_triple};
+  assign less_one = {1'b0, shifted} - {2'b00, total};
+  assign less_two = {1'b0, shifted} - {1'b0, total, 1'b0};
+  assign less_three = {1'b0, shifted} - {1'b0, total_triple};
 
   always_comb begin
     if (saturated) begin
@@ -80,19 +92,18 @@ module cre_tap_divider (
     end
   end
 
-  // Both powers nonzero keeps the remainder below the divisor. Otherwise the error is +-256 or 0 and is
+  // With both powers nonzero the remainder stays below the divisor. Otherwise the error is +-256 or 0 and is
   // reached by scaling +-1 or 0 four times.
   always_ff @(posedge clk) begin
     if (load) begin
-      divisor <= total;
-      divisor_triple <= 28'(total) + {total, 1'b0};
-      negative <= late_minus_early[26];
+      total_triple <= 28'(total) + {total, 1'b0};
+      negative <= difference[26];
       saturated <= early_zero || late_zero;
-      remainder <= late_minus_early[26] ? early_minus_late : late_minus_early[25:0];
+      remainder <= difference[26] ? 26'(-difference) : difference[25:0];
       if (early_zero && late_zero) begin
         error <= 10'sd0;
       end else if (early_zero || late_zero) begin
-        error <= late_minus_early[26] ? -10'sd1 : 10'sd1;
+        error <= difference[26] ? -10'sd1 : 10'sd1;
       end else begin
         error <= 10'sd0;
       end
