@@ -67,3 +67,18 @@ check-util:
 	  $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	  $(foreach size,512x64 256x64 64x64,$(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef) \
 	  $(if $(filter cre_top,$(LEVEL)),$(BUILD)/cre_antenna/abstract/cre_antenna.lef)
+
+# Flat timing of the top with the partitions linked in as modules, every mode at each corner,
+# one session each. Ahead of the final extraction the wires come from STAGE's databases.
+# FLAT_HANDOFF=1 takes the netlists and SPEF files from the hand-off folder instead.
+FLAT_TOOL ?= laypnr -exit
+FLAT_JOBS ?= 4
+FLAT_MODES ?= func bist shift capture
+FLAT_CORNERS ?= slow fast
+
+.PHONY: check-flat
+check-flat:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/checks/flat_timing.py --tool "$(FLAT_TOOL)" --script scripts/checks/flat_timing.tcl \
+	  --stage $(STAGE) --build $(BUILD) --out $(CHECKS)/flat_$(if $(FLAT_HANDOFF),handoff,$(STAGE)) \
+	  --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --jobs $(FLAT_JOBS) $(if $(FLAT_HANDOFF),--handoff) $(FLAT_OPTIONS)
