@@ -368,6 +368,7 @@ module cre_tb;
   bit host_run_ok = 1'b0;        // invalid cleared and run set since the last core reset or BIST
   bit bist_cleared = 1'b0;       // a BIST has ended, so held windows may empty
   bit bist_ready_low = 1'b0;     // every res<a>_ready must be low
+  bit bist_pending = 1'b0;       // from a BIST request until the windows are seen empty again
   bit checks_on = 1'b0;
 
   // Tap port
@@ -447,10 +448,17 @@ module cre_tb;
     end
   endfunction
 
+  // Tag t is at most 14 windows ahead of tag b, modulo the 30 windows of a frame
+  function automatic bit tag_not_older(input logic [4:0] t, input logic [4:0] b);
+    return ((int'(t) - int'(b) + 30) % 30) < 15;
+  endfunction
+
   always @(negedge clk_core) begin : core_side
     bit in_reset;
     bit all_held;
     bit tags_differ;
+    bit have_newest;
+    logic [4:0] newest_tag;
     longint next_edge;
 
     next_edge = core_cycle + 1;
@@ -477,8 +485,22 @@ module cre_tb;
       all_held &= window_held[a];
       if (window_tag[a] != window_tag[0]) tags_differ = 1'b1;
     end
+
+    // With differing tags only the windows older than the newest may go
+    have_newest = 1'b0;
+    newest_tag = '0;
     for (int a = 0; a < 4; a++) begin
-      if (all_held && (host_run_ok || tags_differ)) window_may_release[a] = 1'b1;
+      bit ahead_of_all;
+      ahead_of_all = 1'b1;
+      for (int b = 0; b < 4; b++) ahead_of_all &= tag_not_older(window_tag[a], window_tag[b]);
+      if (ahead_of_all) begin
+        have_newest = 1'b1;
+        newest_tag = window_tag[a];
+      end
+    end
+    for (int a = 0; a < 4; a++) begin
+      if (all_held && tags_differ && (!have_newest || window_tag[a] != newest_tag)) window_may_release[a] = 1'b1;
+      if (all_held && !tags_differ && host_run_ok) window_may_release[a] = 1'b1;
       if (ready_must_fall[a] && rst_core_n) begin
         if (res_ready[a]) fail($sformatf("res%0d_ready did not fall at the edge that accepted word 2047", a));
         ready_must_fall[a] = 1'b0;
@@ -487,6 +509,14 @@ module cre_tb;
           fail($sformatf("res%0d_ready rose while its window (tag %h) was held and not released", a, window_tag[a]));
         window_held[a] = 1'b0;
         window_may_release[a] = 1'b0;
+      end
+    end
+
+    // A free window takes words: ready from the fourth edge after the core reset, outside BIST
+    if (checks_on && rst_core_n && core_edges_out >= 4 && !bist_pending) begin
+      for (int a = 0; a < 4; a++) begin
+        if (!window_held[a] && res_ready[a] !== 1'b1)
+          fail($sformatf("res%0d_ready low with no window held, no reset and no BIST", a));
       end
     end
 
@@ -961,6 +991,7 @@ module cre_tb;
     logic [19:0] status;
     longint start;
     tap_load_ir(IR_MBIST_CTRL);
+    bist_pending = 1'b1;
     tap_dr(1, 32'h1, unused);
     start = tap_update_cycle;
     bist_requested = 1'b1;
@@ -1074,6 +1105,7 @@ module cre_tb;
     reg_expect(ADDR_STATUS, STATUS_MASK, 32'h1, "STATUS after BIST");
     wait_core(4);
     if (res_ready !== 4'b1111) fail($sformatf("res_ready %b after BIST, windows should be empty", res_ready));
+    bist_pending = 1'b0;
     reg_expect(ADDR_PASS_COUNT, 32'hFFFF, 32'h0, "PASS_COUNT after BIST");
     check_tables(1'b1, 1'b0);
     table_write(8'h00, 8'd37, 128'h0000_0000_0000_0000_0000_02AB_CDEF_1234);
@@ -1086,6 +1118,43 @@ module cre_tb;
       if (entry !== (128'h2345_6789_ABCD_EF01_2345_6789_ABCD_EF01 & {2'b00, {126{1'b1}}}))
         fail($sformatf("finger entry 201 reads %h after BIST", entry));
     end
+
+    // Core and TAP resets together in the middle of a BIST, which must end it and clear the run bit, then a
+    // BIST that must pass
+    step = "core reset during BIST";
+    tap_load_ir(IR_MBIST_CTRL);
+    bist_pending = 1'b1;
+    tap_dr(1, 32'h1, value);
+    wait_core(1500);
+    @(negedge tck);
+    #9.0;
+    rst_core_n = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    bist_pending = 1'b0;
+    bist_cleared = 1'b0;
+    repeat (20) @(posedge clk_core);
+    @(negedge tck);
+    trst_n = 1'b1;
+    repeat (2) @(posedge tck);
+    #(period_ns / 4.0);
+    rst_core_n = 1'b1;
+    wait_core(4);
+    reg_expect(ADDR_STATUS, STATUS_MASK, 32'h1, "STATUS after a core reset during BIST");
+    if (res_ready !== 4'b1111) fail($sformatf("res_ready %b after a core reset during BIST", res_ready));
+    tap_reset_idle();
+    tap_load_ir(IR_MBIST_STAT);
+    tap_dr(20, '0, value);
+    if (value[0] !== 1'b0) fail("MBIST_STAT done reads 1 after the TAP reset");
+
+    step = "BIST after the core reset";
+    bist_run_through_tap(cycles, 400);
+    bist_cleared = 1'b1;
+    bist_release_through_tap();
+    reg_expect(ADDR_STATUS, STATUS_MASK, 32'h1, "STATUS after the second BIST");
+    wait_core(4);
+    if (res_ready !== 4'b1111) fail($sformatf("res_ready %b after the second BIST", res_ready));
+    bist_pending = 1'b0;
   endtask
 
   task automatic run_bist_midpass();
@@ -1106,6 +1175,7 @@ module cre_tb;
       logic [31:0] unused;
       logic [19:0] status;
       longint start;
+      bist_pending = 1'b1;
       tap_dr(1, 32'h1, unused);
       start = tap_update_cycle;
       tap_load_ir(IR_MBIST_STAT);
@@ -1127,6 +1197,7 @@ module cre_tb;
     reg_expect(ADDR_PASS_COUNT, 32'hFFFF, 32'h0, "PASS_COUNT after the abandoned pass");
     wait_core(4);
     if (res_ready !== 4'b1111) fail($sformatf("res_ready %b after BIST, windows should be empty", res_ready));
+    bist_pending = 1'b0;
     if (taps_taken != prefix) fail("taps arrived after BIST");
     bist_cleared = 1'b0;
 
@@ -1256,14 +1327,39 @@ module cre_tb;
     check_tables(1'b0, 1'b1);
   endtask
 
+  // Stale windows of the slots run: the window of pass p - 1 sent again ahead of pass p's on the antennas of
+  // stale_mask(p), so that they are released unread. One antenna alone holds the newest tag, antenna 3 and then
+  // antenna 2 across the frame wrap.
+  function automatic logic [3:0] stale_mask(input int p);
+    if (test_name != "slots") return 4'b0000;
+    case (p)
+      2: return 4'b0111;
+      3: return 4'b1011;
+      default: return 4'b0000;
+    endcase
+  endfunction
+
+  task automatic expect_abandoned(input int p, input string what);
+    reg_expect(ADDR_STATUS, 32'hF1FD, {16'b0, stale_mask(p), 3'b000, pass_tag[p - 1], 4'b1000}, what);
+  endtask
+
   // Runs whose passes follow one another with no host action in between
   task automatic run_passes();
+    int last_stale;
     bring_up();
     load_tables();
     start_scheduler();
     for (int p = 0; p < pass_total; p++) expect_pass_taps(p);
+    last_stale = 0;
+    for (int p = 1; p < pass_total; p++) if (stale_mask(p) != 4'b0000) last_stale = p;
     for (int a = 0; a < 4; a++) begin
       for (int p = 0; p < pass_total; p++) begin
+        if (stale_mask(p)[a]) feed_window(a, p - 1, 0, WORDS - 1);
+        // Antenna 0 opens with more than a window's worth of words that are not first words, all discarded
+        if (test_name == "stall_early" && a == 0 && p == 0) begin
+          feed_window(a, 0, 1, WORDS - 1);
+          feed_window(a, 0, 1, 64);
+        end
         if (test_name == "stall_early" && a == 2 && p == 0) begin
           feed_window(a, 0, 0, 1000);
           feed[a].push_back(-1000);
@@ -1282,9 +1378,26 @@ module cre_tb;
     end
     step = "passes";
     if (test_name == "host_writes") fork run_events(); join
+
+    // Each release of stale windows is read back once its pass has started, before the next one
+    for (int p = 1; p < last_stale; p++) begin
+      int earlier_taps;
+      if (stale_mask(p) == 4'b0000) continue;
+      earlier_taps = 0;
+      for (int q = 0; q < p; q++) earlier_taps += taps_of_pass[q].size();
+      step = $sformatf("waiting for pass %0d after its stale windows", p);
+      while (taps_taken <= earlier_taps) @(posedge clk_core);
+      expect_abandoned(p, $sformatf("STATUS after the stale windows ahead of pass %0d", p));
+      reg_wr(ADDR_STATUS, 32'h8);
+      reg_expect(ADDR_STATUS, 32'hF008, 32'h0, "STATUS after clearing abandoned");
+    end
+
     finish_passes(pass_total, event_pass.size());
     if (events_fired != event_pass.size())
       fail($sformatf("%0d of %0d host commits were triggered", events_fired, event_pass.size()));
+    step = "abandoned windows";
+    if (last_stale > 0) expect_abandoned(last_stale, "STATUS after the last stale windows");
+    else reg_expect(ADDR_STATUS, 32'hF008, 32'h0, "STATUS.abandoned with every window used");
     check_tables(1'b0, 1'b1);
     for (int i = 0; i < truth_finger.size(); i++) begin
       int f;
