@@ -143,8 +143,12 @@ Bits   Name         Type  Meaning
 2      bist         RO    memory BIST is running or draining towards it
 3      abandoned    W1C   a window was released without a pass
 8:4    aband_tag    RO    tag of the last abandoned window
-15:12  aband_mask   RO    antennas whose window carried that tag, cleared with bit 3
+15:12  aband_mask   RO    antennas released with that tag, cleared with bit 3 (see below)
 =====  ===========  ====  =======================================================
+
+While STATUS.abandoned is set, a release whose tag equals aband_tag adds its
+antennas to aband_mask. A release with another tag, or the first one after bit 3
+is cleared, replaces both fields.
 
 COMMAND fields: bits 7:0 give the table index, bits 9:8 the operation.
 
@@ -240,7 +244,9 @@ pass starts until the host clears it (after checking or rewriting the tables).
 A register request made during the reset waits and is served afterwards.
 
 ``rst_reg_n`` alone clears the register port's clk_reg side: ``reg_ack`` is low
-from the assertion until a request is served after the release. A request cut
+from the assertion until a request is served after the release. The clk_reg side
+leaves reset at the second rising edge of clk_reg after ``rst_reg_n`` rises, so
+``reg_req`` is taken from the third edge on. A request cut
 by the reset may or may not have taken effect, and the host repeats it. The
 core domain and its registers are not affected.
 
@@ -276,7 +282,9 @@ Writing run = 1 asks for memory BIST. The request crosses into clk_core by a
 four-phase handshake. The block drains (see above), runs March C- on all 19
 macros in parallel, and raises done, which crosses back. The fail bits are
 valid while done reads 1. Writing run = 0 ends the handshake, and done falls.
-After BIST the windows are empty and STATUS.invalid is set. The macro order
+After BIST the windows are empty and STATUS.invalid is set. With no pass
+running, done rises within 5,320 clk_core cycles of the Update-DR that writes
+run = 1 (5,120 for March C- on the 512-word banks, the rest for the handshakes). The macro order
 in the fail bits is: partition 0 banks 0 to 3, partition 1 banks 0 to 3,
 partition 2, partition 3, then the user table, the first finger SRAM and the
 second finger SRAM.
