@@ -78,7 +78,7 @@ build/cre_top/eqcheck/passed: $(TOP_NETLIST) $(antenna_lib) tools/eqcheck/cre_to
 # the RTL only as ties, so they come off the reference and off a copy of the netlist; scan_en is held at 0.
 PLACED_NETLIST = build/cre_antenna/global_place.v
 
-build/cre_antenna/eqcheck_placed/passed: $(PLACED_NETLIST) tools/eqcheck/cre_antenna.yaml $(call design_files,cre_antenna)
+build/cre_antenna/eqcheck_placed/passed: build/cre_antenna/global_place.odb tools/eqcheck/cre_antenna.yaml $(call design_files,cre_antenna)
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
 	$(GATESYN) ref --top cre_antenna --ignore-assertions --remove-port scan_out \
