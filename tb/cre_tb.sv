@@ -26,6 +26,7 @@ module cre_tb;
   localparam int BIST_CYCLE_LIMIT = 30000;
   localparam int PASS_CYCLE_LIMIT = 40960;
   localparam int REG_ACK_LIMIT = 400;
+  localparam int BIST_DONE_LIMIT = 5320;
 
   // Clocks and resets
   real period_ns = 8.138;
@@ -169,6 +170,9 @@ module cre_tb;
 
   longint core_cycle = 0;
   always @(posedge clk_core) core_cycle = core_cycle + 1;
+
+  int reg_edges = 0;
+  always @(posedge clk_reg) reg_edges = reg_edges + 1;
 
   // Edges of clk_core since rst_core_n was last released
   int core_edges_out = 0;
@@ -668,6 +672,30 @@ module cre_tb;
     reg_results.delete(ticket);
   endtask
 
+  // Read driven straight on the port from a falling edge of clk_reg, with the queue idle. Gives the rising edges
+  // from the first one that samples reg_req to the one that raises reg_ack.
+  task automatic reg_port_read(input logic [11:0] addr, output logic [31:0] data, output int edges);
+    int first_edge;
+    int waited;
+    reg_write = 1'b0;
+    reg_addr = addr;
+    reg_req = 1'b1;
+    first_edge = reg_edges + 1;
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      if (++waited > REG_ACK_LIMIT) fail($sformatf("no reg_ack for the read of %h driven on the port", addr));
+    end while (reg_ack !== 1'b1);
+    edges = reg_edges - first_edge;
+    data = reg_rdata;
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      if (++waited > REG_ACK_LIMIT) fail($sformatf("reg_ack did not fall after the read of %h", addr));
+    end while (reg_ack !== 1'b0);
+  endtask
+
   task automatic reg_wr(input logic [11:0] addr, input logic [31:0] data);
     logic [31:0] unused;
     reg_access(1'b1, addr, data, unused);
@@ -986,6 +1014,42 @@ module cre_tb;
 
   bit bist_requested = 1'b0;
 
+  // MBIST_STAT polled until done reads 1, with no pass running. Every read captured more than BIST_DONE_LIMIT
+  // clk_core cycles after the Update-DR of run = 1 must show done. The last read that would be captured before
+  // the limit is held back until just past it, so that a late done cannot slip between two reads.
+  task automatic bist_wait_done(input longint start, input int polls, output logic [19:0] status);
+    logic [31:0] value;
+    longint deadline;
+    longint call;
+    longint lead;
+    longint span;
+    longint last_capture;
+    bit past_deadline;
+    deadline = start + BIST_DONE_LIMIT;
+    lead = 0;
+    span = 0;
+    last_capture = -1;
+    past_deadline = 1'b0;
+    for (int i = 0; i < polls; i++) begin
+      if (!past_deadline && span > 0 && core_cycle + lead <= deadline && core_cycle + lead + span > deadline) begin
+        // A capture comes at least 2.5 tck periods (15.4 cycles) after the request
+        while (core_cycle < deadline - 14) @(posedge clk_core);
+        past_deadline = 1'b1;
+      end
+      call = core_cycle;
+      tap_dr(20, '0, value);
+      status = value[19:0];
+      if (last_capture >= 0) span = tap_capture_cycle - last_capture;
+      lead = tap_capture_cycle - call;
+      last_capture = tap_capture_cycle;
+      if (status[0] === 1'b1) return;
+      if (tap_capture_cycle - start > BIST_DONE_LIMIT)
+        fail($sformatf("MBIST_STAT done reads %b %0d cycles after the Update-DR of run = 1, limit %0d", status[0],
+                       tap_capture_cycle - start, BIST_DONE_LIMIT));
+    end
+    fail($sformatf("MBIST_STAT done did not read 1 within %0d reads (last %h)", polls, status));
+  endtask
+
   task automatic bist_run_through_tap(output int cycles, input int poll_limit);
     logic [31:0] unused;
     logic [19:0] status;
@@ -996,7 +1060,7 @@ module cre_tb;
     start = tap_update_cycle;
     bist_requested = 1'b1;
     tap_load_ir(IR_MBIST_STAT);
-    tap_wait_done(1'b1, poll_limit, status);
+    bist_wait_done(start, poll_limit, status);
     bist_ready_low = 1'b1;
     cycles = int'(tap_capture_cycle - start);
     if (status[19:1] !== '0) fail($sformatf("MBIST fail bits %b", status[19:1]));
@@ -1278,21 +1342,21 @@ module cre_tb;
     repeat (3) @(posedge clk_reg);
     @(negedge clk_reg);
     rst_reg_n = 1'b1;
-    reg_addr = ADDR_ID;
-    reg_req = 1'b1;
     begin
-      int waited = 0;
-      do begin
-        @(negedge clk_reg);
-        if (++waited > REG_ACK_LIMIT) fail("no reg_ack for the read after the register reset");
-      end while (reg_ack !== 1'b1);
-      if (reg_rdata !== ID_VALUE) fail($sformatf("ID read after the register reset gives %h", reg_rdata));
-      reg_req = 1'b0;
-      waited = 0;
-      do begin
-        @(negedge clk_reg);
-        if (++waited > REG_ACK_LIMIT) fail("reg_ack did not fall after the read after the register reset");
-      end while (reg_ack !== 1'b0);
+      int after_release;
+      int settled;
+      reg_port_read(ADDR_ID, value, after_release);
+      if (value !== ID_VALUE) fail($sformatf("ID read after the register reset gives %h", value));
+
+      // The clk_reg side leaves reset at the second edge, so the request above is taken at the third edge,
+      // two edges later than on a settled port
+      step = "register reset release";
+      repeat (4) @(negedge clk_reg);
+      reg_port_read(ADDR_ID, value, settled);
+      if (value !== ID_VALUE) fail($sformatf("ID read on a settled register port gives %h", value));
+      if (after_release != settled + 2)
+        fail($sformatf("read raised at the release of rst_reg_n acknowledged %0d edges after its first, expected %0d",
+                       after_release, settled + 2));
     end
     reg_expect(ADDR_CONTROL, 32'h1, 32'h1, "CONTROL after the register reset");
 
@@ -1341,6 +1405,39 @@ module cre_tb;
 
   task automatic expect_abandoned(input int p, input string what);
     reg_expect(ADDR_STATUS, 32'hF1FD, {16'b0, stale_mask(p), 3'b000, pass_tag[p - 1], 4'b1000}, what);
+  endtask
+
+  // Antenna 2 alone sends window p while the others hold a newer one, and must be released
+  task automatic release_antenna_2(input int p, input logic [3:0] mask, input string what);
+    int target;
+    int waited;
+    target = words_taken[2] + WORDS;
+    feed_window(2, p, 0, WORDS - 1);
+    step = $sformatf("waiting for the release of antenna 2 with window %0d", p);
+    while (words_taken[2] < target) @(posedge clk_core);
+    waited = 0;
+    while (window_held[2]) begin
+      @(posedge clk_core);
+      if (++waited > 500) fail($sformatf("antenna 2 was not released with window %0d", p));
+    end
+    wait_core(4);
+    reg_expect(ADDR_STATUS, 32'hF1F8, {16'b0, mask, 3'b000, pass_tag[p], 4'b1000}, what);
+  endtask
+
+  // Releases after the last pass of the slots run, while antennas 0, 1 and 3 hold the window of the last pass
+  // and STATUS.abandoned is still set from the release ahead of it (tag of pass 2, antennas 0, 1 and 3). The
+  // same tag on antenna 2 must add it to the mask, another tag must replace both fields, and so must the first
+  // release after bit 3 is cleared.
+  task automatic late_releases();
+    step = "late releases";
+    for (int a = 0; a < 4; a++) if (a != 2) feed_window(a, 3, 0, WORDS - 1);
+    release_antenna_2(2, 4'b1111, "STATUS after a release with the same tag");
+    release_antenna_2(1, 4'b0100, "STATUS after a release with another tag");
+    reg_wr(ADDR_STATUS, 32'h8);
+    reg_expect(ADDR_STATUS, 32'hF008, 32'h0, "STATUS after clearing abandoned");
+    release_antenna_2(1, 4'b0100, "STATUS after the first release once abandoned is cleared");
+    reg_wr(ADDR_STATUS, 32'h8);
+    reg_expect(ADDR_STATUS, 32'hF008, 32'h0, "STATUS after clearing abandoned");
   endtask
 
   // Runs whose passes follow one another with no host action in between
@@ -1398,6 +1495,7 @@ module cre_tb;
     step = "abandoned windows";
     if (last_stale > 0) expect_abandoned(last_stale, "STATUS after the last stale windows");
     else reg_expect(ADDR_STATUS, 32'hF008, 32'h0, "STATUS.abandoned with every window used");
+    if (test_name == "slots") late_releases();
     check_tables(1'b0, 1'b1);
     for (int i = 0; i < truth_finger.size(); i++) begin
       int f;
