@@ -18,8 +18,8 @@ ci-model:
 # Function checks at both levels: lock, design description, every bench run, mutants
 ci-function: ci-function-cre_antenna ci-function-cre_top
 
-ci-function-%:
-	signoff run signoff/$*.toml --only $(CI_SIGNOFF_CHECKS) -j 4 --out $(CI_OUT)/function_$*
+ci-function-cre_antenna ci-function-cre_top:
+	signoff run signoff/$(@:ci-function-%=%).toml --only $(CI_SIGNOFF_CHECKS) -j 4 --out $(CI_OUT)/function_$(@:ci-function-%=%)
 
 # Constraints and taps on every level: the partition as CI placed it, the top as synthesized
 ci-early: $(BUILD)/cre_antenna/global_place.odb $(BUILD)/cre_top/synth/cre_top.v
