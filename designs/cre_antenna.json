@@ -67,7 +67,9 @@
   "model": "model/cre_model.py",
   "platform": "ihp-sg13g2",
   "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],
   "flow": {
     "config": "tools/synth.mk",

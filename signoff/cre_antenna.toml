@@ -1,10 +1,14 @@
 include = "signoff/cre_antenna.limits.toml"
 design = "designs/cre_antenna.json"
 
+# Layout runs may keep their databases under another build folder (-D build=PATH).
+[vars]
+build = "build"
+
 [files]
-synth = "build/cre_antenna/synth/cre_antenna.v"
-def = "build/cre_antenna/final.def"
-gds = "build/cre_antenna/final.gds"
+synth = "$build/cre_antenna/synth/cre_antenna.v"
+def = "$build/cre_antenna/final.def"
+gds = "$build/cre_antenna/final.gds"
 
 # Modes: one constraints file, which reads SIGNOFF_MODE
 [[mode]]
@@ -56,6 +60,13 @@ load_ff = 20
 # Window banks
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The top's tables, which the top's bench instantiates around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -2,13 +2,19 @@ include = "signoff/cre_top.limits.toml"
 design = "designs/cre_top.json"
 patience = 3
 
+# Layout runs may keep their databases under another build folder (-D build=PATH).
 [vars]
-antenna = "build/cre_antenna"
+build = "build"
 
 [files]
-synth = "build/cre_top/synth/cre_top.v"
-def = "build/cre_top/final.def"
-gds = "build/cre_top/final.gds"
+synth = "$build/cre_top/synth/cre_top.v"
+def = "$build/cre_top/final.def"
+gds = "$build/cre_top/final.gds"
+
+# Feed points on the outermost TopMetal2 straps, as the power grid step writes them
+[power]
+sources.VDD = [["TopMetal2", 1142.63, 86.34], ["TopMetal2", 3427.20, 86.34], ["TopMetal2", 5711.77, 86.34], ["TopMetal2", 1142.63, 1286.34], ["TopMetal2", 3427.20, 1286.34], ["TopMetal2", 5711.77, 1286.34]]
+sources.VSS = [["TopMetal2", 1142.63, 36.34], ["TopMetal2", 3427.20, 36.34], ["TopMetal2", 5711.77, 36.34], ["TopMetal2", 1142.63, 1236.34], ["TopMetal2", 3427.20, 1236.34], ["TopMetal2", 5711.77, 1236.34]]
 
 # Modes: one constraints file, which reads SIGNOFF_MODE
 [[mode]]
@@ -47,9 +53,10 @@ output_ns = [0.0, 3.255]
 # Partitions, hardened
 [[macro]]
 name = "cre_antenna"
-lef = "$antenna/abstract/cre_antenna.lef"
-gds = "$antenna/final.gds"
-lib = { slow = "$antenna/abstract/cre_antenna_slow.lib", typical = "$antenna/abstract/cre_antenna_typ.lib", fast = "$antenna/abstract/cre_antenna_fast.lib" }
+lef = "$build/cre_antenna/abstract/cre_antenna.lef"
+gds = "$build/cre_antenna/final.gds"
+lib = { slow = "$build/cre_antenna/abstract/cre_antenna_slow.lib", typical = "$build/cre_antenna/abstract/cre_antenna_typ.lib", fast = "$build/cre_antenna/abstract/cre_antenna_fast.lib" }
+report = "$build/signoff/cre_antenna/report.json"
 
 # Window banks inside the partitions, user table and finger tables
 [[macro]]
