@@ -1,6 +1,9 @@
 # Build of rohtang-cre. Tool commands come from tools/*.mk.
 
 LEVELS := cre_antenna cre_top
+# Stage that the final one starts from: the route, or an engineering change on it
+FINISH_FROM_cre_antenna := route
+FINISH_FROM_cre_top := eco
 BUILD := build
 PYTHON ?= python3
 export PDK_ROOT ?= /opt/pdk
@@ -12,7 +15,7 @@ CI_TARGETS :=
 include $(wildcard tools/*.mk)
 include .ci/ci.mk
 
-.PHONY: all ci vectors bench ci-place clean clean-all picture FORCE
+.PHONY: all ci vectors bench ci-place clean clean-all picture scan-report handoff FORCE
 .DELETE_ON_ERROR:
 
 all: place-cre_top
@@ -32,9 +35,11 @@ SCAN_SCRIPTS := $(sort $(wildcard flow/scan/*.tcl))
 BLOCK_LIBS := $(foreach corner,slow fast typ,$(BUILD)/cre_antenna/abstract/cre_antenna_$(corner).lib)
 BLOCK_VIEWS := $(BUILD)/cre_antenna/abstract/cre_antenna.lef $(BLOCK_LIBS) $(BUILD)/cre_antenna/scan_chains.rpt
 VIEWS_cre_top := $(BLOCK_VIEWS)
+GDS_BLOCKS_cre_top := $(BUILD)/cre_antenna/final.gds
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) check-$(1) early-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) check-$(1) early-$(1) clock-$(1) groute-$(1) \
+  route-$(1) eco-$(1) finish-$(1) gds-$(1) signoff-$(1)
 
 # The netlist's own rule stands in the synthesis make include.
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
@@ -64,6 +69,53 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sum
 $(BUILD)/$(1)/global_place.odb: $(BUILD)/$(1)/place.sum
 	$$(call layout,$(1),flow/$(1)/place.tcl,global_place,PLACE_STOP=global)
 
+clock-$(1): $(BUILD)/$(1)/clock.odb
+eco-$(1): $(BUILD)/$(1)/eco.odb
+groute-$(1): $(BUILD)/$(1)/groute.odb
+route-$(1): $(BUILD)/$(1)/route.odb
+finish-$(1): $(BUILD)/$(1)/final.odb
+gds-$(1): $(BUILD)/$(1)/final.gds
+
+$(BUILD)/$(1)/clock.sum: $(BUILD)/$(1)/place.odb FORCE
+	$$(call content_sum,$$(filter-out FORCE,$$^) constraints/$(1).sdc $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/clock.tcl)
+
+$(BUILD)/$(1)/clock.odb: $(BUILD)/$(1)/clock.sum
+	$$(call layout,$(1),flow/$(1)/clock.tcl,clock)
+
+$(BUILD)/$(1)/groute.sum: $(BUILD)/$(1)/clock.odb FORCE
+	$$(call content_sum,$$(filter-out FORCE,$$^) constraints/$(1).sdc $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/groute.tcl)
+
+$(BUILD)/$(1)/groute.odb: $(BUILD)/$(1)/groute.sum
+	$$(call layout,$(1),flow/$(1)/groute.tcl,groute)
+
+$(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/groute.odb FORCE
+	$$(call content_sum,$$(filter-out FORCE,$$^) constraints/$(1).sdc $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/route.tcl)
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sum
+	$$(call layout,$(1),flow/$(1)/route.tcl,route)
+
+$(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route.odb FORCE
+	$$(call content_sum,$$(filter-out FORCE,$$^) constraints/$(1).sdc $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/eco.tcl)
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sum
+	$$(call layout,$(1),flow/$(1)/eco.tcl,eco)
+
+# The final stage starts from the last change on the routed database, where a level has one.
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/$$(FINISH_FROM_$(1)).odb FORCE
+	$$(call content_sum,$$(filter-out FORCE,$$^) constraints/$(1).sdc $$(FLOW_LIB) flow/$(1)/setup.tcl)
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum
+	$$(call layout,$(1),flow/lib/finish.tcl,finish,FINISH_FROM=$$(FINISH_FROM_$(1)))
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb ;
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def scripts/def2gds.py $$(GDS_BLOCKS_$(1))
+	$$(call stream,$(1))
+
+# Whole sign-off of the level
+signoff-$(1):
+	signoff run signoff/$(1).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(1)
+
 check-$(1): $(BUILD)/$(1)/place.odb
 	$(PYTHON) scripts/check_floorplan.py $(1) $(BUILD)/$(1)/place.def
 
@@ -73,15 +125,48 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Views of the placed partition for the top, one corner a session
-$(BUILD)/cre_antenna/views.sum: $(BUILD)/cre_antenna/place.odb FORCE
-	$(call content_sum,$(filter-out FORCE,$^) $(FLOW_LIB) flow/cre_antenna/setup.tcl constraints/cre_antenna.sdc)
+# Views of the routed partition for the top, one corner a session
+$(BUILD)/cre_antenna/views.sum: $(BUILD)/cre_antenna/final.odb FORCE
+	$(call content_sum,$(filter-out FORCE,$^) $(wildcard $(BUILD)/cre_antenna/final_*.spef) $(FLOW_LIB) \
+	  flow/cre_antenna/setup.tcl constraints/cre_antenna.sdc)
 
 $(BUILD)/cre_antenna/abstract/cre_antenna.lef: $(BUILD)/cre_antenna/views.sum
-	$(foreach corner,slow fast typ,$(call layout,cre_antenna,flow/lib/views.tcl,views_$(corner),VIEW_CORNER=$(corner)) && ) true
+	$(foreach corner,slow fast typ,$(call layout,cre_antenna,flow/lib/views.tcl,views_$(corner),VIEW_CORNER=$(corner) VIEW_STAGE=final) && ) true
 
 $(BLOCK_LIBS): $(BUILD)/cre_antenna/abstract/cre_antenna.lef ;
 $(BUILD)/cre_antenna/scan_chains.rpt: $(BUILD)/cre_antenna/place.odb ;
+
+# Scan chains and lockup latches of both levels, from the final netlists
+scan-report: $(BUILD)/scan_report.rst
+
+$(BUILD)/scan_report.rst: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v) scripts/scan_report.py
+	$(PYTHON) scripts/scan_report.py --partition $(BUILD)/cre_antenna/final.v --top $(BUILD)/cre_top/final.v -o $@
+
+# Hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/done)
+
+HANDOFF_LIBS_cre_antenna := $(BLOCK_LIBS)
+
+# $(1): the level
+define handoff_rules
+$(HANDOFF)/$(1)/done: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/abstract/$(1).lef \
+  $$(HANDOFF_LIBS_$(1)) constraints/$(1).sdc
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final.gds $$(@D)/$(1).gds
+	cp $(BUILD)/$(1)/final.v $$(@D)/$(1).v
+	cp $(BUILD)/$(1)/abstract/$(1).lef $$(@D)/$(1).lef
+	$$(foreach corner,slow typ fast,cp $(BUILD)/$(1)/final_$$(corner).spef $$(@D)/$(1)_$$(corner).spef && ) true
+	$$(foreach lib,$$(HANDOFF_LIBS_$(1)),cp $$(lib) $$(@D)/ && ) true
+	cp constraints/$(1).sdc $$(@D)/$(1).sdc
+	cp $(BUILD)/$(1)/final.sdc $$(@D)/$(1)_routed_func.sdc
+	touch $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+$(BUILD)/cre_top/abstract/cre_top.lef: $(BUILD)/cre_top/final.odb ;
 
 # CI: the partition through global placement, then the floorplan and scan checks
 ci-place: $(BUILD)/cre_antenna/global_place.odb
@@ -101,7 +186,8 @@ bench:
 	$(if $(run_bench),$(call run_bench),@echo "bench: no recipe in tools/*.mk" >&2; exit 1)
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,*.odb *.def *.v *.log *.sum *.sum.new *.metrics *.rpt *.toml abstract))
+	rm -rf $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,*.odb *.def *.v *.log *.sum *.sum.new *.metrics *.rpt *.toml \
+	  *.spef *.sdc *.gds abstract)) $(BUILD)/handoff $(BUILD)/scan_report.rst
 
 clean-all: clean
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth)

@@ -66,7 +66,60 @@ after the scan swap, where 30,000 cells had been allowed for. The run time of th
 timing views. The top's placement is not repeatable to the picosecond: two runs of the same inputs gave
 +1.17 and +0.99 ns.
 
-Not yet done or checked: clock tree, routing, hold repair, extracted parasitics and every sign-off check but the
-early one. ``signoff run --early`` on the placed DEFs of runs 9 and 10 passed lock, sdc, constrained and
-exceptions at both levels (SIGNOFF PARTIAL). The global router still reports local hot spots of up to 110%
-(partition, at the foot of the north gap) and 120% (top, beside the table strips), which it cleared.
+Routed runs
+-----------
+
+From run 11 on, each level goes on through the clock tree, global route with repair and antenna diodes,
+detailed route, an engineering change where sign-off asked for one, fill and the GDS merge (``make
+gds-LEVEL``), and the partition's abstract and timing views come from its routed database. Setup and hold
+are now the flow's own reading on extracted wires (nominal rules) at the slow and fast corners, hold after
+repair. Overflow counts the global router's gcell edges over the capacity that its layer adjustments leave,
+all of which still had free tracks; the DRC count is the detailed router's at the end, and area is the
+standard-cell area without fill. Sign-off's own figures for the runs that decided something are in their
+records: ``cre_antenna_route.rst``, ``cre_top_route.rst`` and ``signoff_runs.rst``.
+
+===  =======  ================================  ========  ========  =========  ========  ===  ==========
+Run  Commit   Level, stage reached              WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)
+===  =======  ================================  ========  ========  =========  ========  ===  ==========
+11   640916a  cre_antenna, route                +0.567    0.000     +0.060     69        0    258,360
+12   640916a  cre_antenna, GDS                  +0.425    0.000     +0.076     not kept  0    258,017
+13   952da67  cre_antenna, GDS and views        +0.547    0.000     +0.071     734       0    259,643
+14   952da67  cre_top, route                    +0.097    0.000     +0.073     659       0    362,550
+15   543c65d  cre_top, route                    +0.514    0.000     +0.073     659       0    362,909
+16   543c65d  cre_top, GDS                      +0.394    0.000     +0.073     1,877     0    364,751
+17   543c65d  cre_top, change and GDS           +0.389    0.000     +0.056     1,877     0    364,965
+18   543c65d  cre_top, change and GDS           +0.849    0.000     +0.073     616       0    364,092
+19   543c65d  cre_top, change and GDS           +1.041    0.000     +0.073     616       0    364,252
+20   eb45fd9  cre_top, change and GDS           +1.041    0.000     +0.073     616       0    364,252
+===  =======  ================================  ========  ========  =========  ========  ===  ==========
+
+Run 11 put the partition at 50.7% utilization, below the plan's 53%, so the outline now leaves 12% for the
+tree and the repairs, and run 12 reached 52.6%. Sign-off then found 67 ports without a buffer and a removal
+miss of 22 ps on the reset in the scan modes, which port buffers cured in run 13 (52.9%). The partition's
+views, abstract and GDS of run 13 are what the top reads from run 14 on.
+
+At the top, run 14 lost 0.7 ns from global route to the extracted wires, which repair on the routed wires
+won back (run 15). Run 15 failed hold by 0.94 ns in the scan modes, between ``clk_reg`` and ``clk_core``,
+whose trees differed by 1.3 ns; delay cells at ``clk_reg``'s root balance them from run 16. An
+engineering change on the routed database mended two repeaters over their capacitance limit (run 17), and
+from run 18 the table strips are clocked ahead of their capture flops, as the plan asks. In run 19 the
+change repairs on the extracted wires, in rounds, and sign-off's slack, electrical and clocks checks pass.
+Run 20 differs only in the names of four scan output buffers, whose brackets the SPEF reader could not
+match (``signoff_runs.rst``).
+
+========================  ==================  ==========================
+Figure (runs 13 and 20)   cre_antenna         cre_top
+========================  ==================  ==========================
+Core (um)                 1,649.28 x 661.50   6,833.28 x 1,277.64
+Utilization, routed       52.9%               9.3%
+Standard cells (no fill)  13,990              21,838
+Clock buffers             405                 607, and 2 delay cells
+Antenna diodes            1                   794, 786 at the partitions
+Scan chains               4 of 583            16 of 772 to 773
+Lockup latches            0                   36
+Run time, all stages      1 min 31 s          2 min 51 s
+========================  ==================  ==========================
+
+The run times are for four threads, from the synthesized netlist to the GDS, the partition's with its
+views. Runs repeat exactly at a fixed thread count: the partition built again from scratch in another
+folder gave the same DEF, GDS, abstract and timing views, byte for byte.

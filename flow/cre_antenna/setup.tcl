@@ -14,10 +14,12 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Floorplan
 # Utilization: cells over the core less the macros, 53% within a point once the tree and
-# repairs have added their share (util_growth), which the outline leaves room for.
+# repairs have added their share (util_growth), which the outline leaves room for. The
+# first routed pass grew the cells by 11.4% from the scan netlist, so the outline is
+# frozen at 12%.
 set util_target 0.53
 set util_tolerance 0.01
-set util_growth 1.15
+set util_growth 1.12
 set site CoreSite
 # Core margins are whole sites across and whole rows up
 set core_margin_x 10.56
@@ -76,3 +78,20 @@ set port_buffer_master sg13g2_buf_2
 # Placement
 set place_density 0.62
 set threads [flow_env LAYOUT_THREADS 4]
+
+# Clock tree and repair
+set cts_cluster_size 8
+set clock_fanout_limit 8
+set cts_max_skew 0.15
+set macro_clock_lead 0.0
+set setup_margin 0.05
+set hold_margin 0.05
+set macro_hold_margin 0.1
+
+# Routing: capacity kept back per layer, as {layer share}
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set route_time_limit 3600
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set eco_design_margin 20

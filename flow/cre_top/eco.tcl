@@ -1,5 +1,24 @@
-# Engineering changes on the routed database: not written yet.
-# It will take the routed database with the extracted parasitics, make the edits or a
-# timing repair, legalize with the unchanged cells locked, reroute the touched nets
-# incrementally and save eco.odb beside the route.
-error "the change step is not written yet"
+source [file join [file dirname [info script]] ../lib/common.tcl]
+source [file join [file dirname [info script]] setup.tcl]
+set_thread_count $threads
+flow_load_routed_stage route
+set_routing_layers -signal [join $signal_layers -]
+
+# Sign-off found a few buffers over their capacitance limit on its slow corner, which
+# reads 12% more capacitance than the nominal rules. Limits are kept with a wider margin
+# here, on the routed wires.
+# Rerouting a repaired net can lead another round the strips, so rounds go on while the
+# extracted wires show violators.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  flow_eco_repair $eco_design_margin
+  flow_extract_for_timing
+  set violators [flow_limit_violators]
+  puts "eco: round $round leaves [llength $violators] pins over their limits: [lrange $violators 0 5]"
+  if {[llength $violators] == 0} { break }
+}
+
+# Saved ahead of the extraction, which drops the router's patches
+flow_save_stage eco
+flow_extract_for_timing
+flow_report_timing eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $build_dir eco.electrical.rpt]

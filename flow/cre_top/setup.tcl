@@ -78,6 +78,7 @@ set scan_map {
 set scan_keep_out {}
 set scan_pair_patterns {*sync*}
 set lockup_master sg13g2_dllrq_1
+set scan_select_master sg13g2_mux2_1
 set scan_band_height 60.0
 set scan_order columns
 set scan_domain_order {clk_core clk_reg}
@@ -88,3 +89,31 @@ set port_buffer_master sg13g2_buf_2
 # Placement
 set place_density 0.55
 set threads [flow_env LAYOUT_THREADS 4]
+
+# Clock tree and repair
+set cts_cluster_size 8
+set clock_fanout_limit 8
+set cts_max_skew 0.2
+# The table strips came out 50 to 90 ps after the registers' mean once routed, so their
+# clock pins go up the tree wherever they are not 0.15 ns ahead at the clock step.
+set macro_clock_lead 0.15
+set setup_margin 0.05
+set hold_margin 0.05
+set macro_hold_margin 0.1
+set clock_delay_cell sg13g2_dlygate4sd3_1
+# Clock pairs, as {from to}, whose crossings are held in the scan modes
+set hold_joined_clocks {clk_reg clk_core clk_core clk_reg}
+# Slew and capacitance limits are kept with a margin, since sign-off reads the slow
+# corner with 12% more capacitance than the kit's nominal rules.
+set design_margin 15
+set eco_design_margin 35
+set eco_rounds 3
+
+# Routing: capacity kept back per layer, as {layer share}. Signals cross the partitions
+# on TopMetal1 only, between the partitions' own straps, which their abstracts keep.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set route_time_limit 3600
+set routed_setup_margin 0.2
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

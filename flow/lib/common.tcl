@@ -136,7 +136,7 @@ proc flow_std_cell_area {{swap {}}} {
   set db [ord::get_db]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isCore]} { continue }
+    if {![$master isCore] || [flow_is_fill $master]} { continue }
     if {[dict exists $swap [$master getName]]} {
       set master [$db findMaster [dict get $swap [$master getName]]]
     }
@@ -187,10 +187,7 @@ proc flow_report_timing {stage} {
   set tns [sta::total_negative_slack -max -corner slow]
   set hold [sta::worst_slack -min -corner fast]
   set file [open [file join $::build_dir $stage.metrics] w]
-  set cells 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isCore]} { incr cells }
-  }
+  set cells [flow_count_core_cells]
   puts $file "wns_ns [format %.3f $wns]"
   puts $file "tns_ns [format %.3f $tns]"
   puts $file "hold_ns [format %.3f $hold]"
@@ -266,6 +263,10 @@ proc flow_place_finish {} {
     return
   }
 
+  # Every switching port meets a buffer first. buffer_ports leaves out the inputs under
+  # case analysis (the scan controls), which get theirs one by one.
+  buffer_ports -inputs -outputs -buffer_cell $::port_buffer_master
+  flow_buffer_held_inputs $::port_buffer_master
   repair_design
   detailed_placement
   estimate_parasitics -placement
@@ -280,4 +281,285 @@ proc flow_place_finish {} {
   # Routability estimate; the log's final congestion report gives the overflow.
   global_route -verbose -allow_congestion
   flow_save_stage place
+}
+
+# Constraints again once the tree stands, so that the port budgets count from the
+# registers' mean clock arrival, as sign-off reads them.
+proc flow_read_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
+  set_dont_use $::dont_use
+}
+
+proc flow_load_routed_stage {stage} {
+  flow_load_stage $stage
+  flow_read_constraints_after_tree
+}
+
+# Clock arrival at each macro clock pin against the mean of the rising-edge registers,
+# per corner, for the clock stage's report
+proc flow_report_clock_arrivals {stage masters} {
+  set file [open [file join $::build_dir $stage.clock.rpt] w]
+  foreach corner {slow fast} {
+    set sum 0.0
+    set count 0
+    set low 1e9
+    set high -1e9
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      set inst [$pin instance]
+      if {[get_property $inst is_macro]} { continue }
+      set at [flow_pin_arrival $pin $corner]
+      if {$at eq ""} { continue }
+      set sum [expr {$sum + $at}]
+      incr count
+      set low [expr {min($low, $at)}]
+      set high [expr {max($high, $at)}]
+    }
+    if {$count == 0} { continue }
+    set mean [expr {$sum / $count}]
+    puts $file "$corner registers $count mean [format %.3f $mean] min [format %.3f $low] max [format %.3f $high]"
+    puts "clock: $corner registers $count mean [format %.3f $mean] min [format %.3f $low] max [format %.3f $high] ns"
+    foreach name [flow_macro_clock_pins $masters] {
+      set at [flow_pin_arrival [get_pins $name] $corner]
+      if {$at eq ""} { continue }
+      puts $file "$corner $name [format %.3f $at] ([format %+.3f [expr {$at - $mean}]])"
+    }
+  }
+  close $file
+}
+
+proc flow_pin_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  if {[regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# Clock pins of the macros of the given masters, by full name
+proc flow_macro_clock_pins {masters} {
+  set names {}
+  foreach inst [flow_macros $masters] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL"} { continue }
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne "" && [sta::is_clock $pin]} { lappend names [get_full_name $pin] }
+    }
+  }
+  return $names
+}
+
+# Global route with the level's capacity adjustments. A route that ends with overflow
+# stops the run: its congestion report and map are kept for a look first.
+proc flow_global_route {stage} {
+  set_routing_layers -signal [join $::signal_layers -]
+  foreach {layer share} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+  }
+  set report [file join $::build_dir $stage.congestion.rpt]
+  if {[catch {global_route -congestion_report_file $report -verbose} message]} {
+    puts "global route: $message"
+    write_db [file join $::build_dir $stage.failed.odb]
+    error "global route did not converge; see $report"
+  }
+}
+
+# Setup, then hold with the wider margin into the macros' clock pins, in this session only
+proc flow_repair_timing {macro_masters} {
+  repair_timing -setup -setup_margin $::setup_margin
+  set pins [flow_macro_clock_pins $macro_masters]
+  if {[llength $pins]} {
+    set_clock_uncertainty -hold [expr {0.05 + $::macro_hold_margin - $::hold_margin}] [get_pins $pins]
+  }
+  # Clocks that are asynchronous in function run as one in the scan modes, where their
+  # crossings have a hold check; their exceptions are lifted for the hold repair.
+  if {[info exists ::hold_joined_clocks]} {
+    foreach {from to} $::hold_joined_clocks {
+      unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+  }
+  repair_timing -hold -hold_margin $::hold_margin
+  if {[llength $pins]} { unset_clock_uncertainty -hold [get_pins $pins] }
+  if {[info exists ::hold_joined_clocks]} { read_sdc $::sdc_file }
+}
+
+# Standard cells without fill and decap
+proc flow_count_core_cells {} {
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isCore] && ![flow_is_fill [$inst getMaster]]} { incr cells }
+  }
+  return $cells
+}
+
+proc flow_is_fill {master} {
+  set name [$master getName]
+  return [expr {[string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]}]
+}
+
+# The blocks' abstracts carry no antenna values, so the router can't see what a wire
+# across a block's edge does to the gates at its far end. A diode cell goes beside each
+# block input and beside each gate that a block output drives.
+proc flow_block_antennas {blocks diode_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $diode_master]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $blocks} { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
+      if {[$iterm isInputSignal]} {
+        set places [list $iterm]
+      } elseif {[$iterm isOutputSignal]} {
+        set places {}
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && [[[$load getInst] getMaster] isCore]} { lappend places $load }
+        }
+      } else {
+        continue
+      }
+      foreach place $places {
+        lassign [$place getAvgXY] found x y
+        if {!$found} { continue }
+        set diode [odb::dbInst_create $block $master "block_antenna_$count"]
+        [$diode findITerm A] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr count
+      }
+    }
+  }
+  puts "antennas: $count diode cells beside the blocks' pins and the gates they drive"
+  return $count
+}
+
+proc flow_buffer_held_inputs {master} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} { continue }
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    set direct 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] || [llength [$net getITerms]] > 1} { set direct 1 }
+    }
+    if {$direct} {
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell $master -buffer_name [$bterm getName]_port
+    }
+  }
+}
+
+# Mean clock arrival of a clock's rising-edge registers, by the flow's pin arrival
+proc flow_mean_clock_arrival {clock corner} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} { continue }
+    set at [flow_pin_arrival $pin $corner]
+    if {$at eq ""} { continue }
+    set sum [expr {$sum + $at}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# Delay cells at the root of a clock's tree until its registers are clocked with those of
+# the reference clock, within half a delay cell at the slow corner
+proc flow_balance_clock {clock reference cell} {
+  set port_net [[[ord::get_db_block] findBTerm [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]] getNet]
+  for {set step 0} {$step < 16} {incr step} {
+    estimate_parasitics -placement
+    set own [flow_mean_clock_arrival $clock slow]
+    set target [flow_mean_clock_arrival $reference slow]
+    puts "clock: $clock at [format %.3f $own] ns, $reference at [format %.3f $target] ns (slow)"
+    if {$target - $own < 0.25} { break }
+    insert_buffer -net [get_nets [$port_net getName]] -buffer_cell $cell -buffer_name ${clock}_balance
+  }
+  foreach corner {slow fast} {
+    puts "clock: $corner $clock [format %.3f [flow_mean_clock_arrival $clock $corner]] ns, $reference [format %.3f [flow_mean_clock_arrival $reference $corner]] ns"
+  }
+}
+
+# Repair on a routed database: only new and resized cells move, and only their nets are
+# routed again.
+proc flow_eco_repair {margin} {
+  set block [ord::get_db_block]
+  flow_extract_for_timing
+
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+  # The repair reads the extracted wires only while no incremental global route is open.
+  repair_design -slew_margin $margin -cap_margin $margin
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    } else {
+      lappend changed $inst
+    }
+  }
+  puts "eco: [llength $changed] new or resized cells"
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq "PLACED"} { $inst setPlacementStatus PLACED }
+  }
+
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: [dict size $nets] nets routed again"
+  # New guides for every net; the detailed router keeps the sound wires that stand.
+  flow_global_route eco
+  detailed_route -output_drc [file join $::build_dir eco.drc.rpt] \
+    -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers end]
+  check_antennas -report_file [file join $::build_dir eco.antenna.rpt]
+}
+
+# Slew and capacitance violators on the wires as they stand, macro pins aside
+proc flow_limit_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set pins {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} { continue }
+    set pin [lindex $line 0]
+    set inst [[ord::get_db_block] findInst [file dirname $pin]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} { continue }
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+# Extraction for the timer. The router's make include may name a command that hands the
+# wires to the timer at once; otherwise they go through a SPEF file.
+proc flow_extract_for_timing {} {
+  set rules $::kit(flow_platform)/IHP_rcx_patterns.rules
+  set command [flow_env LAYOUT_EXTRACT ""]
+  if {$command ne ""} {
+    {*}$command -ext_model_file $rules
+    return
+  }
+  extract_parasitics -ext_model_file $rules
+  set spef [file join $::build_dir timing.spef]
+  write_spef $spef
+  read_spef $spef
 }

@@ -19,9 +19,16 @@ foreach line [split [read $in] \n] {
 }
 close $in
 close $out
+# A routed block is timed on its extracted wires, through its built tree
+if {$stage eq "final"} { set ::clock_tree_built 1 }
 read_sdc [file join $out_dir views.sdc]
 source $kit(flow_platform)/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  set_propagated_clock [all_clocks]
+  read_spef [file join $build_dir final_$corner.spef]
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design [file join $out_dir ${design}_$corner.lib]
 if {$corner eq "slow"} {

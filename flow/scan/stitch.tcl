@@ -92,16 +92,60 @@ set ordered [lsort -index 0 $ordered]
 set ordered [lmap item $ordered {lindex $item 3}]
 
 # Split into pieces of even length. Where the level holds blocks, chain n is a first piece
-# of this level's flops, block chain n and a second piece, so that it ends on a flop.
+# of this level's flops, block chain n and a second piece. Every piece starts and ends on
+# the main clock (the one with most flops), so that each chain starts at its scan input
+# and ends at its scan output on that clock. The flops of other clocks go as groups of
+# at most half a piece into the middle of the first pieces, chain 0 first.
 set pieces [expr {[llength $segments] ? 2 * $scan_chains : $scan_chains}]
+set per_domain [dict create]
+foreach member $ordered { dict incr per_domain [lindex $member 2] [lindex $member 5] }
+set main_domain [lindex [lsort -stride 2 -index 1 -integer -decreasing $per_domain] 0]
+set main_members {}
+set other_members {}
 set total 0
-foreach member $ordered { incr total [lindex $member 5] }
-set parts [lrepeat $pieces {}]
-set done 0
 foreach member $ordered {
-  set part [expr {min($pieces - 1, int(double($done) * $pieces / $total))}]
-  lset parts $part [concat [lindex $parts $part] [list $member]]
-  incr done [lindex $member 5]
+  if {[lindex $member 2] eq $main_domain} { lappend main_members $member } else { lappend other_members $member }
+  incr total [lindex $member 5]
+}
+dict for {domain count} $per_domain { puts "scan: $count flops on $domain" }
+
+set group_limit [expr {max(1, int($total / $pieces / 2))}]
+set groups {}
+set group {}
+set group_length 0
+foreach member $other_members {
+  if {$group_length + [lindex $member 5] > $group_limit && [llength $group]} {
+    lappend groups $group
+    set group {}
+    set group_length 0
+  }
+  lappend group $member
+  incr group_length [lindex $member 5]
+}
+if {[llength $group]} { lappend groups $group }
+set first_step [expr {[llength $segments] ? 2 : 1}]
+if {[llength $groups] * $first_step > $pieces} { error "scan: [llength $groups] groups of other clocks for $pieces pieces" }
+
+set parts {}
+set done 0
+set next 0
+for {set part 0} {$part < $pieces} {incr part} {
+  set inserted {}
+  if {$part % $first_step == 0 && $part / $first_step < [llength $groups]} {
+    set inserted [lindex $groups [expr {$part / $first_step}]]
+  }
+  foreach member $inserted { incr done [lindex $member 5] }
+  set boundary [expr {$part == $pieces - 1 ? $total : round(double($part + 1) * $total / $pieces)}]
+  set taken {}
+  while {$next < [llength $main_members] && ($done < $boundary || [llength $taken] < 2)} {
+    set member [lindex $main_members $next]
+    lappend taken $member
+    incr done [lindex $member 5]
+    incr next
+  }
+  if {[llength $taken] < 2} { error "scan: piece $part has too few flops on $main_domain" }
+  set half [expr {[llength $taken] / 2}]
+  lappend parts [concat [lrange $taken 0 [expr {$half - 1}]] $inserted [lrange $taken $half end]]
 }
 set chains {}
 for {set index 0} {$index < $scan_chains} {incr index} {
@@ -146,6 +190,19 @@ proc scan_lockup {name data clock x y} {
   return $out
 }
 
+# A multiplexer that passes the chain while scan_en is high and the kept net otherwise
+proc scan_select {name kept chain x y} {
+  set mux [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::scan_select_master] $name]
+  [$mux findITerm A0] connect $kept
+  [$mux findITerm A1] connect $chain
+  [$mux findITerm S] connect [scan_port_net $::scan_enable_port]
+  set out [scan_new_net "${name}_x"]
+  [$mux findITerm X] connect $out
+  $mux setLocation $x $y
+  $mux setPlacementStatus PLACED
+  return $out
+}
+
 # The scan output port is driven by a constant until now: a buffer takes the chain's end.
 proc scan_drive_port {port data} {
   set block [ord::get_db_block]
@@ -170,7 +227,9 @@ proc scan_drive_port {port data} {
   }
   set pin [lindex [[$block findBTerm $port] getBPins] 0]
   set box [$pin getBBox]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer_master] "${port}_scan_buffer"]
+  # Brackets in an instance name don't survive every netlist and SPEF reader.
+  set name "[string map {[ _ ] {}} $port]_scan_buffer"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer_master] $name]
   [$buffer findITerm A] connect $data
   [$buffer findITerm X] connect $net
   $buffer setLocation [$box xMin] [$box yMin]
@@ -200,8 +259,14 @@ foreach chain $chains {
         set data [scan_q_net $inst]
       }
     } else {
+      # The block's scan input keeps its synthesized net outside shift, so that the function
+      # with scan_en low stays that of the netlist; scan_en selects the chain.
       set pin [$insts findITerm $in]
-      if {[$pin getNet] ne "NULL"} { $pin disconnect }
+      set kept [$pin getNet]
+      if {$kept ne "NULL"} {
+        $pin disconnect
+        set data [scan_select "[$insts getName]_[regsub -all {[][]} $in _]select" $kept $data $x $y]
+      }
       $pin connect $data
       set pin [$insts findITerm $out]
       if {[$pin getNet] ne "NULL"} { $pin disconnect }

@@ -1,0 +1,99 @@
+Whole sign-off runs
+===================
+
+Each level's layout is judged by the whole ``signoff run`` (``make signoff-LEVEL``), the partition first,
+since the top's levels check needs the partition's own verdict on the same GDS and RTL. The partition runs
+read the layout of run 13, the top runs that of run 19.
+
+Partition
+---------
+
+The first whole run passed every layout, timing and deck check, with drc taking 22 of its 22 minutes:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1337 s
+    PASS  lvs          10 of 10 items passed, 440 s
+    PASS  slack        84 of 84 items passed, 99 s
+    ERROR power        0 of 1 items passed, 99 s
+          error run: the bench does not build: %Error-MODMISSING: rtl/cre_sram.sv:61:5: Cannot find file
+          containing module: 'RM_IHPSG13_1P_256x64_c2_bm_bist'
+
+The partition is tested in place by the top's bench, which also instantiates the top's two table macros,
+and the partition's configuration named only its own bank. With the tables named there too, the second
+run built the bench, and bench, coverage, gate simulation, power (21.6 mW) and drop passed. Two checks
+still failed, neither on the layout:
+
+::
+
+    FAIL  design       fail macros: 2 macros of the RTL are missing from "macros":
+                       RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist
+    FAIL  mutants      fail all: 80 % (at least 85), 24 of 30 caught
+
+The design description lists the macros of the partition's own RTL, while the check counts those of the
+bench's RTL as well. Both are listed in the pending file with their reasons; the third run, with a later
+bench (25 of 30 mutants caught), reads them as open.
+
+======================  ===========  ===========  ===========
+Check                   Run 1        Run 2        Run 3
+======================  ===========  ===========  ===========
+Layout and decks        pass         pass         pass
+Timing                  pass         pass         pass
+bench, coverage         error        pass         pass
+gatesim, power, ir      error        pass         pass
+design                  pass         fail         open
+mutants                 error        fail (80%)   open (83%)
+record                  error        written      pass
+Verdict                 FAIL         FAIL         OPEN
+======================  ===========  ===========  ===========
+
+The third run ends ``SIGNOFF OPEN cre_antenna (not signed off): 27 passed; open: design, mutants``, in 20
+minutes, of which drc took most. Sign-off's figures of the partition: setup slack +0.520 ns, hold slack
++0.046 ns, 259,642 um2 of cells, 1.21 m of signal wire, 21.6 mW on the workload.
+
+Top
+---
+
+The first whole run of the top (layout of run 19) passed crossings with the new chain order, and structure,
+placement, antenna, grid, bench, gate simulation, coverage, slack, electrical, clocks, the constraint
+checks and routing. Parasitics, power and drop failed on four nets of the scan outputs:
+
+::
+
+    FAIL  parasitics   fail slow_1p08V_125C: 8 of 21896 loaded nets have no or partial parasitics
+                       (unrouted or open?): net2913, net2957, net3021, net4972, net5595 and 3 more
+    ERROR power        error run: the parasitics do not fit the layout (instance
+                       scan_out\[12\]_scan_buffer:A not found)
+
+The nets were routed and the routing check found no open. The buffers that the scan stitch puts ahead of
+four scan outputs were named after the port, brackets and all (``scan_out[12]_scan_buffer``), which the
+SPEF reader does not match with the netlist's escaped name. They are now named without brackets
+(``scan_out_12_scan_buffer``). The run was stopped there, ahead of drc, and run again on run 20's layout.
+
+The second run passed 24 checks, parasitics, power (5 of 5) and drop among them, and failed three:
+
+::
+
+    FAIL  equiv    fail macros: 16 of 1310 macro inputs differ from the synthesised netlist:
+                   u_ant3/scan_in[0], u_ant3/scan_in[1], ...
+    FAIL  rtl      fail registers: 35 of 2889 registers' next states differ from the RTL:
+                   u_scheduler.ev_pass_done, u_scheduler.pass[0], ...
+    ERROR lvs      error inside/cre_antenna: nothing shows that this macro is clean: give its SPICE as
+                   netlist, or give its gds and sign that off first
+
+* The RTL connects each partition's scan inputs straight to the top's scan inputs, and the layout had
+  rewired them to the chains, so the function with ``scan_en`` low changed at 16 partition pins. Each
+  partition scan input now takes the chain through a multiplexer on ``scan_en`` and keeps its
+  synthesized net otherwise (runs 21 and 22). In run 21 the table clocks that the tree step pulls up
+  had put ten loads on one clock buffer, so a pin now goes up only to a net with room under the fanout
+  limit of 8, and the change stage keeps 35% of the slew and capacitance limits in hand. Run 22 passes
+  equiv, structure, crossings, electrical, slack and clocks.
+* The tap update was rebuilt in the RTL after the top's netlist had been synthesized, so the netlist no
+  longer matched it (152 registers of the RTL without a partner). The top is synthesized again from the
+  committed RTL for run 23.
+* The partition's runs had been given the build folder by its absolute path, outside the project, so their
+  reports record no GDS that the top's run could match. The partition is signed off again with the build
+  folder named inside the project.
+
+The second run was stopped during drc, to leave the cores to those runs; its drc and levels results are not
+known.
