@@ -91,6 +91,12 @@ Run  Commit   Level, stage reached              WNS (ns)  TNS (ns)  Hold (ns)  O
 18   543c65d  cre_top, change and GDS           +0.849    0.000     +0.073     616       0    364,092
 19   543c65d  cre_top, change and GDS           +1.041    0.000     +0.073     616       0    364,252
 20   eb45fd9  cre_top, change and GDS           +1.041    0.000     +0.073     616       0    364,252
+21   44baa77  cre_top, change and GDS           +0.442    0.000     +0.073     not kept  0    361,127
+22   44baa77  cre_top, change and GDS           +0.517    0.000     +0.073     not kept  0    362,203
+23   44baa77  cre_top, synthesis to GDS         +0.316    0.000     +0.067     807       0    351,939
+24   62c0348  cre_top, change and GDS           -0.500    -0.500    +0.067     807       0    351,897
+25   62c0348  cre_top, change and GDS           +0.597    0.000     +0.067     812       0    354,093
+26   62c0348  cre_top, change and GDS           +0.597    0.000     +0.067     812       0    354,093
 ===  =======  ================================  ========  ========  =========  ========  ===  ==========
 
 Run 11 put the partition at 50.7% utilization, below the plan's 53%, so the outline now leaves 12% for the
@@ -105,19 +111,26 @@ engineering change on the routed database mended two repeaters over their capaci
 from run 18 the table strips are clocked ahead of their capture flops, as the plan asks. In run 19 the
 change repairs on the extracted wires, in rounds, and sign-off's slack, electrical and clocks checks pass.
 Run 20 differs only in the names of four scan output buffers, whose brackets the SPEF reader could not
-match (``signoff_runs.rst``).
+match (``signoff_runs.rst``). Its whole sign-off run found the partitions' scan inputs rewired against the
+synthesized netlist, which a multiplexer on ``scan_en`` settles from run 21, and a netlist older than the
+RTL: run 23 starts from the top synthesized again. Run 24 gave the ports their buffers back in the change
+stage and lost setup on the table writes; run 25 pulls only late table clocks up the tree and repairs
+setup in the change stage too. Run 26 is run 25 with the three port buffers of the change named without
+brackets, for the same reason as in run 20, and is the top's layout as it stands. Runs 21 to 26 were built in
+build folders of their own (``make BUILD=...``), each with the partition rebuilt byte for byte.
 
 ========================  ==================  ==========================
-Figure (runs 13 and 20)   cre_antenna         cre_top
+Figure (runs 13 and 26)   cre_antenna         cre_top
 ========================  ==================  ==========================
 Core (um)                 1,649.28 x 661.50   6,833.28 x 1,277.64
-Utilization, routed       52.9%               9.3%
-Standard cells (no fill)  13,990              21,838
-Clock buffers             405                 607, and 2 delay cells
-Antenna diodes            1                   794, 786 at the partitions
+Utilization, routed       52.9%               9.0%
+Standard cells (no fill)  13,990              20,908
+Clock buffers             405                 555, and 2 delay cells
+Antenna diodes            1                   794, 784 at the partitions
 Scan chains               4 of 583            16 of 772 to 773
 Lockup latches            0                   36
-Run time, all stages      1 min 31 s          2 min 51 s
+Scan multiplexers         0                   16, at the partitions
+Run time, all stages      1 min 31 s          2 min 35 s
 ========================  ==================  ==========================
 
 The run times are for four threads, from the synthesized netlist to the GDS, the partition's with its

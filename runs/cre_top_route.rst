@@ -1,4 +1,4 @@
-Top from placement to GDS (runs 14 to 19)
+Top from placement to GDS (runs 14 to 26)
 =========================================
 
 The top places the four routed partitions in their row from the partition's abstract and timing views,
@@ -106,3 +106,47 @@ latency, 52 ps of clock slew and 162 ps between the port registers. The tree has
 ``clk_core``, 20 on ``clk_reg`` behind the two delay cells and 12 on ``tck``.
 
 Utilization counts 9.3% of the core less the partitions and the strips; the top has no target.
+
+Later runs
+----------
+
+Run 20 is run 19 with the scan output buffers renamed (the whole sign-off record has why). Runs 21 and 22
+put a multiplexer on ``scan_en`` ahead of each partition scan input, so that the partitions' pins keep
+their synthesized nets outside shift, and keep the pulled table clocks under the fanout limit. Run 23 is
+the same flow on the top's netlist synthesized again from the committed RTL (15,376 cells after
+synthesis), and reads its layout from a second build folder. Their overflow was kept for run 23 only.
+
+==========================================  ========  ========  ========  ========  ========
+Figure                                      Run 21    Run 22    Run 23    Run 24    Run 25
+==========================================  ========  ========  ========  ========  ========
+Setup slack, flow, slow (ns)                +0.442    +0.517    +0.316    -0.500    +0.597
+Hold slack, flow, fast (ns)                 +0.073    +0.073    +0.067    +0.067    +0.067
+Setup slack, sign-off, worst (ns)           met       +0.463    met       not run   see below
+Hold slack, sign-off, worst (ns)            met       +0.073    met       not run   see below
+Sign-off electrical                         fail      pass      fail      not run   see below
+Global route overflow (adjusted tracks)     not kept  not kept  807       807       812
+Router violations                           0         0         0         0         0
+Standard cells (no fill, partitions aside)  21,662    21,740    20,741    20,739    20,908
+Standard-cell area (um2)                    361,127   362,203   351,939   351,897   354,093
+==========================================  ========  ========  ========  ========  ========
+
+In run 21 sign-off found a clock buffer with ten loads, where two table clock pins had been pulled up,
+and four pins over the slew limit. Run 22 passes sign-off's equiv, structure, crossings, electrical,
+slack and clocks checks. In run 23 the table clocks are 0.27 to 0.48 ns ahead of the registers' mean,
+the partitions' clock pins 1.33 to 1.40 ns ahead, and the change stage needed three rounds. Sign-off
+passed equiv, structure, crossings, slack and rtl's partners there, but found two scan inputs straight on
+logic again:
+
+::
+
+    fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[1], scan_in[2]
+
+The repairs after placement had taken the port buffers off the two nets that feed both a chain's first
+flop and a partition's scan multiplexer. The change stage now gives every input port its buffer back
+before it repairs (run 24). Run 24 then missed setup by 0.50 ns, on the write-back enable into the finger
+tables' data inputs, because the tables' clocks, pulled up to 0.48 ns ahead, left the write paths that
+much shorter, and the change stage repaired limits but not setup. In run 25 only table clock pins later
+than the registers' mean go up the tree (none did; the tables are 75 to 125 ps ahead), and the change
+stage repairs setup on the extracted wires as well. Run 26 only renames the three port buffers that the
+change stage puts back (``scan_in_4_port`` for ``scan_in[4]_port``), whose brackets the SPEF reader did not
+match; its netlist is run 25's but for those names.

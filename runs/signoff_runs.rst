@@ -34,22 +34,31 @@ The design description lists the macros of the partition's own RTL, while the ch
 bench's RTL as well. Both are listed in the pending file with their reasons; the third run, with a later
 bench (25 of 30 mutants caught), reads them as open.
 
-======================  ===========  ===========  ===========
-Check                   Run 1        Run 2        Run 3
-======================  ===========  ===========  ===========
-Layout and decks        pass         pass         pass
-Timing                  pass         pass         pass
-bench, coverage         error        pass         pass
-gatesim, power, ir      error        pass         pass
-design                  pass         fail         open
-mutants                 error        fail (80%)   open (83%)
-record                  error        written      pass
-Verdict                 FAIL         FAIL         OPEN
-======================  ===========  ===========  ===========
+======================  ===========  ===========  ===========  ===========
+Check                   Run 1        Run 2        Run 3        Run 4
+======================  ===========  ===========  ===========  ===========
+Layout and decks        pass         pass         pass         pass
+Timing                  pass         pass         pass         pass
+bench, coverage         error        pass         pass         pass
+gatesim, power, ir      error        pass         pass         pass
+design                  pass         fail         open         pass
+mutants                 error        fail (80%)   open (83%)   pass
+record                  error        written      pass         pass
+Verdict                 FAIL         FAIL         OPEN         PASS
+======================  ===========  ===========  ===========  ===========
 
 The third run ends ``SIGNOFF OPEN cre_antenna (not signed off): 27 passed; open: design, mutants``, in 20
-minutes, of which drc took most. Sign-off's figures of the partition: setup slack +0.520 ns, hold slack
-+0.046 ns, 259,642 um2 of cells, 1.21 m of signal wire, 21.6 mW on the workload.
+minutes, of which drc took most. Its report records no GDS that the top could match (see below), so the
+partition was signed off a fourth time, on the same layout rebuilt byte for byte in a second build folder
+named inside the project, after the design description had taken in the table macros and the bench had
+caught the mutants:
+
+::
+
+    SIGNOFF PASS cre_antenna: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+Sign-off's figures of the partition: setup slack +0.520 ns, hold slack +0.046 ns, 259,642 um2 of cells,
+1.21 m of signal wire, 21.6 mW on the workload.
 
 Top
 ---
@@ -97,3 +106,36 @@ The second run passed 24 checks, parasitics, power (5 of 5) and drop among them,
 
 The second run was stopped during drc, to leave the cores to those runs; its drc and levels results are not
 known.
+
+The third run read run 25's layout and netlist. Equiv and rtl now pass, with the scan multiplexers and the
+netlist synthesized again, and so do bench, mutants, gate simulation, crossings, slack, electrical,
+clocks, routing and the constraint checks. Parasitics, power and drop failed once more on names, this time
+on the three port buffers that the change stage put back (``net scan_in\[4\]_port8351 not found``). Run
+26 names them without brackets and is otherwise run 25's netlist. Sign-off's parasitics, power (5 of 5),
+equiv, slack, electrical and clocks checks pass on it:
+
+=======  ================  ===============
+Corner   Setup slack (ns)  Hold slack (ns)
+=======  ================  ===============
+slow     +0.276            +0.226
+typ      +2.122            +0.126
+fast     +2.859            +0.067
+=======  ================  ===============
+
+TNS is zero. Sign-off reads 337 ps of skew over the top's own registers, 2.49 ns of clock latency, 77 ps of
+clock slew and 159 ps between the port registers.
+
+The static drop of run 26 fails by far:
+
+::
+
+    fail drop/VDD: 8.9766 % (at most 0.8), 108 mV at u_ant0 (871.62, 886.419)
+    fail drop/VSS: 4.4493 % (at most 0.8), 53.4 mV at u_ant3 (5996.22, 886.4)
+
+The worst points sit half way up the partitions. The feeds are the plan's six taps per rail on the
+outermost TopMetal2 straps, and over the partitions the top keeps its TopMetal1 straps off, so the
+partitions' current comes in along the TopMetal2 straps and down through the partitions' own TopMetal1
+straps. The drop analysis of run 26 counts 106 mW, the partitions' own 21.6 mW each among it, where the
+second run's passing analysis had counted 19 mW, without the partitions. The top's grid over the
+partitions has not been reworked yet; both rails are on the pending list. The third run's lvs passed (12 of 12); its drc and levels results were not in when this was
+written.

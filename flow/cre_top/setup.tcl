@@ -94,9 +94,10 @@ set threads [flow_env LAYOUT_THREADS 4]
 set cts_cluster_size 8
 set clock_fanout_limit 8
 set cts_max_skew 0.2
-# The table strips came out 50 to 90 ps after the registers' mean once routed, so their
-# clock pins go up the tree wherever they are not 0.15 ns ahead at the clock step.
-set macro_clock_lead 0.15
+# Table clock pins later than the registers' mean at the clock step go up the tree. A lead
+# of 0.15 ns took them up to 0.48 ns ahead, which the write paths into the tables could
+# not afford.
+set macro_clock_lead 0.0
 set setup_margin 0.05
 set hold_margin 0.05
 set macro_hold_margin 0.1

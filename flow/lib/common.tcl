@@ -450,7 +450,9 @@ proc flow_buffer_held_inputs {master} {
       if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] || [llength [$net getITerms]] > 1} { set direct 1 }
     }
     if {$direct} {
-      insert_buffer -net [get_nets [$net getName]] -buffer_cell $master -buffer_name [$bterm getName]_port
+      # Brackets in an instance name don't survive every netlist and SPEF reader.
+      set name "[string map {[ _ ] {}} [$bterm getName]]_port"
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell $master -buffer_name $name
     }
   }
 }
@@ -496,8 +498,11 @@ proc flow_eco_repair {margin} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
   }
-  # The repair reads the extracted wires only while no incremental global route is open.
+  # Repairs can leave a port straight on logic again; it gets its buffer back first.
+  flow_buffer_held_inputs $::port_buffer_master
+  # The repairs read the extracted wires only while no incremental global route is open.
   repair_design -slew_margin $margin -cap_margin $margin
+  repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap
 
   set changed {}
   foreach inst [$block getInsts] {
