@@ -191,3 +191,18 @@ clean:
 
 clean-all: clean
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth)
+
+# make signoff: both levels from the RTL to GDS and their hand-off views, the whole sign-off run of each (the
+# partition first, since the top's levels check reads its report), then the project's own checks on the final
+# netlists and layouts. Its failures are the next work.
+.PHONY: signoff
+signoff: handoff scan-report
+	$(MAKE) signoff-cre_antenna
+	$(MAKE) signoff-cre_top
+	$(MAKE) check-xreset STAGE=final
+	$(MAKE) check-latency
+	$(MAKE) check-bist-netlist STAGE=final
+	$(MAKE) check-shift LEVEL=cre_antenna STAGE=final
+	$(MAKE) check-shift LEVEL=cre_top STAGE=final
+	$(MAKE) check-util LEVEL=cre_antenna STAGE=final STRICT=1
+	$(MAKE) check-flat STAGE=final

@@ -1,7 +1,7 @@
 # Continuous-integration rules, included by the Makefile. `make ci` is the project's test command.
 
 CI_OUT := $(BUILD)/ci
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-function ci-function-cre_antenna ci-function-cre_top ci-early ci-eqcheck
 
@@ -15,7 +15,7 @@ ci-model:
 	$(PYTHON) model/gen_cases.py --out $(CI_OUT)/cases
 	diff -r -q tests/cases $(CI_OUT)/cases --exclude README.rst
 
-# Function checks at both levels: lock, design description, every bench run, mutants
+# Function checks at both levels: lock, design description, every bench run, coverage (from RTL freeze on), mutants
 ci-function: ci-function-cre_antenna ci-function-cre_top
 
 ci-function-cre_antenna ci-function-cre_top:
