@@ -394,6 +394,26 @@ Memory BIST runs March C- through each macro's own BIST port. The five engines (
 own for its three tables) run in parallel, started and read through the TAP; only start, done and one fail bit
 per macro travel the length of the block.
 
+Frozen outlines
+---------------
+
+The first routed pass of the partition grew its cells by 11.4% from the scan netlist through the tree, the
+repairs and the port buffers, so the outline leaves 12% for that growth over the scan netlist's area. With the
+width of two strips and the gap fixed, the band then comes out at about 280 um, and the routed partition
+measures 52.9% by the definition above (layout run 13), inside 53 +- 1.
+
+=============  ==========================  ===========  ===================================================
+Level          Die (um)                    Area (mm2)   Derivation
+=============  ==========================  ===========  ===================================================
+cre_antenna    1,670.40 x 684.18           1.143        two strips and the 80 um gap across; band height
+                                                        from 53% after 12% growth
+cre_top        6,854.40 x 1,370.88         9.397        four partitions and three 50 um channels across;
+                                                        height one fifth of the width (5:1)
+=============  ==========================  ===========  ===================================================
+
+The top's south band takes what the 5:1 outline leaves below the partitions and the 60 um north band, about
+600 um.
+
 Open points
 -----------
 
