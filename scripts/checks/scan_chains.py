@@ -6,9 +6,10 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
-LATCH = re.compile(r"sg13g2_dl")
+LATCH = re.compile(r"sg13g2_dl[hl]")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"sg13g2_inv")
+MUX = re.compile(r"sg13g2_mux2_")
 
 
 def clean(name):
@@ -119,6 +120,19 @@ class Tracer:
         self.drivers[module.name] = drivers
         return drivers
 
+    def buffered_port(self, drivers, net):
+        """The port that drives net through buffers and an even number of inverters, or None."""
+        seen, inversions = set(), 0
+        while net in drivers and net not in seen:
+            seen.add(net)
+            cell, _, pins, _ = drivers[net]
+            if INVERTER.match(cell):
+                inversions += 1
+            elif not BUFFER.match(cell):
+                return None
+            net = clean(pins["A"])
+        return net if net not in drivers and inversions % 2 == 0 else None
+
     def chain(self, module_name, index):
         """Flops and inversions from scan_out[index] back to the scan_in that starts the chain."""
         key = (module_name, index)
@@ -161,6 +175,9 @@ class Tracer:
             elif INVERTER.match(cell):
                 inversions += 1
                 net = clean(pins["A"])
+            elif MUX.match(cell) and self.buffered_port(drivers, clean(pins["S"])) == "scan_en":
+                # a scan multiplexer ahead of a partition's scan input: scan_en selects A1 while shifting
+                net = clean(pins["A1"])
             else:
                 raise ValueError(f"{module_name} chain {index}: net {net} is driven by {cell} {name}, not a chain cell")
         self.memo[key] = (flops, inversions, start, end_latch)
