@@ -172,10 +172,10 @@ $(BUILD)/cre_top/abstract/cre_top.lef: $(BUILD)/cre_top/final.odb ;
 ci-place: $(BUILD)/cre_antenna/global_place.odb
 	$(PYTHON) scripts/check_floorplan.py cre_antenna $(BUILD)/cre_antenna/global_place.def
 
-picture: doc/images/cre_antenna_place.png
+picture: doc/images/cre_antenna_final.png
 
-doc/images/cre_antenna_place.png: $(BUILD)/cre_antenna/place.odb scripts/layout_picture.tcl
-	PICTURE_DEF=$(BUILD)/cre_antenna/place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+doc/images/cre_antenna_final.png: $(BUILD)/cre_antenna/final.def scripts/layout_picture.tcl
+	PICTURE_DEF=$(BUILD)/cre_antenna/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/layout_picture.tcl
 
 vectors:

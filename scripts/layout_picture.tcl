@@ -1,4 +1,4 @@
-# Generates the layout pictures under doc/images from a placed DEF (openroad, PICTURE_DEF and PICTURE_PNG)
+# Generates the layout pictures under doc/images from a DEF (openroad, PICTURE_DEF and PICTURE_PNG)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 read_lef $platform/sg13g2_tech.lef
 read_lef $platform/sg13g2_stdcell.lef
