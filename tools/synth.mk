@@ -91,3 +91,6 @@ build/cre_antenna/eqcheck_placed/passed: build/cre_antenna/global_place.odb tool
 	cd "$$(realpath $(@D))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -20 eqcheck.out; exit 1; }
 	tail -3 $(@D)/eqcheck.out
 	touch $@
+
+.PHONY: equivalence-placed
+equivalence-placed: build/cre_antenna/eqcheck_placed/passed
