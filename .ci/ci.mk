@@ -3,9 +3,9 @@
 CI_OUT := $(BUILD)/ci
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-function ci-function-cre_antenna ci-function-cre_top ci-early ci-eqcheck
+.PHONY: ci ci-model ci-function ci-function-cre_antenna ci-function-cre_top ci-early ci-equivalence
 
-ci: ci-model ci-function ci-place ci-eqcheck ci-early
+ci: ci-model ci-function ci-place ci-equivalence ci-early
 	@echo "CI: all steps passed"
 
 # The reference model's self-checks, and the committed cases equal a fresh generation
@@ -27,7 +27,7 @@ ci-early: $(BUILD)/cre_antenna/global_place.odb $(BUILD)/cre_top/synth/cre_top.v
 	signoff run signoff/cre_top.toml --early $(BUILD)/cre_top/synth/cre_top.v --out $(CI_OUT)/early_cre_top
 
 # Equivalence of the globally placed partition with its RTL
-ci-eqcheck: $(BUILD)/cre_antenna/eqcheck_placed/passed
+ci-equivalence: equivalence-placed
 
 # Gates on the placed partition: unconstrained endpoints, constraints matching nothing, illegal macros, open supplies
 .PHONY: ci-gates
