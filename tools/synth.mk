@@ -42,7 +42,8 @@ ANTENNA_VIEW_COMMANDS = \
 
 $(ANTENNA_SYNTH_LIB): $(ANTENNA_NETLIST) constraints/cre_antenna.sdc
 	rm -f $@
-	echo '$(ANTENNA_VIEW_COMMANDS)' | openroad -no_init -exit > $(@D)/view.log 2>&1 || { tail -20 $(@D)/view.log; exit 1; }
+	echo '$(ANTENNA_VIEW_COMMANDS)' > $(@D)/view.tcl
+	laypnr -exit $(@D)/view.tcl > $(@D)/view.log 2>&1 || { tail -20 $(@D)/view.log; exit 1; }
 	test -s $@
 
 $(TOP_NETLIST): designs/cre_top.json constraints/cre_top.sdc tools/synth.tcl $(call design_files,cre_top) $(antenna_lib)
