@@ -97,6 +97,7 @@ Run  Commit   Level, stage reached              WNS (ns)  TNS (ns)  Hold (ns)  O
 24   62c0348  cre_top, change and GDS           -0.500    -0.500    +0.067     807       0    351,897
 25   62c0348  cre_top, change and GDS           +0.597    0.000     +0.067     812       0    354,093
 26   62c0348  cre_top, change and GDS           +0.597    0.000     +0.067     812       0    354,093
+27   05497f6  cre_top, synthesis to GDS         +0.785    0.000     +0.069     472       0    356,805
 ===  =======  ================================  ========  ========  =========  ========  ===  ==========
 
 Run 11 put the partition at 50.7% utilization, below the plan's 53%, so the outline now leaves 12% for the
@@ -136,3 +137,13 @@ Run time, all stages      1 min 31 s          2 min 35 s
 The run times are for four threads, from the synthesized netlist to the GDS, the partition's with its
 views. Runs repeat exactly at a fixed thread count: the partition built again from scratch in another
 folder gave the same DEF, GDS, abstract and timing views, byte for byte.
+
+Run 27 puts the top on the specification's 5:1 outline (6,854.40 by 1,370.88 um, a south band of 601.02 um)
+and on a new power grid: a TopMetal2 mesh over the whole die, partitions included, and 20 um TopMetal1
+pairs in the bands and in the middle of each channel. Sign-off's static drop fell from 8.98% to 0.39% on
+VDD and from 4.45% to 0.42% on VSS (``cre_top_grid.rst``). It was built in the default build folder from
+the committed RTL, the partition rebuilt byte for byte and the top's netlist synthesized again (commit
+26466af), equal to that of runs 25 and 26; the top's layout ran on commit 05497f6, with the layout changes
+not yet committed. No commit since 26466af touches the RTL, the constraints, the flow or the sign-off
+configuration. Sign-off reads +0.664 ns of setup and +0.066 ns of hold at the worst corners, and
+passes its electrical and clocks checks.

@@ -11,10 +11,10 @@ synth = "$build/cre_top/synth/cre_top.v"
 def = "$build/cre_top/final.def"
 gds = "$build/cre_top/final.gds"
 
-# Feed points on the outermost TopMetal2 straps, as the power grid step writes them
+# Feed points on the outermost TopMetal2 straps of the mesh, as the power grid step writes them
 [power]
-sources.VDD = [["TopMetal2", 1142.63, 86.34], ["TopMetal2", 3427.20, 86.34], ["TopMetal2", 5711.77, 86.34], ["TopMetal2", 1142.63, 1286.34], ["TopMetal2", 3427.20, 1286.34], ["TopMetal2", 5711.77, 1286.34]]
-sources.VSS = [["TopMetal2", 1142.63, 36.34], ["TopMetal2", 3427.20, 36.34], ["TopMetal2", 5711.77, 36.34], ["TopMetal2", 1142.63, 1236.34], ["TopMetal2", 3427.20, 1236.34], ["TopMetal2", 5711.77, 1236.34]]
+sources.VDD = [["TopMetal2", 1142.40, 46.34], ["TopMetal2", 3427.20, 46.34], ["TopMetal2", 5712.00, 46.34], ["TopMetal2", 1142.40, 1346.34], ["TopMetal2", 3427.20, 1346.34], ["TopMetal2", 5712.00, 1346.34]]
+sources.VSS = [["TopMetal2", 1142.40, 21.34], ["TopMetal2", 3427.20, 21.34], ["TopMetal2", 5712.00, 21.34], ["TopMetal2", 1142.40, 1321.34], ["TopMetal2", 3427.20, 1321.34], ["TopMetal2", 5712.00, 1321.34]]
 
 # Modes: one constraints file, which reads SIGNOFF_MODE
 [[mode]]

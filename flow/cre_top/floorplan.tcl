@@ -18,18 +18,24 @@ set block_w [flow_um [$block_master getWidth]]
 set block_h [flow_um [$block_master getHeight]]
 set block_step [expr {ceil(($block_w + $partition_gap) / $site_w) * $site_w}]
 set core_w [expr {($block_step * ([llength $partitions] - 1)) + ceil($block_w / $site_w) * $site_w}]
-set south_h [expr {ceil($south_band / $row_h) * $row_h}]
-set core_h [expr {ceil(($south_h + $block_h + $north_band) / $row_h) * $row_h}]
 set die_w [expr {$core_w + 2 * $core_margin_x}]
-set die_h [expr {$core_h + 2 * $core_margin_y}]
-puts "floorplan: [llength $partitions] partitions of $block_w x $block_h um, core [format %.2f $core_w] x [format %.2f $core_h] um"
+
+# The die is exactly 5:1. The core takes whole rows and starts on a row boundary of the
+# die, since the floorplan snaps it there.
+set die_h [expr {round($die_w / $die_aspect / 0.005) * 0.005}]
+set core_h [expr {floor(($die_h - 2 * $core_margin_y) / $row_h) * $row_h}]
+set core_y [expr {floor(($die_h - $core_h) / 2 / $row_h + 1e-6) * $row_h}]
+set north_h [expr {ceil($north_band / $row_h) * $row_h}]
+set south_h [expr {$core_h - $north_h - $block_h}]
+puts "floorplan: [llength $partitions] partitions of $block_w x $block_h um, core [format %.2f $core_w] x [format %.2f $core_h] um,\
+  south band [format %.2f $south_h] um"
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_w $die_h] \
-  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_w}] [expr {$core_margin_y + $core_h}]]
+  -core_area [list $core_margin_x $core_y [expr {$core_margin_x + $core_w}] [expr {$core_y + $core_h}]]
 flow_make_tracks
 
 # Partitions
-set block_y [expr {$core_margin_y + $south_h}]
+set block_y [expr {$core_y + $south_h}]
 set index 0
 foreach inst $partitions {
   flow_place_macro $inst [expr {$core_margin_x + $index * $block_step}] $block_y R0
@@ -48,7 +54,7 @@ foreach {pattern orient space} $table_stack {
   if {$inst eq ""} { error "no table strip matches $pattern" }
   set height [flow_um [[$inst getMaster] getHeight]]
   set width [flow_um [[$inst getMaster] getWidth]]
-  set y [expr {$core_margin_y + floor(($top - $space - $height - $core_margin_y) / $row_h) * $row_h}]
+  set y [expr {$core_y + floor(($top - $space - $height - $core_y) / $row_h) * $row_h}]
   set x [expr {$core_margin_x + round(($middle - $width / 2 - $core_margin_x) / $site_w) * $site_w}]
   flow_place_macro $inst $x $y $orient
   flow_halo $inst $macro_halo

@@ -12,14 +12,32 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails, TopMetal1 straps, and TopMetal2 straps that carry the feeds
+# TopMetal1 pairs: the pitch divides the partition step, and one pair sits in the
+# middle of each channel.
+set block [ord::get_db_block]
+set block_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $hard_blocks} { lappend block_boxes [$inst getBBox] }
+}
+set block_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $block_boxes]
+set first [lindex $block_boxes 0]
+set second [lindex $block_boxes 1]
+set tm1_strap_pitch [expr {[flow_um [expr {[$second xMin] - [$first xMin]}]] / $tm1_straps_per_step}]
+set channel_centre [flow_um [expr {([$first xMax] + [$second xMin]) / 2}]]
+set pair_centres [expr {$tm1_strap_width + $tm1_strap_spacing}]
+set core_x [flow_um [[$block getCoreArea] xMin]]
+set tm1_strap_offset [expr {fmod($channel_centre - $pair_centres / 2 - $core_x, $tm1_strap_pitch)}]
+puts "pdn: TopMetal1 pairs of $tm1_strap_width um at [format %.3f $tm1_strap_pitch] um, offset [format %.3f $tm1_strap_offset] um"
+
+# Rails, TopMetal1 straps, and the TopMetal2 mesh that carries the feeds. The rails
+# take narrow via stacks, which leave Metal2 to Metal5 open under the wide straps.
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch \
-  -offset [expr {$tm1_strap_pitch / 4}] -extend_to_core_ring
+  -spacing $tm1_strap_spacing -offset $tm1_strap_offset -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -pitch $tm2_strap_pitch \
-  -offset [expr {$tm2_strap_pitch / 4}] -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+  -offset $tm2_strap_offset -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $tm1_via_columns
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Table strips: Metal5 straps over their Metal4 supply pins
@@ -28,7 +46,7 @@ add_pdn_stripe -grid tables -layer Metal5 -width $m5_strap_width -pitch $m5_stra
 add_pdn_connect -grid tables -layers {Metal4 Metal5}
 add_pdn_connect -grid tables -layers {Metal5 TopMetal1}
 
-# Partitions bring their own TopMetal1 straps; TopMetal2 joins them.
+# Partitions bring their own TopMetal1 straps; the mesh joins every one that it crosses.
 define_pdn_grid -name partitions -macro -cells $hard_blocks -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 

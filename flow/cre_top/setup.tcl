@@ -14,14 +14,15 @@ set hard_blocks {cre_antenna}
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Floorplan: partitions west to east over the south band
-# The top has no utilization target: its south band is sized by the plan.
+# The top has no utilization target: the outline is 5:1, and the south band takes what
+# the partitions and the north band leave.
 set util_range {0.02 0.68}
 set site CoreSite
 set core_margin_x 10.56
 set core_margin_y 11.34
 set partition_gap 50.0
 set north_band 60.0
-set south_band 530.0
+set die_aspect 5.0
 set block_pattern {u_ant([0-9])}
 set macro_halo 3.0
 set macro_block_layers {Metal1 Metal2 Metal3 Metal4}
@@ -48,18 +49,23 @@ set pin_rules {
 }
 set pin_centre_reach 300.0
 
-# Power grid: TopMetal2 carries the feeds
+# Power grid: a TopMetal2 mesh over the whole die carries the feeds, and TopMetal1 straps
+# in pairs, one pair centred in each channel, take it down through the bands and channels.
+# The TopMetal1 pitch is a sixteenth of the partition step.
 set rail_width 0.44
 set m5_strap_width 2.0
 set m5_strap_pitch 30.24
 set m5_strap_offset 8.45
-set tm1_strap_width 2.2
-set tm1_strap_pitch 75.6
-set tm2_strap_width 5.0
-set tm2_strap_pitch 100.0
+set tm1_strap_width 20.0
+set tm1_strap_spacing 3.6
+set tm1_straps_per_step 16
+set tm1_via_columns 2
+set tm2_strap_width 15.0
+set tm2_strap_pitch 50.0
+set tm2_strap_offset 10.0
 set grid_pin_layer TopMetal2
 # Feed points on each long edge, as shares of the length
-set feed_shares {0.1667 0.5 0.8333}
+set feed_shares [list [expr {1.0 / 6}] 0.5 [expr {5.0 / 6}]]
 
 # Scan: chain n runs through a first piece of the top's flops, partition n / 4 as its
 # chain n % 4, and a second piece. The TAP's flops (tck) stay off the chains.

@@ -1,0 +1,84 @@
+Top outline and power grid (run 27)
+===================================
+
+Run 27 takes the top to the 5:1 outline of the specification's frozen outlines and rebuilds its power grid
+around the current path, because the static drop of run 26 had failed sign-off by a factor of eleven.
+
+Outline
+-------
+
+The die is 6,854.40 by 1,370.88 um, its height a fifth of its width. The core takes whole rows (356 of
+3.78 um) and starts on a row boundary, so the margins are 11.34 um at the bottom and 13.86 um at the top.
+The partitions' row and the 60.48 um north band are as before, and the south band takes the rest, 601.02
+um (159 rows). The table strips, the pins and the feed points follow the new edges: six feed points a rail,
+at one sixth, one half and five sixths of the length on the outermost TopMetal2 strap along each long edge.
+
+Cause
+-----
+
+Sign-off feeds each rail only at its six points and counts each partition's 21.6 mW on its own supply pins,
+the partition's TopMetal1 straps. In run 26 the top kept its TopMetal1 straps off the partitions and put one
+5 um TopMetal2 strap a rail every 100 um. The only upright paths from the bands into the partitions' row
+were then the 2.2 um TopMetal1 straps that happened to fall in the 50 um channels, at most one a rail in
+each, and the partitions' current ran along them and the thin TopMetal2 straps. One channel strap carried
+34 mA (a line of sign-off's current file, in amperes):
+
+::
+
+    TopMetal1,5132.4600,574.5600,TopMetal1,5132.4600,582.1200,3.376e-02
+    fail drop/VDD: 8.9766 % (at most 0.8), 108 mV at u_ant0 (871.62, 886.419)
+    fail drop/VSS: 4.4493 % (at most 0.8), 53.4 mV at u_ant3 (5996.22, 886.4)
+
+Fix
+---
+
+The analysis counts 105.5 mW, so about 88 mA a rail, of which each partition draws 18 mA. The kit's sheet
+resistances are 14.5 mOhm/sq on TopMetal2 and 21 mOhm/sq on TopMetal1, and a TopVia2 cut has 2.2 Ohm. The
+grid is now:
+
+* TopMetal2, which carries no signals, as a mesh of 15 um straps at a 50 um pitch a rail over the whole die,
+  partitions included (59% of the layer). Each strap takes vias to every partition TopMetal1 strap and every
+  top TopMetal1 strap that it crosses. Along a partition it behaves as a sheet of 48 mOhm/sq a rail, so
+  spreading a partition's current from one side across its 1,670 um costs about 1 mV.
+* TopMetal1 straps of 20 um in pairs (VSS and VDD, 3.6 um apart), at a pitch of a sixteenth of the partition
+  step (107.55 um), placed so that one pair sits in the middle of each channel, 3.4 um clear of both
+  partitions. The channel straps run the full core height. A channel strap has about 0.72 Ohm over the
+  partitions' row, so one that feeds a partition and a half (27 mA) from both ends drops about 2.4 mV.
+  The same pairs cover the south and north bands (37% of TopMetal1 there).
+* The rails take two columns of cuts in their stacks to TopMetal1, so that Metal2 to Metal5 stay open under
+  the wide straps. The table strips keep their Metal5 straps.
+
+The top still keeps its TopMetal1 straps off the partitions, whose TopMetal1 is left to the top's signals
+between their straps. The kit's rules were checked for these sizes: TopMetal1 at least 1.64 um wide and
+apart (TM1.a, TM1.b), TopMetal2 at least 2.0 um (TM2.a, TM2.b) and 5.0 um apart beside lines wider than 5 um
+over 50 um (TM2.bR), TopVia2 cuts of 0.9 um, 1.06 um apart, enclosed by 0.5 um (TV2.a to TV2.d). The global
+density rules (25% to 70% on each top metal, TM1.c, TM1.d, TM2.c, TM2.d) are in the kit's density deck,
+which sign-off does not run here ("density was not checked"). TopMetal2 comes out at 58.9% of the die and
+TopMetal1 at 21.6%, below its 25% minimum, so TopMetal1 would need fill if density were checked.
+
+Result
+------
+
+Run 27 was built in the default build folder (``make synth-top`` on commit 26466af, then ``make
+gds-cre_top`` on 05497f6, with these layout changes not yet committed), in 2 min 55 s on four threads.
+
+Sign-off's power and drop checks on run 27 (``--only power,ir``) ran while the partition's own sign-off in
+the same folder was still going, so they read the partition's power (21.61 mW) from its earlier report on
+the same GDS, byte for byte, in the folder of runs 21 to 26:
+
+::
+
+    PASS  power        5 of 5 items passed, 104 s
+    drop/VDD: 0.39058 % (at most 0.8), 4.69 mV at u_ant3 (6034.02, 954.459)
+    drop/VSS: 0.41808 % (at most 0.8), 5.02 mV at u_ant3 (5996.22, 954.44)
+
+======  ========================  ========================
+Rail    Run 26                    Run 27
+======  ========================  ========================
+VDD     8.98%, 108 mV at u_ant0   0.39%, 4.69 mV at u_ant3
+VSS     4.45%, 53.4 mV at u_ant3  0.42%, 5.02 mV at u_ant3
+======  ========================  ========================
+
+Total power is 105.5 mW in both. The worst point is now in the east partition, which, like the west one, is
+fed from one channel only, since the die's 10.56 um edge margins hold no strap. Current density was not
+judged (sign-off writes it per segment, and no own check reads it yet).
