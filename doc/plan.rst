@@ -342,8 +342,8 @@ Top
 ~~~
 
 The partitions sit in a row, P0 to P3 from west to east, with 50 um channels. The outline is 5:1, so a row of
-about 6,830 um gives a die of about 6,870 by 1,374 um. A north band of about 60 um carries the residual ports
-straight down into each partition's north gap. The south band, about 530 um, holds all of the top's logic and
+about 6,830 um gives a die of 6,854.40 by 1,370.88 um. A north band of about 60 um carries the residual ports
+straight down into each partition's north gap. The south band, about 600 um, holds all of the top's logic and
 its three table strips near the centre, below the boundary of P1 and P2, clear of the partitions' south pins and
 of the tap port. The top routes over a partition only on TopMetal1 between the partition's straps, so the
 broadcast and the correlation returns run along the south band. The longest return, from P0, is about 2.6 mm,
@@ -373,7 +373,10 @@ top and 1.0% to the partition. Drop scales with current, so each level's limit a
 0.8%.
 
 The partition's grid has Metal5 straps, which also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps,
-which are its supply pins. The top's grid uses TopMetal1 and TopMetal2, and TopMetal2 carries the feeds. Each rail
+which are its supply pins. The top's grid uses TopMetal1 and TopMetal2, and TopMetal2 carries the feeds. TopMetal2 carries no
+signals, so it is a mesh of 15 um straps at a 50 um pitch a rail over the whole die, partitions included, tied
+to every TopMetal1 strap it crosses; pairs of 20 um TopMetal1 straps stand in every channel and across both
+bands. With about 88 mA a rail this keeps the top's own drop near 0.4%. Each rail
 (VDD, VSS) is fed by six taps on TopMetal2, three along each long edge at one sixth, one half and five sixths of
 the length. VDDARRAY is joined to VDD.
 
@@ -420,3 +423,5 @@ Open points
 * The pilot pattern above was typed from the pattern table for six pilot bits in TS 25.211 (section 5.2.1); it has
   not been compared with the standard's text on this project's machines, and must be before tape-out.
 * Only CORR_CHIPS = 8 is simulated.
+* TopMetal1 covers 21.6% of the top's die, under the kit's density minimum of 25%; the top metals have no fill
+  yet, and the sign-off run has no density deck.

@@ -137,5 +137,44 @@ outermost TopMetal2 straps, and over the partitions the top keeps its TopMetal1 
 partitions' current comes in along the TopMetal2 straps and down through the partitions' own TopMetal1
 straps. The drop analysis of run 26 counts 106 mW, the partitions' own 21.6 mW each among it, where the
 second run's passing analysis had counted 19 mW, without the partitions. The top's grid over the
-partitions has not been reworked yet; both rails are on the pending list. The third run's lvs passed (12 of 12); its drc and levels results were not in when this was
-written.
+partitions has not been reworked yet; both rails are on the pending list. The third run's lvs passed (12
+of 12); its drc and levels results were not in when this was written.
+
+Top on the 5:1 outline (run 27)
+-------------------------------
+
+Run 27 rebuilt both levels in the default build folder. The partition came out byte for byte as in run 13,
+and its whole run there passed again, in 21 minutes on four cores, so that the top's levels check finds
+its report next to the GDS:
+
+::
+
+    SIGNOFF PASS cre_antenna: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+The top's whole run (``make signoff-cre_top``, eight cores) read the 5:1 outline and the new grid
+(``cre_top_grid.rst``). Ahead of drc it passed every check, drop and lvs included:
+
+::
+
+    PASS  ir           2 of 2 items passed, 1100 s
+    PASS  slack        96 of 96 items passed, 548 s
+    PASS  electrical   37 of 37 items passed, 539 s
+    PASS  clocks       44 of 44 items passed, 918 s
+    PASS  lvs          12 of 12 items passed, 1576 s
+
+=======  ================  ===============
+Corner   Setup slack (ns)  Hold slack (ns)
+=======  ================  ===============
+slow     +0.664            +0.231
+typ      +2.156            +0.127
+fast     +2.832            +0.066
+=======  ================  ===============
+
+TNS is zero at every corner. Sign-off reads 404 ps of skew over the top's own registers, 2.67 ns of clock
+latency, 59 ps of clock slew and 132 ps between the port registers. The drop is 0.39% on VDD (4.69 mV) and
+0.42% on VSS (5.02 mV), both at the east partition.
+
+drc had not ended when this was written, 44 minutes after it started. Its front-end, back-end and well
+rules had run (TopMetal1, TopMetal2 and their vias among them, TM2.bR too), and three of the six decks of
+extra rules, with no marker in any; the other three extra decks were still running. The verdict, and the
+levels and record checks that follow drc, are therefore still open.
