@@ -386,7 +386,9 @@ Test
 Every flop on clk_core and clk_reg is a scan flop, in 16 chains. Chain i starts at scan_in[i] on the west edge,
 runs through a first segment of the top's flops, crosses into partition i div 4 as its chain i mod 4, runs through
 a second segment of the top's flops, and ends at scan_out[i]. Each chain holds a sixteenth of the top's flops and a
-quarter of one partition's, so the lengths match within 2% when each level balances its own segments. A chain
+quarter of one partition's, so the lengths match within 2% when each level balances its own segments. With
+2,332 flops in a partition (four chains of 583) and 2,981 scan flops in the top, a chain holds 583 + 186 or 187
+= 769 or 770 flops (layout run 27). A chain
 ends on a rising-edge flop, never on a lockup latch, whose falling-edge launch would leave 3.75 ns for up to 6.3
 mm back to the west edge. The chains are ordered by placement within each segment. A lockup latch sits at every
 crossing between clk_core and clk_reg and between a partition and the top, in both directions. The TAP's
