@@ -178,3 +178,8 @@ drc had not ended when this was written, 44 minutes after it started. Its front-
 rules had run (TopMetal1, TopMetal2 and their vias among them, TM2.bR too), and three of the six decks of
 extra rules, with no marker in any; the other three extra decks were still running. The verdict, and the
 levels and record checks that follow drc, are therefore still open.
+
+At 21:50, an hour after drc started, the same six parts still held no marker (front, back, wells and extra
+decks 1, 2 and 5), and extra decks 0, 3 and 4, which run on one core each, had not ended. The run could not
+finish before this record was closed, so the top's drc, levels and record verdicts are unknown, and the top is
+not signed off.
