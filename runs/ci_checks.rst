@@ -18,6 +18,12 @@ floorplan: keep-outs         blockages over the strips removed                  
 floorplan: pins              res_valid moved off the north gap                    FAIL pins 1 misplaced
 floorplan: orientation       bank 2 at N                                          FAIL orientation ... is N, wants FS
 floorplan: chains            one chain cut at 404 flops                           FAIL chains ... lengths 404 to 583 differ
+floorplan: channels          the top as built, whose partition pitch was          FAIL channels ... 50.40 um between u_ant0 and
+                             rounded up to the 0.48 um site grid                  u_ant1
+floorplan: chains (top)      scan_out[0] of u_ant0 wired to the top's             FAIL chains chain 0 ends on partition u_ant0,
+                             scan_out[0]; the multiplexer of u_ant1 scan_in[1]    not on a flop; lengths 676 to 770 differ
+                             moved onto its scan_in[0]                            FAIL chains chain 5 ends at scan_out[4] ...;
+                                                                                  u_ant1 chain 0 is on 2 chains (4 5)
 floorplan: layers            res_first on TopMetal2                               FAIL layers res_first on TopMetal2
 reset check (four-state)     tap_valid's register left without reset              XRESET FAIL tap_valid is x
 latency                      12 extra transport stages in the top                 LATENCY FAIL latency 41 cycles, limit 40
@@ -30,3 +36,9 @@ model self-checks            a wrong input to each of the 16 checks             
 testbench case reader        a flipped tap, a missing file, a short line, a       each run fails
                              missing end marker, a wrong final entry
 ===========================  ===================================================  ==============================================
+
+The channel item fails on the top as it stands, in place.def and final.def alike. Its partitions were placed at
+a pitch of 1,720.80 um, the partition width plus 50 um rounded up to the site grid, so every channel is 50.40 um
+wide. The same place.def with the partitions shifted to a pitch of 1,720.32 um (channels of 49.92 um) passes, and
+the broken chain inputs were made from that copy, so that only the chain item fails on them. The partition has no
+channels, so the item prints N/A there and does not fail.

@@ -176,14 +176,24 @@ class Checker:
         self.sizes, self.classes = read_lef_sizes(lefs)
         self.macros = {name: c for name, c in layout["components"].items()
                        if self.classes.get(c["master"]) == "BLOCK"}
+        self.net_of = {}
+        for net, members in layout["nets"].items():
+            for member in members:
+                self.net_of.setdefault(member, net)
+        self.select_inputs = {}
 
     def block_dir(self, block):
         return self.settings.get("block_build_dir") or os.path.join(self.settings["build_root"], block)
 
     def result(self, name, ok, text):
-        print(f"{'PASS' if ok else 'FAIL'}  {name:<12} {text}")
-        if not ok:
+        """ok is None for an item that the level has nothing to check for."""
+        status = {True: "PASS", False: "FAIL", None: "N/A"}[ok]
+        print(f"{status:<4}  {name:<12} {text}")
+        if ok is False:
             self.failures += 1
+
+    def detail(self, label, text):
+        print(f"{'':6}{label:<12} {text}")
 
     def box(self, name):
         c = self.layout["components"][name]
@@ -353,50 +363,141 @@ class Checker:
                     f"signals {signal[0]} to {signal[-1]} (limit {top}), pins on {' '.join(sorted(allowed))}"
                     if not problems else "; ".join(problems[:6]))
 
-    def chain_lengths(self):
-        """Follow each chain from its scan input through SCD/Q, lockups, buffers and blocks."""
+    def check_channels(self):
+        blocks = tcl_split(self.settings.get("hard_blocks", ""))
+        if not blocks:
+            self.result("channels", None, f"{self.level} holds no partitions")
+            return
+        limit = float(self.settings.get("partition_gap", "50.0"))
+        components = self.layout["components"]
+        names = [name for name, c in components.items() if c["master"] in blocks]
+        unplaced = [name for name in names if components[name]["x"] is None]
+        if unplaced:
+            raise RuntimeError(f"{' '.join(sorted(unplaced))} not placed")
+        row = sorted(names, key=lambda name: self.box(name)[0])
+        if len(row) < 2:
+            self.result("channels", False, f"{len(row)} partition placed, no channel to measure")
+            return
+
+        problems, widths = [], []
+        for west, east in zip(row, row[1:]):
+            west_box, east_box = self.box(west), self.box(east)
+            width = round(east_box[0] - west_box[2], 3)
+            widths.append(width)
+            if east_box[1] >= west_box[3] or west_box[1] >= east_box[3]:
+                problems.append(f"{east} is not beside {west}")
+            elif width < 0:
+                problems.append(f"{west} and {east} overlap by {-width:.2f} um")
+            elif width > limit:
+                problems.append(f"{width:.2f} um between {west} and {east}")
+
+        # P0 to P3 from west to east
+        pattern = self.settings.get("block_pattern")
+        if pattern:
+            indices = [re.search(pattern, name) for name in row]
+            if not all(indices):
+                problems.append(f"names outside {pattern}: " + " ".join(n for n, m in zip(row, indices) if not m))
+            elif [int(m.group(1)) for m in indices] != sorted(int(m.group(1)) for m in indices):
+                problems.append("west to east: " + " ".join(row))
+
+        self.result("channels", not problems,
+                    f"{len(widths)} channels of {min(widths):.2f} to {max(widths):.2f} um between"
+                    f" {' '.join(row)}, at most {limit:.2f}"
+                    if not problems else f"wanted 0 to {limit:.2f} um: " + "; ".join(problems[:6]))
+
+    def select_input(self, comp):
+        """The data pin of a scan multiplexer that scan_en selects, or None for any other cell."""
+        if comp in self.select_inputs:
+            return self.select_inputs[comp]
+        self.select_inputs[comp] = None
+        family = re.sub(r"_\d+$", "", self.settings.get("scan_select_master", ""))
+        master = self.layout["components"][comp]["master"]
+        if not family or re.sub(r"_\d+$", "", master) != family:
+            return None
+
+        nets, pins = self.layout["nets"], self.net_of
+        port = ("PIN", self.settings["scan_enable_port"])
+        net, inverted = pins.get((comp, "S")), False
+        for _ in range(100):
+            members = nets.get(net, [])
+            if port in members:
+                self.select_inputs[comp] = "A0" if inverted else "A1"
+                break
+            driver = next(((c, p) for c, p in members if p in ("X", "Y") and c != "PIN" and re.match(
+                r"sg13g2_(buf|inv|clkbuf|clkinv|dlygate)", self.layout["components"][c]["master"])), None)
+            if driver is None:
+                break
+            inverted ^= driver[1] == "Y"
+            net = pins.get((driver[0], "A"))
+        return self.select_inputs[comp]
+
+    def chain_lengths(self, block_lengths):
+        """Follow each chain from its scan input through flops, lockups, buffers, scan selects and blocks."""
         nets, comps = self.layout["nets"], self.layout["components"]
-        loads = {}
-        for net, members in nets.items():
-            for comp, pin in members:
-                loads.setdefault((comp, pin), net)
-        by_net = nets
-        block_lengths = self.block_chain_lengths()
+        pins = self.net_of
         scan_in = self.settings["scan_in_ports"]
         scan_out = self.settings["scan_out_ports"]
         chains = []
         for index in range(int(self.settings["scan_chains"])):
             port = f"{scan_in}[{index}]"
             net = next((n for n, m in nets.items() if ("PIN", port) in m), None)
-            length, lockups, end, steps, last = 0, 0, None, 0, None
+            chain = {"index": index, "length": 0, "lockups": 0, "end": None, "last": None,
+                     "pieces": [0], "entries": [], "selects": 0, "problems": []}
+            problems = chain["problems"]
+            previous, steps = None, 0
             while net is not None and steps < 200000:
                 steps += 1
-                sink = self.scan_sink(net, loads, block_lengths)
+                sink = self.scan_sink(net, block_lengths)
                 if sink is None:
                     break
                 kind, comp, pin = sink
-                if kind == "port":
-                    end = pin
+                if previous == "select" and kind != "block":
+                    problems.append(f"chain {index}: {select} drives {comp or pin}, not a partition's {scan_in}")
                     break
-                last = kind
+                if kind in ("select", "block") and previous == "flop":
+                    problems.append(f"chain {index} enters {comp} without a lockup latch")
+                if kind == "flop" and previous == "block":
+                    problems.append(f"chain {index} leaves {chain['entries'][-1][0]} without a lockup latch")
+
+                if kind == "port":
+                    chain["end"] = pin
+                    break
+                previous = kind
                 if kind == "flop":
-                    length += 1
-                    net = loads.get((comp, "Q"))
+                    chain["last"] = kind
+                    chain["length"] += 1
+                    chain["pieces"][-1] += 1
+                    net = pins.get((comp, "Q"))
                 elif kind == "lockup":
-                    lockups += 1
-                    net = loads.get((comp, "Q"))
+                    chain["last"] = kind
+                    chain["lockups"] += 1
+                    net = pins.get((comp, "Q"))
+                elif kind == "select":
+                    select = comp
+                    if pin != self.select_input(comp):
+                        problems.append(f"chain {index} enters {comp} on {pin}, which scan_en deselects")
+                    chain["selects"] += 1
+                    net = pins.get((comp, "X"))
                 else:
+                    chain["last"] = kind
                     bit = pin[len(scan_in) + 1:-1]
-                    length += block_lengths[comps[comp]["master"]].get(bit, 0)
-                    net = loads.get((comp, f"{scan_out}[{bit}]"))
-            chains.append((index, length, lockups, end, last))
+                    length = block_lengths[comps[comp]["master"]].get(bit)
+                    if length is None:
+                        problems.append(f"chain {index} enters {comp} {pin}, which its chain report lacks")
+                        break
+                    chain["length"] += length
+                    chain["entries"].append((comp, bit))
+                    chain["pieces"] += [(comp, bit, length), 0]
+                    net = pins.get((comp, f"{scan_out}[{bit}]"))
+            chains.append(chain)
         return chains
 
-    def scan_sink(self, net, loads, block_lengths):
+    def scan_sink(self, net, block_lengths):
         """The next chain element behind a net, looking through buffers and inverters."""
         comps, nets = self.layout["components"], self.layout["nets"]
+        pins = self.net_of
         scan_in, scan_out = self.settings["scan_in_ports"], self.settings["scan_out_ports"]
-        queue, seen = [net], {net}
+        queue, seen, deselected = [net], {net}, None
         while queue:
             current = queue.pop(0)
             for comp, pin in nets.get(current, []):
@@ -411,13 +512,20 @@ class Checker:
                     return ("lockup", comp, pin)
                 if master in block_lengths and pin.startswith(scan_in + "["):
                     return ("block", comp, pin)
+                # A chain net may also hold a multiplexer's deselected input, where it is the net
+                # that the partition input kept from synthesis. Only a net that goes nowhere else
+                # is taken to enter there.
+                if pin in ("A0", "A1") and self.select_input(comp):
+                    if pin == self.select_input(comp):
+                        return ("select", comp, pin)
+                    deselected = deselected or ("select", comp, pin)
                 if pin == "A" and re.match(r"sg13g2_(buf|inv|clkbuf|clkinv|dlygate)", master):
                     for output in ("X", "Y"):
-                        following = loads.get((comp, output))
+                        following = pins.get((comp, output))
                         if following and following not in seen:
                             seen.add(following)
                             queue.append(following)
-        return None
+        return deselected
 
     def block_chain_lengths(self):
         lengths = {}
@@ -431,32 +539,67 @@ class Checker:
                     m = re.match(r"chain (\d+) length (\d+)", line)
                     if m:
                         lengths[block][m.group(1)] = int(m.group(2))
+            if not lengths[block]:
+                raise RuntimeError(f"{report} holds no chain")
         return lengths
 
     def check_chains(self):
         if self.args.unstitched:
             self.result("chains", False, "not checked: the layout is taken as unstitched (--unstitched)")
             return
-        chains = self.chain_lengths()
+        block_lengths = self.block_chain_lengths()
+        chains = self.chain_lengths(block_lengths)
         want = int(self.settings["scan_chains"])
         balance = float(self.settings["scan_balance"])
-        lengths = [c[1] for c in chains]
+        scan_out = self.settings["scan_out_ports"]
+        lengths = [c["length"] for c in chains]
         problems = []
-        for index, length, lockups, end, last in chains:
-            if end != f"{self.settings['scan_out_ports']}[{index}]":
-                problems.append(f"chain {index} ends at {end} after {length} flops")
-            elif last != "flop":
-                problems.append(f"chain {index} ends on a {last}, not on a flop")
+        for chain in chains:
+            index, length = chain["index"], chain["length"]
+            problems += chain["problems"]
+            if chain["end"] != f"{scan_out}[{index}]":
+                problems.append(f"chain {index} ends at {chain['end']} after {length} flops")
+            elif chain["last"] == "block":
+                problems.append(f"chain {index} ends on partition {chain['entries'][-1][0]}, not on a flop")
+            elif chain["last"] == "lockup":
+                problems.append(f"chain {index} ends on a lockup latch, not on a flop")
+            elif chain["last"] != "flop":
+                problems.append(f"chain {index} ends on a {chain['last']}, not on a flop")
             if length == 0:
                 problems.append(f"chain {index} is empty")
+
+        # Every partition chain on exactly one top chain
+        users = {}
+        for chain in chains:
+            for entry in chain["entries"]:
+                users.setdefault(entry, []).append(chain["index"])
+        partitions = sorted(name for name, c in self.layout["components"].items() if c["master"] in block_lengths)
+        for name in partitions:
+            for bit in sorted(block_lengths[self.layout["components"][name]["master"]], key=int):
+                found = users.get((name, bit), [])
+                if len(found) != 1:
+                    problems.append(f"{name} chain {bit} is on {len(found)} chains"
+                                    + (f" ({' '.join(map(str, found))})" if found else ""))
+
         mean = sum(lengths) / len(lengths) if lengths else 0
         spread = (max(lengths) - min(lengths)) / mean if mean else 1.0
         if spread > balance:
             problems.append(f"lengths {min(lengths)} to {max(lengths)} differ by {spread:.1%}")
+        text = (f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops ({spread:.2%} apart),"
+                f" {sum(c['lockups'] for c in chains)} lockup latches")
+        if partitions:
+            text += (f", {len(users)} partition chains each entered once,"
+                     f" {sum(c['selects'] for c in chains)} through scan_en multiplexers")
         self.result("chains", not problems and len(chains) == want,
-                    f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops"
-                    f" ({spread:.2%} apart), {sum(c[2] for c in chains)} lockup latches"
-                    if not problems else "; ".join(problems[:6]))
+                    text if not problems else "; ".join(problems[:6]))
+
+        for chain in chains:
+            pieces = [f"{p[2]} ({p[0]} chain {p[1]})" if isinstance(p, tuple) else str(p)
+                      for p in chain["pieces"]]
+            parts = f" = {' + '.join(pieces)}" if len(pieces) > 1 else ""
+            latches = chain["lockups"]
+            self.detail(f"chain {chain['index']}", f"{chain['length']} flops{parts},"
+                        f" {latches} lockup latch{'' if latches == 1 else 'es'}, ends at {chain['end']}")
 
 
 def main():
@@ -475,7 +618,8 @@ def main():
         checker = Checker(args.level, layout, settings, args)
         print(f"{args.level}: {path}")
         for check in (checker.check_utilization, checker.check_keepouts, checker.check_pins,
-                      checker.check_orientation, checker.check_chains, checker.check_layers):
+                      checker.check_orientation, checker.check_channels, checker.check_chains,
+                      checker.check_layers):
             try:
                 check()
             except (KeyError, ValueError, RuntimeError, StopIteration) as error:
