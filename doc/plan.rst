@@ -341,8 +341,9 @@ a first floorplan; the frozen outline is set from the growth measured on the fir
 Top
 ~~~
 
-The partitions sit in a row, P0 to P3 from west to east, with 50 um channels. The outline is 5:1, so a row of
-about 6,830 um gives a die of 6,854.40 by 1,370.88 um. A north band of about 60 um carries the residual ports
+The partitions sit in a row, P0 to P3 from west to east, with channels of at most 50 um. The partition pitch is
+the partition's width plus 50 um rounded down to the 0.48 um site grid, 1,720.32 um, so each channel is 49.92 um.
+The outline is 5:1, so a row of about 6,830 um gives a die of 6,852.48 by 1,370.495 um. A north band of about 60 um carries the residual ports
 straight down into each partition's north gap. The south band, about 600 um, holds all of the top's logic and
 its three table strips near the centre, below the boundary of P1 and P2, clear of the partitions' south pins and
 of the tap port. The top routes over a partition only on TopMetal1 between the partition's straps, so the
@@ -415,6 +416,10 @@ cre_antenna    1,670.40 x 684.18           1.143        two strips and the 80 um
 cre_top        6,854.40 x 1,370.88         9.397        four partitions and three 50 um channels across;
                                                         height one fifth of the width (5:1)
 =============  ==========================  ===========  ===================================================
+
+The frozen outlines are maxima. The top as built has channels of 49.92 um, since a channel may be at most 50 um
+and the pitch rounds down to the site grid, and so measures 6,852.48 by 1,370.495 um (9.391 mm2), inside its
+frozen outline.
 
 The top's south band takes what the 5:1 outline leaves below the partitions and the 60 um north band, about
 600 um.

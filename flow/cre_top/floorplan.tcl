@@ -16,7 +16,9 @@ set partitions [lmap item [lsort -integer -index 0 $partitions] {lindex $item 1}
 set block_master [[lindex $partitions 0] getMaster]
 set block_w [flow_um [$block_master getWidth]]
 set block_h [flow_um [$block_master getHeight]]
-set block_step [expr {ceil(($block_w + $partition_gap) / $site_w) * $site_w}]
+# The pitch rounds down to the site grid, since the channels may be at most partition_gap wide
+set block_step [expr {floor(($block_w + $partition_gap) / $site_w + 1e-6) * $site_w}]
+set channel_w [expr {$block_step - $block_w}]
 set core_w [expr {($block_step * ([llength $partitions] - 1)) + ceil($block_w / $site_w) * $site_w}]
 set die_w [expr {$core_w + 2 * $core_margin_x}]
 
@@ -28,7 +30,7 @@ set core_y [expr {floor(($die_h - $core_h) / 2 / $row_h + 1e-6) * $row_h}]
 set north_h [expr {ceil($north_band / $row_h) * $row_h}]
 set south_h [expr {$core_h - $north_h - $block_h}]
 puts "floorplan: [llength $partitions] partitions of $block_w x $block_h um, core [format %.2f $core_w] x [format %.2f $core_h] um,\
-  south band [format %.2f $south_h] um"
+  south band [format %.2f $south_h] um, channels [format %.2f $channel_w] um"
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_w $die_h] \
   -core_area [list $core_margin_x $core_y [expr {$core_margin_x + $core_w}] [expr {$core_y + $core_h}]]
@@ -44,7 +46,7 @@ foreach inst $partitions {
 }
 
 # Table strips in a stack under the channel between the middle partitions
-set middle [expr {$core_margin_x + ([llength $partitions] / 2) * $block_step - $partition_gap / 2}]
+set middle [expr {$core_margin_x + ([llength $partitions] / 2) * $block_step - $channel_w / 2}]
 set top $block_y
 foreach {pattern orient space} $table_stack {
   set inst ""
