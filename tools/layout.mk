@@ -14,9 +14,10 @@ export LAYOUT_ROUTED_REPAIR = repair_routed_timing -setup_margin $$routed_setup_
 
 # $(call layout,LEVEL,SCRIPT,LOG[,VARIABLES]) runs one script of the layout flow for a level;
 # the log goes beside the level's databases and its end is shown on failure.
-layout = mkdir -p $(BUILD)/$(1) && \
-  env LEVEL=$(1) BUILD_DIR=$(abspath $(BUILD)/$(1)) BLOCK_BUILD_DIR=$(abspath $(BUILD)/cre_antenna) $(4) taskset -c $(LAYOUT_CPUS) $(LAYOUT_TOOL) -exit $(2) > $(BUILD)/$(1)/$(3).log 2>&1 || \
-  { tail -n 30 $(BUILD)/$(1)/$(3).log; exit 1; }
+layout = mkdir -p $(BUILD)/$(1) && start=$$(date +%s) && \
+  { env LEVEL=$(1) BUILD_DIR=$(abspath $(BUILD)/$(1)) BLOCK_BUILD_DIR=$(abspath $(BUILD)/cre_antenna) $(4) taskset -c $(LAYOUT_CPUS) $(LAYOUT_TOOL) -exit $(2) > $(BUILD)/$(1)/$(3).log 2>&1 || \
+  { tail -n 30 $(BUILD)/$(1)/$(3).log; exit 1; }; } && \
+  echo "$(1) $(3): $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt
 
 # $(call stream,LEVEL) merges the routed DEF with the kit's cell and SRAM layouts, and with the
 # hardened blocks' own GDS, in KLayout.

@@ -24,7 +24,8 @@ synth-top: $(TOP_NETLIST)
 
 $(ANTENNA_NETLIST): designs/cre_antenna.json constraints/cre_antenna.sdc tools/synth.tcl $(call design_files,cre_antenna)
 	mkdir -p $(@D)
-	$(GATESYN) tools/synth.tcl cre_antenna $(@D) - $(call design_files,cre_antenna) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	start=$$(date +%s); $(GATESYN) tools/synth.tcl cre_antenna $(@D) - $(call design_files,cre_antenna) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }; \
+	  echo "cre_antenna synthesis: $$(( $$(date +%s) - start )) s" >> build/stage_times.txt
 	grep -E 'FLOW-04[0-6]' $(@D)/synth.log
 
 # Slow view of the synthesized partition, with ideal clocks and no wires
@@ -48,7 +49,8 @@ $(ANTENNA_SYNTH_LIB): $(ANTENNA_NETLIST) constraints/cre_antenna.sdc
 
 $(TOP_NETLIST): designs/cre_top.json constraints/cre_top.sdc tools/synth.tcl $(call design_files,cre_top) $(antenna_lib)
 	mkdir -p $(@D)
-	$(GATESYN) tools/synth.tcl cre_top $(@D) $(antenna_lib) $(call design_files,cre_top) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	start=$$(date +%s); $(GATESYN) tools/synth.tcl cre_top $(@D) $(antenna_lib) $(call design_files,cre_top) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }; \
+	  echo "cre_top synthesis: $$(( $$(date +%s) - start )) s" >> build/stage_times.txt
 	grep -E 'FLOW-04[0-6]' $(@D)/synth.log
 
 # Equivalence of a synthesized netlist with its RTL. The checker refuses paths through links and inputs in its
