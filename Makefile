@@ -172,7 +172,11 @@ $(BUILD)/cre_top/abstract/cre_top.lef: $(BUILD)/cre_top/final.odb ;
 ci-place: $(BUILD)/cre_antenna/global_place.odb
 	$(PYTHON) scripts/check_floorplan.py cre_antenna $(BUILD)/cre_antenna/global_place.def
 
-picture: doc/images/cre_antenna_final.png
+picture: doc/images/cre_antenna_final.png doc/images/cre_top_final.png
+
+doc/images/cre_top_final.png: $(BUILD)/cre_top/final.def scripts/layout_picture.tcl
+	PICTURE_DEF=$(BUILD)/cre_top/final.def PICTURE_PNG=$@ PICTURE_WIDTH=1800 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_picture.tcl
 
 doc/images/cre_antenna_final.png: $(BUILD)/cre_antenna/final.def scripts/layout_picture.tcl
 	PICTURE_DEF=$(BUILD)/cre_antenna/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
@@ -192,17 +196,42 @@ clean:
 clean-all: clean
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth)
 
-# make signoff: both levels from the RTL to GDS and their hand-off views, the whole sign-off run of each (the
-# partition first, since the top's levels check reads its report), then the project's own checks on the final
-# netlists and layouts. Its failures are the next work.
+# make signoff: both levels from the RTL to GDS and their hand-off views, the whole sign-off run of each, then
+# the project's own checks on the final netlists and layouts. With -j 2 the partition's run goes on beside the
+# top's layout; the top's run waits for it, since its levels check reads the partition's report. Each step's
+# wall time goes to $(STAGE_TIMES). Its failures are the next work.
+STAGE_TIMES := $(BUILD)/stage_times.txt
+SIGNOFF_JOBS_cre_antenna ?= 4
+SIGNOFF_JOBS_cre_top ?= 8
+SIGNOFF_OPTIONS ?=
+
+# $(call timed,NAME,COMMAND)
+timed = @mkdir -p $(BUILD); start=$$(date +%s); echo "$(1): started $$(date -u +%H:%M:%S)"; $(2); status=$$?; \
+  echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(STAGE_TIMES); exit $$status
+
+$(BUILD)/signoff/cre_antenna.done: $(BUILD)/cre_antenna/final.gds $(BLOCK_VIEWS)
+	$(call timed,cre_antenna sign-off,signoff run signoff/cre_antenna.toml -D build=$(BUILD) \
+	  -j $(SIGNOFF_JOBS_cre_antenna) --out $(BUILD)/signoff/cre_antenna $(SIGNOFF_OPTIONS))
+	touch $@
+
+$(BUILD)/signoff/cre_top.done: $(BUILD)/signoff/cre_antenna.done $(BUILD)/cre_top/final.gds
+	$(call timed,cre_top sign-off,signoff run signoff/cre_top.toml -D build=$(BUILD) \
+	  -j $(SIGNOFF_JOBS_cre_top) --out $(BUILD)/signoff/cre_top $(SIGNOFF_OPTIONS))
+	touch $@
+
+$(BUILD)/cre_antenna/final.gds: | $(STAGE_TIMES).start
+$(STAGE_TIMES).start:
+	@mkdir -p $(BUILD)
+	@echo "make signoff: started $$(date -u +%FT%TZ) on $$(nproc) cores" | tee -a $(STAGE_TIMES)
+	@touch $@
+
 .PHONY: signoff
-signoff: handoff scan-report
-	$(MAKE) signoff-cre_antenna
-	$(MAKE) signoff-cre_top
-	$(MAKE) check-xreset STAGE=final
-	$(MAKE) check-latency
-	$(MAKE) check-bist-netlist STAGE=final
-	$(MAKE) check-shift LEVEL=cre_antenna STAGE=final
-	$(MAKE) check-shift LEVEL=cre_top STAGE=final
-	$(MAKE) check-util LEVEL=cre_antenna STAGE=final STRICT=1
-	$(MAKE) check-flat STAGE=final
+signoff: $(BUILD)/signoff/cre_top.done handoff scan-report
+	$(call timed,floorplan check cre_top,$(PYTHON) scripts/check_floorplan.py cre_top $(BUILD)/cre_top/place.def)
+	$(call timed,own check xreset,$(MAKE) check-xreset STAGE=final)
+	$(call timed,own check latency,$(MAKE) check-latency)
+	$(call timed,own check bist netlist,$(MAKE) check-bist-netlist STAGE=final)
+	$(call timed,own check shift cre_antenna,$(MAKE) check-shift LEVEL=cre_antenna STAGE=final)
+	$(call timed,own check shift cre_top,$(MAKE) check-shift LEVEL=cre_top STAGE=final)
+	$(call timed,own check utilization,$(MAKE) check-util LEVEL=cre_antenna STAGE=final STRICT=1)
+	$(call timed,own check flat timing,$(MAKE) check-flat STAGE=final)
