@@ -81,7 +81,9 @@
       "+test=slots",
       "+test=tap_stall",
       "+test=host_writes",
-      "+test=edges"
+      "+test=edges",
+      "+test=tap_reset",
+      "+test=advance_race"
     ]
   },
   "spec": "doc/plan.rst",

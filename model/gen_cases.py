@@ -223,6 +223,7 @@ class Case:
     final: cm.Tables = None
     clipped: int = 0
     records: list = field(default_factory=list)
+    starts: list = field(default_factory=list)
 
 
 def tag_of(slot, pass_in_slot):
@@ -248,6 +249,7 @@ def run_sequence(case, scene, tags, rng, scene_updates=None, cancel=True):
     for index, (tag, slot_abs) in enumerate(zip(tags, absolute_slots(tags))):
         if scene_updates and index in scene_updates:
             scene_updates[index](scene)
+        case.starts.append(tables.copy())
         windows, clipped = make_windows(scene, tables, slot_abs, rng, cancel)
         case.clipped += clipped
         records = []
@@ -389,7 +391,29 @@ def tap_stall_case():
     for k in range(4):
         add_finger(scene, tables, rng, 32 + k, 8 * (3 + 9 * k), random_gains(rng, 7.0))
     add_unscheduled_entries(tables, rng, 8)
-    case = run_sequence(Case("tap_stall", tables.copy()), scene, [tag_of(9, 0), tag_of(9, 1)], rng)
+
+    # Commits in the second pass, each landing while the bench holds its trigger tap on the port: finger 9 is
+    # rewritten under its own tap, and user 5 (one slot behind, offset one chip later) under the tap of finger 21.
+    # The model lands a commit at the next finger, which for finger 9 changes nothing, and for user 5 drops
+    # finger 22 and gives finger 23 the new entry, as in the block.
+    old_finger = cm.FingerEntry.unpack(tables.fingers[9])
+    new_finger = cm.FingerEntry((-7, 7) * 4, old_finger.tau + 5, 0, 0, 1)
+    old_user = cm.UserEntry.unpack(tables.users[5])
+    new_user = cm.UserEntry(cm.slot_start_x(scene.codes[5], 8), 8, old_user.offset + 1, 1)
+    commits = [cm.Commit(9, 1, 9, new_finger.pack()), cm.Commit(21, 0, 5, new_user.pack())]
+    case = Case("tap_stall", tables.copy(), commits={1: commits})
+    run_sequence(case, scene, [tag_of(9, 0), tag_of(9, 1)], rng)
+
+    # A held tap is sent but never written back.
+    case.final.fingers[21] = case.starts[1].fingers[21]
+
+    kinds = {record.finger: record.kind for record in case.records[1]}
+    order = [record.finger for record in case.records[1]]
+    assert [kinds[finger] for finger in (9, 10, 21, 22, 23)] == ["refreshed", "refreshed", "refreshed", "dropped",
+                                                                 "refreshed"]
+    assert order[order.index(9) + 1] == 10 and order[order.index(21):order.index(21) + 4] == [21, 22, 23, 24]
+    assert [record.advanced for record in case.records[1] if record.finger == 23] == [1]
+    assert case.final.fingers[9] == new_finger.pack()
     assert case.final.users[8] == case.initial.users[8]
     return case
 
@@ -479,6 +503,42 @@ def edges_case():
     return case
 
 
+def tap_reset_case():
+    case = Case("tap_reset", empty_tables())
+    case.final = empty_tables()
+    return case
+
+
+def advance_race_case():
+    rng, scene, tables = eight_user_scene(1111, 0)
+
+    # User 0 is loaded at slot 1, so its first finger waits on an advance of fourteen slots through the frame
+    # wrap. The host commits user 0 at the window's slot, one chip later, while that advance runs. The block
+    # must drop the write-back and read the entry again, so the pass sees only the host's entry.
+    code = scene.codes[0]
+    old_user = cm.UserEntry.unpack(tables.users[0])
+    stale = cm.UserEntry(cm.slot_start_x(code, 1), 1, old_user.offset, 1)
+    new_user = cm.UserEntry(cm.slot_start_x(code, 0), 0, old_user.offset + 1, 1)
+    committed = tables.copy()
+    committed.users[0] = new_user.pack()
+    scene.offsets[0] = new_user.offset
+
+    case = run_sequence(Case("advance_race", committed.copy()), scene, [tag_of(0, 0)], rng)
+    case.initial = committed.copy()
+    case.initial.users[0] = stale.pack()
+    case.commits = {0: [cm.Commit(0, 0, 0, new_user.pack())]}
+
+    x_state, slot, steps = stale.x, stale.slot, 0
+    while slot != 0:
+        x_state, slot = cm.advance_slot(x_state, slot)
+        steps += 1
+    assert steps == 14 and cm.UserEntry(x_state, slot, stale.offset, 1).pack() != new_user.pack()
+    first = case.records[0][0]
+    assert first.finger == 0 and first.kind == "refreshed" and first.advanced == 0
+    assert case.final.users[0] == new_user.pack()
+    return case
+
+
 # files
 
 def hex_line(value, digits):
@@ -495,7 +555,7 @@ def write_case(folder, case):
         old.unlink()
 
     lines = []
-    if case.name != "bist":
+    if case.passes:
         for user, value in enumerate(case.initial.users):
             lines.append(hex_line((0x00 << 136) | (user << 128) | value, 36))
         for finger, value in enumerate(case.initial.fingers):
@@ -537,6 +597,8 @@ BUILDERS = [
     tap_stall_case,
     host_writes_case,
     edges_case,
+    tap_reset_case,
+    advance_race_case,
 ]
 
 

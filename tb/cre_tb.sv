@@ -393,9 +393,14 @@ module cre_tb;
   int bist_trigger_finger = -1;
   bit bist_triggered = 1'b0;
 
-  // Host commits triggered by taps
+  // Host commits triggered by taps: after the trigger tap is taken, or, with hold_commits, while the trigger tap
+  // is held on the port
   int events_fired = 0;
   bit event_armed = 1'b0;
+  bit tap_commits = 1'b0;
+  bit hold_commits = 1'b0;
+  bit tap_on_hold = 1'b0;
+  bit held_tap_due = 1'b0;
 
   function automatic void take_tap(input logic [127:0] t, input longint edge_number);
     int index;
@@ -412,14 +417,16 @@ module cre_tb;
     taps_taken = index + 1;
     last_tap_edge = edge_number;
     last_tap[tap_finger(t)] = t;
-    have_last_tap[tap_finger(t)] = 1'b1;
+    // A tap held while a commit landed is sent, but its entry keeps what the commit or the table had
+    have_last_tap[tap_finger(t)] = !held_tap_due;
+    held_tap_due = 1'b0;
     if (tap_stall_after >= 0 && taps_taken == tap_stall_after) begin
       tap_stall_left = tap_stall_length;
       tap_stall_after = -1;
     end
     if (bist_trigger_finger >= 0 && !bist_triggered && tap_finger(t) == bist_trigger_finger) bist_triggered = 1'b1;
-    if (events_fired < event_pass.size() && expected_pass[index] == int'(event_pass[events_fired]) &&
-        t[119:112] == event_trigger[events_fired]) begin
+    if (tap_commits && !hold_commits && events_fired < event_pass.size() &&
+        expected_pass[index] == int'(event_pass[events_fired]) && t[119:112] == event_trigger[events_fired]) begin
       if (!event_armed) fail($sformatf("host commit %0d triggered before the staging registers were loaded",
                                        events_fired));
       event_armed = 1'b0;
@@ -574,6 +581,15 @@ module cre_tb;
         ready = 1'b0;
         tap_stall_left--;
       end
+      if (hold_commits && event_armed && rst_core_n && tap_valid === 1'b1 && taps_taken < expected_taps.size() &&
+          events_fired < event_pass.size() && expected_pass[taps_taken] == int'(event_pass[events_fired]) &&
+          tap_data[119:112] == event_trigger[events_fired]) begin
+        tap_on_hold = 1'b1;
+        held_tap_due = 1'b1;
+        event_armed = 1'b0;
+        events_fired++;
+      end
+      if (tap_on_hold) ready = 1'b0;
       tap_ready = ready;
       if (rst_core_n && tap_valid === 1'b1 && ready) take_tap(tap_data, next_edge);
       tap_held = rst_core_n && tap_valid === 1'b1 && !ready;
@@ -846,6 +862,74 @@ module cre_tb;
     fail($sformatf("MBIST_STAT done did not read %0d within %0d reads (last %h)", want, polls, status));
   endtask
 
+  // Scans driven by hand, outside the queue
+  task automatic tap_shift(input int length, input logic [63:0] shift_in, output logic [63:0] shift_out);
+    bit b;
+    shift_out = '0;
+    for (int i = 0; i < length; i++) begin
+      tap_clock(i == length - 1, shift_in[i], b);
+      shift_out[i] = b;
+    end
+  endtask
+
+  // trst_n rises with tms high, and from the next rising edge of tck tms is 0, 1, 1, 0, 0, which leaves an IEEE
+  // 1149.1 TAP in Shift-IR. The instruction is loaded there and its data register read, with eight tdi bits
+  // behind it that must come out after exactly its length.
+  task automatic tap_release_check(input bit after_rise, input logic [3:0] code, input int length,
+                                   input logic [31:0] mask, input logic [31:0] value, input string what);
+    string timing;
+    logic [63:0] captured;
+    logic [63:0] pattern;
+    logic [63:0] data;
+    bit b;
+    timing = after_rise ? "just after a rising edge of tck" : "between the edges of tck";
+    while (tap_served != tap_tickets) @(tap_done);
+
+    @(negedge tck);
+    trst_n = 1'b0;
+    tms = 1'b1;
+    repeat (3) @(posedge tck);
+    if (after_rise) begin
+      #2.0;
+      trst_n = 1'b1;
+      tap_clock(1'b0, 1'b0, b);
+    end else begin
+      @(negedge tck);
+      #8.0;
+      trst_n = 1'b1;
+      #8.0;
+      tms = 1'b0;
+      @(posedge tck);
+    end
+    tap_clock(1'b1, 1'b0, b);
+    tap_clock(1'b1, 1'b0, b);
+    tap_clock(1'b0, 1'b0, b);
+    tap_clock(1'b0, 1'b0, b);
+
+    // Shift-IR, Update-IR, Run-Test/Idle
+    tap_shift(4, {60'b0, code}, captured);
+    if (captured[3:0] !== 4'b0001)
+      fail($sformatf("trst_n released %s: instruction register shifted out %b, expected 0001 (01 in the low bits)",
+                     timing, captured[3:0]));
+    tap_clock(1'b1, 1'b0, b);
+    tap_clock(1'b0, 1'b0, b);
+
+    // Select-DR, Capture-DR, Shift-DR, then Update-DR and Run-Test/Idle
+    pattern = {rng(), rng()};
+    tap_clock(1'b1, 1'b0, b);
+    tap_clock(1'b0, 1'b0, b);
+    tap_clock(1'b0, 1'b0, b);
+    tap_shift(length + 8, pattern, data);
+    tap_clock(1'b1, 1'b0, b);
+    tap_clock(1'b0, 1'b0, b);
+    if ((data[31:0] & mask) !== value)
+      fail($sformatf("trst_n released %s: %s reads %h, expected %h under mask %h", timing, what, data[31:0] & mask,
+                     value, mask));
+    if (data[length +: 8] !== pattern[7:0])
+      fail($sformatf("trst_n released %s: %s is not %0d bits long (tdi bits %b came out as %b)", timing, what, length,
+                     pattern[7:0], data[length +: 8]));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Sequences shared by the runs
   // ---------------------------------------------------------------------------
@@ -1000,17 +1084,35 @@ module cre_tb;
       reg_wr(ADDR_STAGE0 + 12'h8, event_data[e][95:64]);
       reg_wr(ADDR_STAGE0 + 12'hC, event_data[e][127:96]);
       event_armed = 1'b1;
-      step = $sformatf("waiting for the trigger of host commit %0d (finger %h of pass %0d)", e, event_trigger[e],
-                       event_pass[e]);
+      step = $sformatf("waiting for the trigger of host commit %0d (finger %0d of pass %0d)", e,
+                       int'(event_trigger[e][5:0]) * 4 + int'(event_trigger[e][7:6]), event_pass[e]);
       while (events_fired <= e) begin
         @(posedge clk_core);
         if (taps_taken == expected_taps.size())
           fail($sformatf("the trigger tap of host commit %0d never came", e));
       end
+      step = $sformatf("host commit %0d", e);
       reg_wr(ADDR_COMMAND, {22'b0, event_op[e][1:0], event_index[e]});
       if (event_op[e] == 8'h01) have_last_tap[event_index[e]] = 1'b0;
+
+      // The COMMAND is acknowledged once the table is written, so the commit has landed. The tap stays on the
+      // port a little longer, where the tap monitor checks that it holds still.
+      if (hold_commits) begin
+        wait_core(16);
+        tap_on_hold = 1'b0;
+      end
     end
   endtask
+
+  // Every commit drops one result. A held user commit also drops the finger queued behind the held tap, which
+  // the tap_stall case keeps in the same user.
+  function automatic int commit_discards();
+    int discards;
+    discards = event_pass.size();
+    if (hold_commits)
+      for (int e = 0; e < event_op.size(); e++) discards += event_op[e] == 8'h00;
+    return discards;
+  endfunction
 
   bit bist_requested = 1'b0;
 
@@ -1076,6 +1178,93 @@ module cre_tb;
     tap_wait_done(1'b0, 20, status);
   endtask
 
+`ifdef RTL_PROBES
+  // ---------------------------------------------------------------------------
+  // Table probes, RTL runs only: a scheduler write-back must come from a read made after the last host commit
+  // that hits the entry. The names exist only in the RTL, so netlist runs leave this part out.
+  // ---------------------------------------------------------------------------
+
+  longint user_read_cycle [64] = '{default: -1};
+  longint user_write_cycle [64] = '{default: -1};
+  longint user_commit_cycle [64] = '{default: -1};
+  longint finger_read_cycle [256] = '{default: -1};
+  longint finger_commit_cycle [256] = '{default: -1};
+
+  // Host commit of user 0 in the advance_race run
+  bit race_armed = 1'b0;
+  longint race_read = -1;
+  longint race_commit = -1;
+  longint race_reread = -1;
+  bit race_written = 1'b0;
+  int race_steps = -1;
+  string race_state = "";
+
+  always @(negedge clk_core) begin : table_probe
+    bit user_op;
+    bit user_write;
+    bit user_host;
+    int user;
+    bit finger_op;
+    bit finger_write;
+    bit finger_host;
+    int finger;
+    int written;
+
+    user_op = dut.u_scheduler.u_table_access.user_op === 1'b1;
+    user_write = dut.u_scheduler.u_table_access.user_op_write === 1'b1;
+    user_host = dut.u_scheduler.u_table_access.user_op_host === 1'b1;
+    user = int'(dut.u_scheduler.u_table_access.user_op_index);
+    finger_op = dut.u_scheduler.u_table_access.finger_op === 1'b1;
+    finger_write = dut.u_scheduler.u_table_access.finger_op_write === 1'b1;
+    finger_host = dut.u_scheduler.u_table_access.finger_op_host === 1'b1;
+    finger = int'(dut.u_scheduler.u_table_access.finger_op_index);
+    written = int'(dut.u_scheduler.u_table_access.wb_index);
+
+    if (rst_core_n) begin
+      // Write-backs before this cycle's commits: a user commit in the write-back's own cycle came after the tap
+      // was taken, so it does not cancel it.
+      if (dut.u_scheduler.u_table_access.wb_valid === 1'b1) begin
+        stale_finger_write : assert (finger_read_cycle[written] > finger_commit_cycle[written] &&
+                                     finger_read_cycle[written] > user_commit_cycle[written / 4])
+          else fail($sformatf("finger %0d written back at cycle %0d from its read at cycle %0d, after host commits at %0d (finger) and %0d (user)",
+                              written, core_cycle, finger_read_cycle[written], finger_commit_cycle[written],
+                              user_commit_cycle[written / 4]));
+      end
+      if (user_op && user_write && !user_host) begin
+        stale_user_write : assert (user_read_cycle[user] > user_commit_cycle[user])
+          else fail($sformatf("user entry %0d written back at cycle %0d from its read at cycle %0d, after the host commit at cycle %0d",
+                              user, core_cycle, user_read_cycle[user], user_commit_cycle[user]));
+        user_write_cycle[user] = core_cycle;
+      end
+
+      if (user_op && !user_write && !user_host) begin
+        user_read_cycle[user] = core_cycle;
+        if (user == 0 && race_commit >= 0 && race_reread < 0) race_reread = core_cycle;
+      end
+      if (finger_op && !finger_write && !finger_host) finger_read_cycle[finger] = core_cycle;
+
+      // The engine reacts to the commit while it waits for the port, a cycle or more before it lands
+      if (race_armed && race_state == "" && dut.u_scheduler.u_table_access.commit_pending === 1'b1 &&
+          dut.u_scheduler.u_table_access.commit_pending_user === 1'b1 &&
+          dut.u_scheduler.u_table_access.commit_pending_index == 8'd0) begin
+        race_steps = int'(dut.u_scheduler.u_engine.steps);
+        race_state = dut.u_scheduler.u_engine.state.name();
+      end
+
+      if (user_op && user_write && user_host) begin
+        user_commit_cycle[user] = core_cycle;
+        if (user == 0 && race_armed) begin
+          race_armed = 1'b0;
+          race_read = user_read_cycle[0];
+          race_commit = core_cycle;
+          race_written = user_write_cycle[0] >= 0;
+        end
+      end
+      if (finger_op && finger_write && finger_host) finger_commit_cycle[finger] = core_cycle;
+    end
+  end
+`endif
+
   // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
@@ -1093,7 +1282,13 @@ module cre_tb;
     finish_passes(1, 0);
     pass_cycles = last_tap_edge - first_word_edge;
     $display("FIGURE pass_cycles %0d", pass_cycles);
-    if (pass_cycles > PASS_CYCLE_LIMIT) fail($sformatf("pass took %0d cycles, over %0d", pass_cycles, PASS_CYCLE_LIMIT));
+    if (pass_cycles > PASS_CYCLE_LIMIT) begin
+      // +pass_limit_report: a correlator narrower than the built one, where only the taps are judged
+      if ($test$plusargs("pass_limit_report"))
+        $display("pass_cycles %0d is over the limit of %0d, reported only", pass_cycles, PASS_CYCLE_LIMIT);
+      else
+        fail($sformatf("pass took %0d cycles, over %0d", pass_cycles, PASS_CYCLE_LIMIT));
+    end
     check_tables(1'b0, 1'b1);
   endtask
 
@@ -1474,7 +1669,9 @@ module cre_tb;
       reg_expect(ADDR_STATUS, 32'h2, 32'h2, "STATUS.busy during the tap stall");
     end
     step = "passes";
-    if (test_name == "host_writes") fork run_events(); join
+    tap_commits = event_pass.size() > 0;
+    hold_commits = test_name == "tap_stall";
+    run_events();
 
     // Each release of stale windows is read back once its pass has started, before the next one
     for (int p = 1; p < last_stale; p++) begin
@@ -1489,7 +1686,7 @@ module cre_tb;
       reg_expect(ADDR_STATUS, 32'hF008, 32'h0, "STATUS after clearing abandoned");
     end
 
-    finish_passes(pass_total, event_pass.size());
+    finish_passes(pass_total, commit_discards());
     if (events_fired != event_pass.size())
       fail($sformatf("%0d of %0d host commits were triggered", events_fired, event_pass.size()));
     step = "abandoned windows";
@@ -1509,6 +1706,61 @@ module cre_tb;
       if (delay - int'(truth_tau[i]) > 1 || int'(truth_tau[i]) - delay > 1)
         fail($sformatf("finger %0d ends at delay %0d, true delay %0d", f, delay, truth_tau[i]));
     end
+  endtask
+
+  task automatic run_tap_reset();
+    bring_up();
+    step = "TAP released between the edges of tck";
+    tap_release_check(1'b0, IR_MBIST_STAT, 20, 32'h1, 32'h0, "MBIST_STAT");
+    step = "TAP released just after a rising edge of tck";
+    tap_release_check(1'b1, IR_IDCODE, 32, '1, IDCODE_VALUE, "IDCODE");
+  endtask
+
+  // The scheduler reads user 0 about 4 cycles after the last window word and, after fourteen slot steps, writes
+  // it back about 48 cycles after the read. A COMMAND write lands about 12 cycles after it is started, so it is
+  // started RACE_DELAY cycles after the last word to land near the middle of the advance. RTL runs check the
+  // landing with the table probes.
+  localparam int RACE_DELAY = 16;
+
+  task automatic run_advance_race();
+    bring_up();
+    load_tables();
+    start_scheduler();
+    expect_pass_taps(0);
+    if (event_pass.size() != 1) fail($sformatf("events.hex holds %0d commits, the race needs one", event_pass.size()));
+
+    step = "staging the host commit";
+    for (int i = 0; i < 4; i++) reg_wr(ADDR_STAGE0 + 12'(4 * i), event_data[0][32 * i +: 32]);
+
+    for (int a = 0; a < 4; a++) feed_window(a, 0, 0, WORDS - 1);
+    step = "waiting for the last window word";
+    while (words_taken[0] < WORDS || words_taken[1] < WORDS || words_taken[2] < WORDS || words_taken[3] < WORDS)
+      @(posedge clk_core);
+    wait_core(RACE_DELAY);
+
+    step = "host commit during the advance";
+`ifdef RTL_PROBES
+    race_armed = 1'b1;
+`endif
+    reg_wr(ADDR_COMMAND, {22'b0, event_op[0][1:0], event_index[0]});
+    finish_passes(1, 0);
+    check_tables(1'b0, 1'b1);
+
+`ifdef RTL_PROBES
+    step = "race window";
+    $display("advance race: user 0 read at cycle %0d, host commit seen by the engine in %s after %0d of 14 slot steps, landed at cycle %0d, user 0 read again at cycle %0d",
+             race_read, race_state, race_steps, race_commit, race_reread);
+    if (race_commit < 0) fail("the table probe saw no host commit of user 0");
+    else if (race_read < 0) fail("the host commit landed before the scheduler read user 0");
+    else if (race_written) fail($sformatf("user 0 was written back at cycle %0d, before the host commit at cycle %0d",
+                                          user_write_cycle[0], race_commit));
+    else if (!(race_state inside {"S_CHECK", "S_ADVANCE", "S_STEP", "S_WRITE"}))
+      fail($sformatf("the engine met the host commit in %s, not in the advance of user 0", race_state));
+    else if (race_reread < 0) fail("the scheduler did not read user 0 again after the host commit");
+
+    // The host's entry is at the window's slot, so nothing may be written back after the race
+    if (user_write_cycle[0] >= 0) fail($sformatf("user 0 was written back at cycle %0d", user_write_cycle[0]));
+`endif
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1547,6 +1799,8 @@ module cre_tb;
       "bist_midpass": run_bist_midpass();
       "resets": run_resets();
       "stall_early", "fractional", "slots", "tap_stall", "host_writes", "edges": run_passes();
+      "tap_reset": run_tap_reset();
+      "advance_race": run_advance_race();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
 

@@ -1,0 +1,74 @@
+Correlator width 4
+==================
+
+The correlator takes ``CORR_CHIPS`` chips a cycle. The block is built and signed off at 8, and the
+specification allows 4 to 8. At 4 a partition reads each of a finger's 193 rows over two cycles and the
+scheduler issues a finger every 392 cycles (1,536 / 4 + 8) instead of every 200, so a pass no longer fits in
+half a slot and only one refresh a slot is possible. We ran the bench at 4 to see that the taps still match the
+reference model bit for bit. The pass time is recorded, but it is not judged.
+
+What was run
+------------
+
+``tools/width4.sh`` runs the workload and the runs that follow whole passes (workload, stall_early, fractional,
+slots, tap_stall, host_writes, edges and resets) in the simulator, with its output in the folder that
+``BENCH_OUT`` names. It sets ``CORR_CHIPS = 4`` on the top and on each of the four partitions, because the
+partitions keep their own default. The script also passes ``+pass_limit_report``, which makes the workload
+print a pass over 40,960 cycles as a figure instead of failing on it. Nothing else in the bench changes.
+
+The model has no width setting, and needs none. The correlation is an exact integer sum over the same 1,536
+chips at any width, so the cases of ``make vectors`` serve both widths unchanged.
+
+The RTL was that of commit ebd4b0a, which is unchanged since the freeze at 165eb88. The bench and cases were
+those that add the tap_reset and advance_race runs and the held commits of tap_stall.
+
+Results
+-------
+
+Every run passed at 4, with every tap and every table entry equal to the model's.
+
+===========  ==========  ==========  =============================
+Run          8 chips     4 chips     Checked at 4
+===========  ==========  ==========  =============================
+workload     pass        pass        192 taps, 320 table entries
+stall_early  pass        pass        64 taps, 320 table entries
+fractional   pass        pass        12 taps, 320 table entries
+slots        pass        pass        32 taps, 320 table entries
+tap_stall    pass        pass        63 taps, 320 table entries
+host_writes  pass        pass        62 taps, 320 table entries
+edges        pass        pass        64 taps, 320 table entries
+resets       pass        pass        32 taps, 320 table entries
+===========  ==========  ==========  =============================
+
+The workload's pass, from its first window word to its last tap:
+
+===========  ==========  ==========  =========
+Figure       8 chips     4 chips     Limit
+===========  ==========  ==========  =========
+pass_cycles  40,484      77,349      40,960
+===========  ==========  ==========  =========
+
+The difference, 36,865 cycles, is the 192 extra cycles of issue gap for each of the 192 fingers (36,864) and
+one more cycle of latency on the last finger. Lines from the width-4 log of the workload:
+
+::
+
+    FIGURE pass_cycles 77349
+    pass_cycles 77349 is over the limit of 40960, reported only
+    checked 192 taps, 320 table entries and 2962 register accesses
+    BENCH PASS
+
+No tap or entry differed from the model, so there is no mismatch to explain.
+
+We also gave the script the other four runs by name (``tools/width4.sh bist bist_midpass advance_race
+tap_reset``). Width 4 does not touch the TAP, BIST or the table access, and these came out as at 8: bist
+(5,155 cycles), bist_midpass and advance_race pass, and tap_reset fails as it does at 8 on the present
+release of ``trst_n`` through the TAP's reset synchronizer.
+
+Not checked
+-----------
+
+* Only the RTL was simulated at 4. The partition is hardened at 8, so a width of 4 would need the partition
+  synthesized and laid out again, and neither its timing nor its netlist was tried.
+* The throughput target itself fails at 4, as expected: one pass takes 77,349 cycles against the 40,960 of
+  half a slot.
