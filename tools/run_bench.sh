@@ -23,6 +23,8 @@ for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
 period=$($PYTHON -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $design) || exit 1
 
 # The SRAM models need FUNCTIONAL, as their timed branch relies on specify; the clock gate is the kit's cell.
+# RTL_PROBES turns on the bench's probes of the table ports, which only the RTL has. BENCH_OPTIONS adds
+# files and options for every run (tools/width4.sh).
 macros=()
 for size in 512x64 256x64 64x64; do
   macros+=("$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v")
@@ -39,8 +41,8 @@ for plusargs in "${runs[@]}"; do
   fi
   log="$OUT/$name.log"
   start=$(date +%s.%N)
-  $POPPY sim --timescale 1ns/1ps +define+FUNCTIONAL -nospecify --top cre_tb \
-    "${sources[@]}" "${macros[@]}" -v "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+  $POPPY sim --threads 4 --timescale 1ns/1ps +define+FUNCTIONAL +define+RTL_PROBES -nospecify --top cre_tb \
+    "${sources[@]}" "${macros[@]}" -v "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v" ${BENCH_OPTIONS:-} \
     $plusargs +period_ns="$period" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
