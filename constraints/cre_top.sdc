@@ -90,6 +90,12 @@ set_input_delay {*}$at_tck -max 25.0 [get_ports {tms tdi}]
 set_input_delay {*}$at_tck -min 0.0 [get_ports {tms tdi}]
 set_output_delay {*}$at_tck -max 25.0 [get_ports tdo]
 set_output_delay {*}$at_tck -min 0.0 [get_ports tdo]
+# trst_n releases the TAP's registers directly. The driver raises it between tck edges with TMS high, as
+# IEEE 1149.1 asks, so it is timed against tck in every mode (recovery and removal), like TMS outside the
+# scan modes and like every port in them.
+set trst_outside [expr {$test_mode ? 16.0 : 25.0}]
+set_input_delay {*}$at_tck -max $trst_outside [get_ports trst_n]
+set_input_delay {*}$at_tck -min 0.0 [get_ports trst_n]
 
 # Resets
 if {$test_mode} {
@@ -98,14 +104,12 @@ if {$test_mode} {
     set_input_delay {*}$at_core -min 0.0 [get_ports rst_core_n]
     set_input_delay {*}$at_reg -max 16.0 [get_ports rst_reg_n]
     set_input_delay {*}$at_reg -min 0.0 [get_ports rst_reg_n]
-    set_input_delay {*}$at_tck -max 16.0 [get_ports trst_n]
-    set_input_delay {*}$at_tck -min 0.0 [get_ports trst_n]
 } else {
     # The resets are asynchronous and reach only reset synchronizers (the partitions keep their own), so their
     # recovery is bounded instead
-    set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n trst_n}]
+    set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
     # No removal check on the asynchronous resets
-    set_false_path -hold -from [get_ports {rst_core_n rst_reg_n trst_n}]
+    set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 }
 
 # Crossings between clk_core and clk_reg, asynchronous in func and bist only

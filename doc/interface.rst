@@ -253,9 +253,12 @@ core domain and its registers are not affected.
 ``trst_n`` alone resets the TAP controller to Test-Logic-Reset with IDCODE in
 the instruction register and clears the BIST run bit. A BIST already running
 finishes, but its result is not kept for the TAP, which then reads done as 0.
-The release passes a two-stage synchronizer on tck, so the controller stays in
-Test-Logic-Reset for the first two rising edges of tck after ``trst_n`` rises;
-the driver holds tms high for those edges, as IEEE 1149.1 advises after a reset.
+The release reaches the controller, the instruction register and the run bit
+directly, with no synchronizer. The driver holds tms high while ``trst_n``
+rises, as IEEE 1149.1 asks, so Test-Logic-Reset is the controller's next state
+whether or not the first rising edge of tck sees the release, and the driver
+may move the controller from that first edge on. ``trst_n`` is timed against
+tck like tms, with its recovery and removal checked in every mode.
 
 A core reset during BIST ends it at once, so A_BIST_EN falls while a macro may
 be enabled, against the macro's rule. The contents of the macros are undefined

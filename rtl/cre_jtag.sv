@@ -4,12 +4,14 @@
 // synchronized done is 1). Every register works on the rising edge of tck, and
 // tdo is loaded with the bit that a standard TAP would drive after the following
 // falling edge, so the next device sees the same value at its next rising edge.
+// trst_n resets the controller directly, with no synchronizer: IEEE 1149.1 holds TMS
+// high while TRST* rises, so Test-Logic-Reset is its own successor and the edge that
+// first sees the release makes no difference.
 module cre_jtag (
   input  logic        tck,
   input  logic        trst_n,
   input  logic        tms,
   input  logic        tdi,
-  input  logic        scan_mode,
   output logic        tdo,
 
   output logic        bist_run,
@@ -42,19 +44,11 @@ module cre_jtag (
   localparam logic [3:0]  IR_CAPTURE    = 4'b0001;
   localparam logic [31:0] IDCODE_VALUE  = 32'h0000_0001;
 
-  logic tap_rst_n;
   logic done_seen;
-
-  cre_reset_sync u_reset_sync (
-    .clk       (tck),
-    .rst_in_n  (trst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (tap_rst_n)
-  );
 
   cre_sync u_done_sync (
     .clk   (tck),
-    .rst_n (tap_rst_n),
+    .rst_n (trst_n),
     .d     (bist_done),
     .q     (done_seen)
   );
@@ -84,8 +78,8 @@ module cre_jtag (
     endcase
   end
 
-  always_ff @(posedge tck or negedge tap_rst_n) begin
-    if (!tap_rst_n) begin
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       state <= TEST_LOGIC_RESET;
     end else begin
       state <= state_next;
@@ -109,8 +103,8 @@ module cre_jtag (
     ir_shift <= ir_shift_next;
   end
 
-  always_ff @(posedge tck or negedge tap_rst_n) begin
-    if (!tap_rst_n) begin
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       instruction <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
       instruction <= IR_IDCODE;
@@ -158,8 +152,8 @@ module cre_jtag (
   end
 
   // MBIST_CTRL
-  always_ff @(posedge tck or negedge tap_rst_n) begin
-    if (!tap_rst_n) begin
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       bist_run <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
       bist_run <= 1'b0;
@@ -169,8 +163,8 @@ module cre_jtag (
   end
 
   // test data out
-  always_ff @(posedge tck or negedge tap_rst_n) begin
-    if (!tap_rst_n) begin
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       tdo <= 1'b0;
     end else if (state_next == SHIFT_IR) begin
       tdo <= ir_shift_next[0];

@@ -540,7 +540,6 @@ module cre_top #(
     .trst_n    (trst_n),
     .tms       (tms),
     .tdi       (tdi),
-    .scan_mode (scan_mode),
     .tdo       (tdo),
     .bist_run  (bist_run),
     .bist_done (bist_done),

@@ -43,6 +43,13 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clk_core and clk_reg, or between a partition and the top"
 
+# TAP reset outside the scan modes: the TAP's driver raises it between tck edges with TMS high, as it
+# changes TMS
+[[timing.port]]
+name = "trst_n"
+modes = ["func", "bist"]
+input_ns = [0.0, 25.0]
+
 # Scan ports in func and bist, which keep their shift share of the period
 [[timing.port]]
 name = "scan_*"
@@ -83,12 +90,12 @@ reason = "each partition takes the raw core reset and synchronizes it itself, wh
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_reg_n", "trst_n"]
+from = ["rst_core_n", "rst_reg_n"]
 reason = "resets from the pins, asserted asynchronously and released by a reset synchronizer in each domain"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_reg_n", "trst_n"]
+from = ["rst_core_n", "rst_reg_n"]
 modes = ["shift", "capture"]
 reason = "in scan_mode the reset synchronizers pass each reset straight through, and the tester times it like data"
 
