@@ -136,22 +136,51 @@ $(BUILD)/cre_antenna/abstract/cre_antenna.lef: $(BUILD)/cre_antenna/views.sum
 $(BLOCK_LIBS): $(BUILD)/cre_antenna/abstract/cre_antenna.lef ;
 $(BUILD)/cre_antenna/scan_chains.rpt: $(BUILD)/cre_antenna/place.odb ;
 
+# Timing views of the routed top, one corner a session. The script also writes an abstract at the
+# slow corner, so it runs on links in a folder of its own: the top's abstract is the final stage's.
+TOP_VIEWS := $(BUILD)/cre_top/views
+TOP_LIBS := $(foreach corner,slow fast typ,$(TOP_VIEWS)/abstract/cre_top_$(corner).lib)
+
+$(TOP_VIEWS)/views.sum: $(BUILD)/cre_top/final.odb $(BLOCK_LIBS) FORCE
+	$(call content_sum,$(filter-out FORCE,$^) $(wildcard $(BUILD)/cre_top/final_*.spef) $(FLOW_LIB) \
+	  flow/cre_top/setup.tcl constraints/cre_top.sdc)
+
+$(firstword $(TOP_LIBS)): $(TOP_VIEWS)/views.sum
+	$(foreach file,final.odb final_slow.spef final_fast.spef final_typ.spef,ln -sfn ../$(file) $(TOP_VIEWS)/$(file) && ) true
+	$(foreach corner,slow fast typ,$(call layout,cre_top,flow/lib/views.tcl,views_$(corner),VIEW_CORNER=$(corner) VIEW_STAGE=final BUILD_DIR=$(abspath $(TOP_VIEWS))) && ) true
+
+$(wordlist 2,3,$(TOP_LIBS)): $(firstword $(TOP_LIBS)) ;
+
 # Scan chains and lockup latches of both levels, from the final netlists
 scan-report: $(BUILD)/scan_report.rst
 
 $(BUILD)/scan_report.rst: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v) scripts/scan_report.py
 	$(PYTHON) scripts/scan_report.py --partition $(BUILD)/cre_antenna/final.v --top $(BUILD)/cre_top/final.v -o $@
 
-# Hand-off views of both levels
+# Hand-off views of both levels, the test records of the final netlists, and an index
 HANDOFF := $(BUILD)/handoff
-handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/done)
+HANDOFF_MODES := func bist shift capture
+HANDOFF_RECORDS := $(addprefix $(HANDOFF)/,scan_report.rst bist_final.rst shift_cre_top.rst shift_cre_antenna.rst)
+handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/done) $(HANDOFF_RECORDS) $(HANDOFF)/README
 
 HANDOFF_LIBS_cre_antenna := $(BLOCK_LIBS)
+HANDOFF_LIBS_cre_top := $(TOP_LIBS)
+HANDOFF_BLOCKS_cre_top := $(BUILD)/cre_antenna/abstract/cre_antenna.lef $(BLOCK_LIBS)
 
 # $(1): the level
 define handoff_rules
+# Each mode's constraints written from the routed database, then read back alone on the netlist
+$(BUILD)/$(1)/constraints/inputs.sum: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.v $$(HANDOFF_BLOCKS_$(1)) FORCE
+	$$(call content_sum,$$(filter-out FORCE,$$^) $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef $$(FLOW_LIB) \
+	  flow/$(1)/setup.tcl constraints/$(1).sdc flow/handoff/write_constraints.tcl flow/handoff/check_constraints.tcl)
+
+$(BUILD)/$(1)/constraints/$(1)_%.sdc: $(BUILD)/$(1)/constraints/inputs.sum
+	$$(call layout,$(1),flow/handoff/write_constraints.tcl,constraints_$$*,SIGNOFF_MODE=$$*)
+	$$(call layout,$(1),flow/handoff/check_constraints.tcl,constraints_$$*_check,HANDOFF_MODE=$$*)
+	@grep 'CONSTRAINTS PASS' $(BUILD)/$(1)/constraints_$$*_check.log
+
 $(HANDOFF)/$(1)/done: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/abstract/$(1).lef \
-  $$(HANDOFF_LIBS_$(1)) constraints/$(1).sdc
+  $$(HANDOFF_LIBS_$(1)) $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/constraints/$(1)_$(mode).sdc) constraints/$(1).sdc
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	cp $(BUILD)/$(1)/final.gds $$(@D)/$(1).gds
@@ -160,11 +189,30 @@ $(HANDOFF)/$(1)/done: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1
 	$$(foreach corner,slow typ fast,cp $(BUILD)/$(1)/final_$$(corner).spef $$(@D)/$(1)_$$(corner).spef && ) true
 	$$(foreach lib,$$(HANDOFF_LIBS_$(1)),cp $$(lib) $$(@D)/ && ) true
 	cp constraints/$(1).sdc $$(@D)/$(1).sdc
-	cp $(BUILD)/$(1)/final.sdc $$(@D)/$(1)_routed_func.sdc
+	$$(foreach mode,$(HANDOFF_MODES),cp $(BUILD)/$(1)/constraints/$(1)_$$(mode).sdc $$(@D)/ && ) true
 	touch $$@
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# Records of the final netlists: the scan report as written, and the BIST and shift runs from their logs
+$(HANDOFF)/scan_report.rst: $(BUILD)/scan_report.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/bist_final.rst: $(CHECKS)/final/bist.log scripts/handoff_records.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_records.py bist $< -o $@
+
+$(foreach level,$(LEVELS),$(HANDOFF)/shift_$(level).rst): $(HANDOFF)/shift_%.rst: $(CHECKS)/final/shift_%.log scripts/handoff_records.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_records.py shift --level $* $< -o $@
+
+# The index, with the checksum of every file beside it
+$(HANDOFF)/README: doc/handoff_index.rst $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/done) $(HANDOFF_RECORDS)
+	cp doc/handoff_index.rst $@
+	cd $(@D) && find . -type f ! -name README ! -name done | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum | \
+	  sed 's/^/    /' >> $(abspath $@)
 
 $(BUILD)/cre_top/abstract/cre_top.lef: $(BUILD)/cre_top/final.odb ;
 
@@ -196,8 +244,9 @@ clean:
 clean-all: clean
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth)
 
-# make signoff: both levels from the RTL to GDS and their hand-off views, the whole sign-off run of each, then
-# the project's own checks on the final netlists and layouts. With -j 2 the partition's run goes on beside the
+# make signoff: both levels from the RTL to GDS and their hand-off views (whose records hold the BIST run and
+# the shift through every chain on the final netlists), the whole sign-off run of each, then the project's
+# other own checks on the final netlists and layouts. With -j 2 the partition's run goes on beside the
 # top's layout; the top's run waits for it, since its levels check reads the partition's report. Each step's
 # wall time goes to $(STAGE_TIMES). Its failures are the next work.
 STAGE_TIMES := $(BUILD)/stage_times.txt
@@ -230,8 +279,5 @@ signoff: $(BUILD)/signoff/cre_top.done handoff scan-report
 	$(call timed,floorplan check cre_top,$(PYTHON) scripts/check_floorplan.py cre_top $(BUILD)/cre_top/place.def)
 	$(call timed,own check xreset,$(MAKE) check-xreset STAGE=final)
 	$(call timed,own check latency,$(MAKE) check-latency)
-	$(call timed,own check bist netlist,$(MAKE) check-bist-netlist STAGE=final)
-	$(call timed,own check shift cre_antenna,$(MAKE) check-shift LEVEL=cre_antenna STAGE=final)
-	$(call timed,own check shift cre_top,$(MAKE) check-shift LEVEL=cre_top STAGE=final)
 	$(call timed,own check utilization,$(MAKE) check-util LEVEL=cre_antenna STAGE=final STRICT=1)
 	$(call timed,own check flat timing,$(MAKE) check-flat STAGE=final)
