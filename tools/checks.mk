@@ -82,3 +82,20 @@ check-flat:
 	$(PYTHON) scripts/checks/flat_timing.py --tool "$(FLAT_TOOL)" --script scripts/checks/flat_timing.tcl \
 	  --stage $(STAGE) --build $(BUILD) --out $(CHECKS)/flat_$(if $(FLAT_HANDOFF),handoff,$(STAGE)) \
 	  --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --jobs $(FLAT_JOBS) $(if $(FLAT_HANDOFF),--handoff) $(FLAT_OPTIONS)
+
+# Final-netlist runs of the BIST and shift checks for the hand-off records. Each log is kept under final/
+# with its file list, since a run at another stage writes the same names; it runs again when its inputs change.
+FINAL_NETLISTS := $(BUILD)/cre_top/final.v $(BUILD)/cre_antenna/final.v
+
+$(CHECKS)/final/bist.log: $(FINAL_NETLISTS) tb/cre_tb.sv $(wildcard tests/cases/bist/*.hex) scripts/checks/sim_files.py
+	$(MAKE) --no-print-directory check-bist-netlist STAGE=final
+	@mkdir -p $(@D)
+	cp $(CHECKS)/bist_final.f $(@D)/bist.f
+	cp $(CHECKS)/bist_final.log $@
+
+$(CHECKS)/final/shift_%.log: $(FINAL_NETLISTS) tests/shift/shift_tb.sv scripts/checks/scan_chains.py scripts/checks/sim_files.py
+	$(MAKE) --no-print-directory check-shift LEVEL=$* STAGE=final
+	@mkdir -p $(@D)
+	cp $(CHECKS)/shift_$*.f $(@D)/shift_$*.f
+	cp $(CHECKS)/shift_$*.args $(@D)/shift_$*.args
+	cp $(CHECKS)/shift_$*.log $@
