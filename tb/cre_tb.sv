@@ -1165,6 +1165,7 @@ module cre_tb;
     bist_wait_done(start, poll_limit, status);
     bist_ready_low = 1'b1;
     cycles = int'(tap_capture_cycle - start);
+    if (test_name == "bist") $display("MBIST fail bits %b", status[19:1]);
     if (status[19:1] !== '0) fail($sformatf("MBIST fail bits %b", status[19:1]));
   endtask
 
