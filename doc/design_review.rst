@@ -2,7 +2,7 @@ Design review of the plan
 =========================
 
 Two reviews of the plan, made from the requirements and the plan alone, reported the faults below, each with
-a concrete failing case. The first gave R1 to R12. The second gave S1 to S4, found by reading, with nothing run.
+a concrete failing case. The first gave R1 to R12. The second gave S1 to S6, found by reading, with nothing run.
 Each finding has the fix now in the specification and the bench run (``+test=NAME``) or layout run that shows
 it.
 
@@ -117,8 +117,9 @@ it.
      - medium
      - A host commit to a user cancels a pending advance write-back read before it, drops that user's
        results in flight, and makes the scheduler read the entry again.
-     - ``host_writes`` (the commit lands while the user's finger is in flight; the narrower race between the
-       advance read and its write-back is not reached by a bench run)
+     - ``host_writes`` (the commit lands while the user's finger is in flight), ``advance_race`` (the commit
+       lands 24 cycles after the advance's read and 24 cycles before its write-back would have come, and the
+       pass then uses the host's entry)
    * - S4
      - After a core reset in mid-traffic the antennas can hold different windows. The AND of the full flags
        then starts a pass over two windows, and the offset never goes away.
@@ -126,3 +127,28 @@ it.
      - A pass starts only when all four tags agree; older windows are released one group at a time and
        reported in STATUS (tag and antennas), so the canceller can resend or skip them.
      - ``resets``
+   * - S5
+     - A tap is already presented on the port, with tap_ready low, when a host commit for its finger or
+       its user lands. Withdrawing or changing it would break the stream protocol, and writing it back would
+       overwrite the committed entry.
+     - medium
+     - The presented tap is completed unchanged, but its write-back is cancelled, and it counts in
+       DISCARD_COUNT. Fingers of the same user behind it in flight are dropped.
+     - ``tap_stall`` (taps of fingers 9 and 21 held while commits land on finger 9 and on user 5; tap_valid
+       and tap_data hold until acceptance, nothing is written back, DISCARD_COUNT ends at 3)
+   * - S6
+     - The TAP released its reset through a two-stage synchronizer on tck, so it ignored the first two tck
+       edges after trst_n rose. A driver that sends TMS = 0, 1, 1, 0, 0 from the next rising edge, as IEEE
+       1149.1 allows, leaves every other TAP of the chain in Shift-IR and this one in Run-Test/Idle.
+     - high
+     - trst_n releases the controller, the instruction register and the run bit directly. TMS is high while
+       TRST* rises, so Test-Logic-Reset is its own successor and the edge that first sees the release makes
+       no difference. trst_n is timed against tck in every mode.
+     - ``tap_reset`` (the release once between the edges of tck and once just after a rising edge; the run
+       failed on the synchronized release before the change)
+
+Sign-off's bench rules allow no reference into the design, so the cycle probes of ``advance_race`` and
+``tap_stall`` (the advance's read, the commit and the write-back, and the assertion that a cancelled write-back
+never reaches the table) run only in the project's own simulator runs (``make bench``), where the bench is built
+with RTL_PROBES. Sign-off's runs of the same cases judge the outcome alone: the taps, the table read back at the
+end and DISCARD_COUNT. On copies of the RTL with the cancel taken out, both kinds of run failed.
