@@ -343,7 +343,7 @@ Top
 
 The partitions sit in a row, P0 to P3 from west to east, with channels of at most 50 um. The partition pitch is
 the partition's width plus 50 um rounded down to the 0.48 um site grid, 1,720.32 um, so each channel is 49.92 um.
-The outline is 5:1, so a row of about 6,830 um gives a die of 6,852.48 by 1,370.495 um. A north band of about 60 um carries the residual ports
+The outline is 5:1, so a row of about 6,830 um gives a die of 6,852.96 by 1,370.59 um. A north band of about 60 um carries the residual ports
 straight down into each partition's north gap. The south band, about 600 um, holds all of the top's logic and
 its three table strips near the centre, below the boundary of P1 and P2, clear of the partitions' south pins and
 of the tap port. The top routes over a partition only on TopMetal1 between the partition's straps, so the
@@ -418,8 +418,9 @@ cre_top        6,854.40 x 1,370.88         9.397        four partitions and thre
 =============  ==========================  ===========  ===================================================
 
 The frozen outlines are maxima. The top as built has channels of 49.92 um, since a channel may be at most 50 um
-and the pitch rounds down to the site grid, and so measures 6,852.48 by 1,370.495 um (9.391 mm2), inside its
-frozen outline.
+and the pitch rounds down to the site grid, and so measures 6,852.96 by 1,370.59 um (9.393 mm2), inside its
+frozen outline. The core is 0.48 um wider than the row of partitions, since the last partition's width is
+rounded up to whole sites.
 
 The top's south band takes what the 5:1 outline leaves below the partitions and the 60 um north band, about
 600 um.
