@@ -114,7 +114,7 @@ set hold_joined_clocks {clk_reg clk_core clk_core clk_reg}
 # corner with 12% more capacitance than the kit's nominal rules.
 set design_margin 15
 set eco_design_margin 35
-set eco_rounds 3
+set eco_rounds 5
 
 # Routing: capacity kept back per layer, as {layer share}. Signals cross the partitions
 # on TopMetal1 only, between the partitions' own straps, which their abstracts keep.

@@ -514,11 +514,12 @@ proc flow_eco_repair {margin} {
     }
   }
   puts "eco: [llength $changed] new or resized cells"
-  detailed_placement
+  if {[llength $changed] > 0} { detailed_placement }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq "PLACED"} { $inst setPlacementStatus PLACED }
   }
+  if {[llength $changed] == 0} { return 0 }
 
   set nets [dict create]
   foreach inst $changed {
@@ -538,6 +539,7 @@ proc flow_eco_repair {margin} {
   detailed_route -output_drc [file join $::build_dir eco.drc.rpt] \
     -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers end]
   check_antennas -report_file [file join $::build_dir eco.antenna.rpt]
+  return [llength $changed]
 }
 
 # Slew and capacitance violators on the wires as they stand, macro pins aside
