@@ -281,3 +281,14 @@ signoff: $(BUILD)/signoff/cre_top.done handoff scan-report
 	$(call timed,own check latency,$(MAKE) check-latency)
 	$(call timed,own check utilization,$(MAKE) check-util LEVEL=cre_antenna STAGE=final STRICT=1)
 	$(call timed,own check flat timing,$(MAKE) check-flat STAGE=final)
+
+# make release: after make signoff, sign-off's release bars at both levels on the same build, each into a
+# folder of its own, side by side
+.PHONY: release
+release: signoff
+	$(call timed,release runs,signoff run signoff/cre_antenna.toml -D build=$(BUILD) --release \
+	  -j $(SIGNOFF_JOBS_cre_antenna) --out $(BUILD)/signoff/cre_antenna_release > $(BUILD)/signoff/cre_antenna_release.log 2>&1 & \
+	  partition=$$!; signoff run signoff/cre_top.toml -D build=$(BUILD) --release -j $(SIGNOFF_JOBS_cre_top) \
+	  --out $(BUILD)/signoff/cre_top_release > $(BUILD)/signoff/cre_top_release.log 2>&1; top=$$?; \
+	  wait $$partition; partition=$$?; tail -n 1 $(BUILD)/signoff/cre_antenna_release.log $(BUILD)/signoff/cre_top_release.log; \
+	  [ $$partition -eq 0 ] && [ $$top -eq 0 ])
