@@ -30,3 +30,25 @@ stream = klayout -zz -r scripts/def2gds.py -rd tech=$(KIT_PLATFORM)/sg13g2.lyt -
 GDS_BLOCK_LEFS_cre_top = $(BUILD)/cre_antenna/abstract/cre_antenna.lef
 GDS_MACROS_cre_antenna = RM_IHPSG13_1P_512x64_c2_bm_bist
 GDS_MACROS_cre_top = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# Clock insertion and power per mode of the routed levels, for the integration notes. Each corner or mode
+# of a level is a session of its own, with its log in INTEGRATION_DIR. The tables are committed, so the
+# file times of a checkout say nothing about the build, and they are written again on every call.
+INTEGRATION_DIR ?= $(BUILD)/integration
+INTEGRATION_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb constraints/$(level).sdc \
+  flow/$(level)/setup.tcl) $(BUILD)/cre_antenna/abstract/cre_antenna.lef $(wildcard flow/lib/*.tcl)
+
+# $(call integration_run,LEVEL,SCRIPT,LOG,VARIABLES)
+integration_run = mkdir -p $(INTEGRATION_DIR) && \
+  env LEVEL=$(1) BUILD_DIR=$(abspath $(BUILD)/$(1)) BLOCK_BUILD_DIR=$(abspath $(BUILD)/cre_antenna) \
+  INTEGRATION_LAYOUT="cre_top final.def $$(sha256sum $(BUILD)/cre_top/final.def | cut -c1-12)" $(4) \
+  taskset -c $(LAYOUT_CPUS) $(LAYOUT_TOOL) -exit $(2) > $(INTEGRATION_DIR)/$(3).log 2>&1 || \
+  { tail -n 30 $(INTEGRATION_DIR)/$(3).log; exit 1; }
+
+doc/generated/clock_insertion.rst: $(INTEGRATION_INPUTS) scripts/clock_insertion.tcl FORCE
+	$(foreach level,$(LEVELS),$(foreach corner,slow typ fast,$(call integration_run,$(level),scripts/clock_insertion.tcl,clock_$(level)_$(corner),CLOCK_DIR=$(abspath $(INTEGRATION_DIR)) CLOCK_CORNER=$(corner)) && )) true
+	$(call integration_run,cre_top,scripts/clock_insertion.tcl,clock_table,CLOCK_STEP=table CLOCK_DIR=$(abspath $(INTEGRATION_DIR)) CLOCK_TABLE=$(abspath $@))
+
+doc/generated/power_modes.rst: $(INTEGRATION_INPUTS) scripts/power_modes.tcl FORCE
+	$(foreach level,$(LEVELS),$(foreach mode,bist shift,$(call integration_run,$(level),scripts/power_modes.tcl,power_$(level)_$(mode),POWER_DIR=$(abspath $(INTEGRATION_DIR)) POWER_MODE=$(mode)) && )) true
+	$(call integration_run,cre_top,scripts/power_modes.tcl,power_table,POWER_STEP=table POWER_DIR=$(abspath $(INTEGRATION_DIR)) POWER_TABLE=$(abspath $@))
