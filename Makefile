@@ -216,6 +216,27 @@ $(HANDOFF)/README: doc/handoff_index.rst $(foreach level,$(LEVELS),$(HANDOFF)/$(
 
 $(BUILD)/cre_top/abstract/cre_top.lef: $(BUILD)/cre_top/final.odb ;
 
+# Tables of the integration notes, written from the routed build into doc/generated/. The clock and power
+# tables have their rules in the layout include. The tables are committed, so they are written again on every call.
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+INTEGRATION_TABLES := $(addprefix doc/generated/,cre_top_pins.rst cre_top_pin_list.rst cre_antenna_pins.rst \
+  clock_insertion.rst power_modes.rst metal_density.rst)
+
+.PHONY: integration-tables
+integration-tables: $(INTEGRATION_TABLES)
+
+doc/generated/cre_top_pins.rst doc/generated/cre_top_pin_list.rst &: $(BUILD)/cre_top/abstract/cre_top.lef \
+  $(BUILD)/cre_top/power_sources.toml scripts/pin_table.py FORCE
+	$(PYTHON) scripts/pin_table.py $< --macro cre_top --feeds $(BUILD)/cre_top/power_sources.toml \
+	  --source build/cre_top/abstract/cre_top.lef -o doc/generated/cre_top_pins.rst --list doc/generated/cre_top_pin_list.rst
+
+doc/generated/cre_antenna_pins.rst: $(BUILD)/cre_antenna/abstract/cre_antenna.lef scripts/pin_table.py FORCE
+	$(PYTHON) scripts/pin_table.py $< --macro cre_antenna --source build/cre_antenna/abstract/cre_antenna.lef -o $@
+
+doc/generated/metal_density.rst: $(BUILD)/cre_top/final.gds scripts/metal_density.py FORCE
+	$(PYTHON) scripts/metal_density.py $< --top cre_top --layers $(KIT_KLAYOUT)/sg13g2.lyp \
+	  --rules $(KIT_KLAYOUT)/drc/rule_decks/sg13g2_tech_default.json --source build/cre_top/final.gds -o $@
+
 # CI: the partition through global placement, then the floorplan and scan checks
 ci-place: $(BUILD)/cre_antenna/global_place.odb
 	$(PYTHON) scripts/check_floorplan.py cre_antenna $(BUILD)/cre_antenna/global_place.def
