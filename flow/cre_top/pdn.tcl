@@ -35,8 +35,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch \
   -spacing $tm1_strap_spacing -offset $tm1_strap_offset -extend_to_core_ring
+# The TopMetal2 straps run out to the west and east edges, where the chip joins every one of them
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -pitch $tm2_strap_pitch \
-  -offset $tm2_strap_offset -extend_to_core_ring
+  -offset $tm2_strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $tm1_via_columns
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -65,11 +66,12 @@ foreach cover $covers { odb::dbObstruction_destroy $cover }
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Feed points on the outermost TopMetal2 straps, for the drop analysis
+# Feed points where the chip can reach the straps: both ends of every TopMetal2 strap on the
+# west and east edges, and the outermost strap of each long edge along its length. A rail's
+# other strap next to a long edge lies behind the outermost one, out of the chip's reach.
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set file [open [file join $build_dir power_sources.toml] w]
-puts $file "# Feed points written by the power grid step of the layout"
+set strap_ys [dict create]
 foreach name {VDD VSS} {
   set ys {}
   foreach swire [[$block findNet $name] getSWires] {
@@ -78,11 +80,22 @@ foreach name {VDD VSS} {
       lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     }
   }
-  set ys [lsort -integer -unique $ys]
+  dict set strap_ys $name [lsort -integer -unique $ys]
+}
+set all_ys [lsort -integer [concat {*}[dict values $strap_ys]]]
+set edge_inset [expr {round($feed_edge_inset * [$block getDbUnitsPerMicron])}]
+set file [open [file join $build_dir power_sources.toml] w]
+puts $file "# Feed points written by the power grid step of the layout"
+foreach name {VDD VSS} {
   set points {}
-  foreach y [list [lindex $ys 0] [lindex $ys end]] {
-    foreach share $feed_shares {
-      set x [expr {[$die xMin] + $share * [$die dx]}]
+  foreach y [dict get $strap_ys $name] {
+    if {$y == [lindex $all_ys 0] || $y == [lindex $all_ys end]} {
+      foreach share $feed_shares {
+        set x [expr {[$die xMin] + $share * [$die dx]}]
+        lappend points "\[\"TopMetal2\", [format %.2f [flow_um $x]], [format %.2f [flow_um $y]]\]"
+      }
+    }
+    foreach x [list [expr {[$die xMin] + $edge_inset}] [expr {[$die xMax] - $edge_inset}]] {
       lappend points "\[\"TopMetal2\", [format %.2f [flow_um $x]], [format %.2f [flow_um $y]]\]"
     }
   }

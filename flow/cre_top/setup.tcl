@@ -64,8 +64,10 @@ set tm2_strap_width 15.0
 set tm2_strap_pitch 50.0
 set tm2_strap_offset 10.0
 set grid_pin_layer TopMetal2
-# Feed points on each long edge, as shares of the length
+# Feed points on the outermost strap of each long edge, as shares of the length, and at
+# the strap ends, this far inside the west and east edges
 set feed_shares [list [expr {1.0 / 6}] 0.5 [expr {5.0 / 6}]]
+set feed_edge_inset 1.0
 
 # Scan: chain n runs through a first piece of the top's flops, partition n / 4 as its
 # chain n % 4, and a second piece. The TAP's flops (tck) stay off the chains.
