@@ -173,7 +173,7 @@ Static drop
 The requirement is a static drop within 2% of the supply on each rail at 1.25 times the workload's power. The
 drops of the two levels add, so the 2% is shared equally, 1.0% to the top's grid and 1.0% to the partition's.
 Drop scales with current, so each level's limit at the workload's own power is 0.8%, which is what sign-off
-checks at each level. Sign-off feeds each rail from ideal sources at the six feed points of the pin table.
+checks at each level. Sign-off feeds each rail from ideal sources at the feed points given below.
 
 =====  ===============  ===============  =================  ===================
 Rail   cre_antenna      cre_top          Sum, at workload   Sum, at 1.25 times
@@ -190,10 +190,14 @@ Scaled by current, BIST would take the top to about 0.89% (VDD) and 0.95% (VSS) 
 and 0.73%. That is within the 2% in sum, but the top's VSS comes close to its 1.0% share. The BIST current is
 gathered in the SRAMs rather than spread as in the workload, so this scaling is a rough estimate.
 
-Each rail is fed on its outermost TopMetal2 strap at one long edge and on its second strap at the other, behind
-the outermost strap of the other rail. VSS has the outermost strap in the south and VDD in the north. The chip can
-reach an outermost strap across the edge, but a second strap only from its west and east ends, which stop 10.56
-um inside the die, or from above. The drop with such a feed has not been analysed.
+The supply straps are horizontal TopMetal2 straps, 15 um wide, alternating VSS and VDD with centres 25 um apart, that
+run the whole length of the die out to its west and east edges. TopMetal2 is the kit's top metal and the
+abstract blocks it everywhere else, so the chip joins the block from the side. It should join every strap at
+both ends, for example with a short TopMetal2 stub from each strap end to a supply ring beside the west and east
+edges, and may also join the outermost strap of each long edge (VSS in the south, VDD in the north) along its
+length. A strap next to a long edge that lies behind the other rail's outermost strap can't be reached there.
+Sign-off feeds each rail at exactly these points, 57 a rail: both ends of every strap and three points on the
+outermost strap of its own long edge (the pin table lists them). The drop above holds for that feed.
 
 Metal fill
 ----------

@@ -82,3 +82,37 @@ VSS     4.45%, 53.4 mV at u_ant3  0.42%, 5.02 mV at u_ant3
 Total power is 105.5 mW in both. The worst point is now in the east partition, which, like the west one, is
 fed from one channel only, since the die's 10.56 um edge margins hold no strap. Current density was not
 judged (sign-off writes it per segment, and no own check reads it yet).
+
+Feed points the chip can reach (run 30)
+---------------------------------------
+
+The six feed points a rail of run 27 sat on the outermost TopMetal2 strap of each long edge, whichever rail
+that strap belonged to. VSS has the outermost strap in the south and VDD in the north, so VDD's three
+southern points and VSS's three northern ones lay on a strap behind the other rail's outermost strap. TopMetal2
+is the kit's top metal and the abstract blocks it over the whole die, so the chip can reach such a strap only
+from its ends, which stopped 10.56 um inside the west and east edges. Fed only at the points that the chip
+can reach along the long edges, the layout of run 29 failed the drop limit on VDD (sign-off's ``--only
+power,ir``, with the sources edited in a scratch copy of the configuration):
+
+::
+
+    Percentage drop  : 1.08 %     (VDD, three points on the northern strap)
+    Percentage drop  : 0.77 %     (VSS, three points on the southern strap)
+
+From run 30 the TopMetal2 straps run out to the die's west and east edges, so the chip can join every one of
+them there, as a ring beside the block does with a short TopMetal2 stub per strap. The power grid step now
+writes as feed points both ends of every strap (1 um inside each edge) and the three points on the outermost
+strap of each long edge, 57 a rail, and sign-off reads them:
+
+======  ================================  ========================  ===========================
+Rail    Run 29, six points a rail         Run 29, reachable long-   Run 30, strap ends and
+        (three unreachable)               edge points only          reachable long-edge points
+======  ================================  ========================  ===========================
+VDD     0.39%                             1.08%                     0.29%
+VSS     0.42%                             0.77%                     0.23%
+======  ================================  ========================  ===========================
+
+The first and third columns are sign-off's ir check in the runs of runs/signoff_runs.rst. The second is the
+scratch run above, and run 29's layout with run 30's feed points gave the third column's figures in a
+scratch run too, before the straps were extended by 10.56 um. The chip's own drop from its supply to these
+points comes on top, and the integration notes say how the block is to be joined.
