@@ -98,6 +98,9 @@ Run  Commit   Level, stage reached              WNS (ns)  TNS (ns)  Hold (ns)  O
 25   62c0348  cre_top, change and GDS           +0.597    0.000     +0.067     812       0    354,093
 26   62c0348  cre_top, change and GDS           +0.597    0.000     +0.067     812       0    354,093
 27   05497f6  cre_top, synthesis to GDS         +0.785    0.000     +0.069     472       0    356,805
+28   b82dd21  cre_top, synthesis to GDS         +0.744    0.000     +0.071     not kept  0    356,922
+29   c77a888  cre_top, change and GDS           +0.799    0.000     +0.071     625       0    357,134
+30   aae2e5a  cre_top, grid to GDS              +0.799    0.000     +0.071     625       0    357,134
 ===  =======  ================================  ========  ========  =========  ========  ===  ==========
 
 Run 11 put the partition at 50.7% utilization, below the plan's 53%, so the outline now leaves 12% for the
@@ -147,3 +150,26 @@ the committed RTL, the partition rebuilt byte for byte and the top's netlist syn
 not yet committed. No commit since 26466af touches the RTL, the constraints, the flow or the sign-off
 configuration. Sign-off reads +0.664 ns of setup and +0.066 ns of hold at the worst corners, and
 passes its electrical and clocks checks.
+
+Run 28 takes the TAP released straight from ``trst_n`` (the top synthesized again, 15,417 cells) and a
+partition pitch rounded down to the site grid, so the three channels are 49.92 um where they were 50.40 um,
+more than the specification's 50 um. The die is 6,852.96 by 1,370.59 um. Sign-off, without its deck checks,
+passed it except for the electrical check at the slow corner:
+
+::
+
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst u_finger_table.u_sram1.depth_256.u_macro/A_BIST_ADDR[5]
+         0.6136 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst rebuffer3138/X 324 fF (at most 300)
+
+Both nets were rerouted by the change stage's repair and had not been repaired again. The stage stopped
+after one round because it judged only the nominal limits on the extracted wires (297 fF on the delay cell,
+under 300), and left macro pins out of that judgement, while sign-off reads 12% more capacitance. From run
+29 the rounds go on until the repair, with its 35% margin, changes nothing on the extracted wires. Run 29
+took five rounds (139, 39, 5, 1 and 0 cells) and passes the electrical check.
+
+Run 30 runs the TopMetal2 straps out to the die's west and east edges and feeds the drop analysis only where
+the chip can reach the straps (``cre_top_grid.rst``). Signals, timing and cells are those of run 29.
+
+Runs 28 to 30 were built in a build folder of their own, with the partition rebuilt byte for byte.
+

@@ -62,8 +62,9 @@ No tap or entry differed from the model, so there is no mismatch to explain.
 
 We also gave the script the other four runs by name (``tools/width4.sh bist bist_midpass advance_race
 tap_reset``). Width 4 does not touch the TAP, BIST or the table access, and these came out as at 8: bist
-(5,155 cycles), bist_midpass and advance_race pass, and tap_reset fails as it does at 8 on the present
-release of ``trst_n`` through the TAP's reset synchronizer.
+(5,155 cycles), bist_midpass and advance_race pass, and tap_reset failed as it did at 8 on the release of
+``trst_n`` through the TAP's reset synchronizer. With the TAP released straight from ``trst_n`` (commit
+b82dd21), tap_reset and bist pass at 4 as well.
 
 Not checked
 -----------
