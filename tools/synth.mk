@@ -8,10 +8,10 @@ KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # RTL files of a level, in the order of its design description
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
-# The top times its partitions by the layout's slow view, or by one of the synthesized partition until that exists
+# The top times its partitions by the slow view of the partition's layout, which make builds first, so
+# that a clean build synthesizes the top exactly as a rebuild does
 ANTENNA_SLOW_LIB ?= build/cre_antenna/abstract/cre_antenna_slow.lib
-ANTENNA_SYNTH_LIB = build/cre_antenna/synth/cre_antenna_slow.lib
-antenna_lib = $(if $(wildcard $(ANTENNA_SLOW_LIB)),$(ANTENNA_SLOW_LIB),$(ANTENNA_SYNTH_LIB))
+antenna_lib = $(ANTENNA_SLOW_LIB)
 
 ANTENNA_NETLIST = build/cre_antenna/synth/cre_antenna.v
 TOP_NETLIST = build/cre_top/synth/cre_top.v
@@ -27,25 +27,6 @@ $(ANTENNA_NETLIST): designs/cre_antenna.json constraints/cre_antenna.sdc tools/s
 	start=$$(date +%s); $(GATESYN) tools/synth.tcl cre_antenna $(@D) - $(call design_files,cre_antenna) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }; \
 	  echo "cre_antenna synthesis: $$(( $$(date +%s) - start )) s" >> build/stage_times.txt
 	grep -E 'FLOW-04[0-6]' $(@D)/synth.log
-
-# Slow view of the synthesized partition, with ideal clocks and no wires
-ANTENNA_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
-ANTENNA_VIEW_COMMANDS = \
-  read_lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef; \
-  read_lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef; \
-  read_lef $(KIT_REF)/sg13g2_sram/lef/$(ANTENNA_SRAM).lef; \
-  read_liberty $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
-  read_liberty $(KIT_REF)/sg13g2_sram/lib/$(ANTENNA_SRAM)_slow_1p08V_125C.lib; \
-  read_verilog $(ANTENNA_NETLIST); \
-  link_design cre_antenna; \
-  read_sdc constraints/cre_antenna.sdc; \
-  write_timing_model -library_name cre_antenna_synth_slow $(ANTENNA_SYNTH_LIB)
-
-$(ANTENNA_SYNTH_LIB): $(ANTENNA_NETLIST) constraints/cre_antenna.sdc
-	rm -f $@
-	echo '$(ANTENNA_VIEW_COMMANDS)' > $(@D)/view.tcl
-	laypnr -exit $(@D)/view.tcl > $(@D)/view.log 2>&1 || { tail -20 $(@D)/view.log; exit 1; }
-	test -s $@
 
 $(TOP_NETLIST): designs/cre_top.json constraints/cre_top.sdc tools/synth.tcl $(call design_files,cre_top) $(antenna_lib)
 	mkdir -p $(@D)
