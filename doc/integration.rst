@@ -9,9 +9,9 @@ clock, power, fill and test the block.
 
 The tables that depend on the layout are written from the routed build by ``make integration-tables`` into
 doc/generated/, and each says in its first line which script wrote it and from which file. The present tables
-come from layout run 27, whose channels are 50.40 um wide. The final top has 49.92 um channels and a slightly
-narrower die, so pin positions, coverage and clock figures move a little when the tables are written again from
-the final build.
+come from the release build of layout run 30 (49.92 um channels). Figures in the text that name layout run 27
+were measured on that earlier layout (50.40 um channels, the TAP behind its reset synchronizer) and were not
+measured again.
 
 Hand-off views
 --------------

@@ -331,6 +331,14 @@ to Metal4 are blocked over the strips, so an 80 um gap is left between the two s
 brings the 72 res_* pins from the north edge, and the south gap carries the other ports (about 120 pins) to the
 south edge on Metal2 and Metal4.
 
+.. image:: images/cre_antenna_final.png
+   :width: 600
+   :alt: routed cre_antenna: four SRAM strips in two rows facing the central band of logic
+
+The routed partition (layout run 13, rebuilt byte for byte since): banks 0 and 1 in the north row, banks 2 and 3
+mirrored in the south row, all logic in the band between them, the stream pins in the north gap and every other
+port in the south gap.
+
 Utilization is the standard-cell area (without fill and decap) over the core area less the macro footprints,
 measured on the layout by the project's own script. The target is 53% within one point. The outline follows from
 the synthesized area: with A cells' area after synthesis and about 15% added by the tree and repair, the free area
