@@ -23,10 +23,11 @@ all: place-cre_top
 FORCE:
 
 # A stage's .sum file is rewritten only when the content of its inputs changes, so a
-# stage runs again only then, whatever the files' times.
+# stage runs again only then, whatever the files' times. The build folder's own name is
+# left out, so that another spelling of BUILD finds the same sums.
 define content_sum
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) > $@.new
+	@sha256sum $(1) | sed 's|  $(BUILD)/|  BUILD/|' > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
