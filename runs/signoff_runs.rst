@@ -232,7 +232,7 @@ cre_antenna sign-off, whole run with the extra rules   23 min 57 s
 cre_top synthesis                                      7 s
 cre_top layout, floorplan to GDS                       2 min 55 s
 cre_top views and constraints of the hand-off          about 1 min
-cre_top sign-off, whole run with the extra rules       @@TOPTIME@@
+cre_top sign-off, whole run with the extra rules       not ended (see below)
 =====================================================  ===========
 
 The partition's sign-off ran beside the top's synthesis and layout, which took four minutes together. The
@@ -282,4 +282,21 @@ TNS is zero at every corner. Sign-off reads 242 ps of skew over the top's regist
 rail. Coverage is 97.8% of lines and 93.4% of branches, and 90% of the mutants (85% of the control mutants)
 are caught; three survive, each listed in the run's notes.
 
-@@MAKESIGNOFF@@
+The top's whole run inside ``make signoff`` started at 00:39 with the kit's extra rules, and every check
+before drc passed. Its drc was still running when this was written: the extra-rule parts take hours on this
+die, as in the second attempt on run 27 above, where part 0 ended after 2 h 26 min with no marker and part 4
+(latch-up) was still running after 2 h 55 min. The own checks that ``make signoff`` runs after it were run by
+hand on the same build meanwhile, and all passed:
+
+::
+
+    PASS  channels     3 channels of 49.92 to 49.92 um between u_ant0 u_ant1 u_ant2 u_ant3, at most 50.00
+    PASS  chains       16 chains of 769 to 770 flops (0.13% apart), 36 lockup latches, 16 partition chains
+                       each entered once, 16 through scan_en multiplexers
+    XRESET PASS 7 control outputs known in 400 cycles after reset
+    LATENCY PASS 29 cycles, limit 40
+    utilization 52.92% is within the target 53 +- 1
+    FLAT PASS: setup and hold met in 8 sessions      (setup +0.547 ns, hold +0.070 ns)
+
+The hand-off records of ``make signoff`` hold the BIST run on the final netlists (5,155 cycles, all 19 macros
+pass) and the shift through all 16 chains (SHIFT PASS 16 chains, and 4 in the partition).
