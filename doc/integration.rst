@@ -79,9 +79,9 @@ the neighbours' flops by the block's insertion delay, so that both are clocked t
 The figures come from the routed databases with their SPEF, one session of the layout tool a corner
 (scripts/clock_insertion.tcl). The top's own registers are measured on the top. The partitions' registers are
 the arrival at each partition's clk_core pin, where the top sees the partition through its abstract, plus the
-partition's own insertion, so those rows and the clk_core totals are estimates. For layout run 27 the flat timing
-check, which links the partitions' netlists into the top, reads clk_core at 2.25 to 2.62 ns (mean 2.37 ns) at the
-slow corner and 1.00 to 1.19 ns (mean 1.06 ns) at the fast corner, within 25 ps of the table. SRAMs and clock
+partition's own insertion, so those rows and the clk_core totals are estimates. On the release build the flat
+timing check, which links the partitions' netlists into the top, reads clk_core at 2.10 to 2.27 ns (mean 2.18 ns)
+at the slow corner and 0.95 to 1.04 ns (mean 0.99 ns) at the fast corner, within 20 ps of the table. SRAMs and clock
 gates are not counted as registers.
 
 Port budgets
@@ -90,8 +90,8 @@ Port budgets
 Every port delay counts from the clock edge as the block's own registers see it. The reference is the register
 of the top that is nearest the mean arrival of the top's own registers, which is the ``cre_top, own`` row of the
 clock table for clk_core and the clk_reg and tck rows for the others. The budgets therefore hold as written when
-the neighbours' flops are clocked at that mean insertion. For example, at the slow corner of run 27 a residual
-word must reach res0_data within 2.47 + 3.3 = 5.77 ns of the clk_core edge at the block's pin, and tap_data is
+the neighbours' flops are clocked at that mean insertion. For example, at the slow corner a residual word must
+reach res0_data within 2.18 + 3.3 = 5.48 ns of the clk_core edge at the block's pin, and tap_data is
 stable from 3.7 ns before the next edge at the block's registers.
 
 The table gives the share outside the block and the share left inside, in ns, as constraints/cre_top.sdc sets
@@ -137,11 +137,11 @@ at the typical corner:
 =================================  ==========  =========  ===================================================
 Level                              Power (mW)  Rail (mA)  Source
 =================================  ==========  =========  ===================================================
-cre_antenna, each                  21.6        18.0       sign-off's power check, partition, layout run 13
-                                                          and its rebuild in run 27 (SIGNOFF PASS)
-cre_top, own cells                 19.0        15.9       sign-off's power check, top, layout run 27 (whole
-                                                          run, verdict open on drc)
-block                              105.5       87.9       the same run, the top's own cells and four
+cre_antenna, each                  21.6        18.0       sign-off's power check, partition, release 1.0
+                                                          (layout run 13)
+cre_top, own cells                 19.5        16.3       sign-off's power check, top, release 1.0 (layout
+                                                          run 30)
+block                              105.9       88.3       the same run, the top's own cells and four
                                                           partitions
 =================================  ==========  =========  ===================================================
 
@@ -178,16 +178,15 @@ checks at each level. Sign-off feeds each rail from ideal sources at the feed po
 =====  ===============  ===============  =================  ===================
 Rail   cre_antenna      cre_top          Sum, at workload   Sum, at 1.25 times
 =====  ===============  ===============  =================  ===================
-VDD    0.12% (1.49 mV)  0.39% (4.69 mV)  0.51%              0.64% of 2%
-VSS    0.31% (3.67 mV)  0.42% (5.02 mV)  0.72%              0.90% of 2%
+VDD    0.12% (1.49 mV)  0.29% (3.43 mV)  0.41%              0.51% of 2%
+VSS    0.31% (3.67 mV)  0.23% (2.82 mV)  0.54%              0.68% of 2%
 =====  ===============  ===============  =================  ===================
 
-The partition's figures come from its whole sign-off run on layout run 13 and its rebuild in run 27, and the
-top's from the ir check of its whole run on layout run 27. The 2% belongs to the block. The chip's own drop from
+Both levels' figures come from the ir checks of the release runs (layout runs 13 and 30). The 2% belongs to the block. The chip's own drop from
 its supply to the feed points comes on top and must be budgeted by the chip.
 
-Scaled by current, BIST would take the top to about 0.89% (VDD) and 0.95% (VSS) and the partition to about 0.30%
-and 0.73%. That is within the 2% in sum, but the top's VSS comes close to its 1.0% share. The BIST current is
+Scaled by current, BIST would take the top to about 0.66% (VDD) and 0.52% (VSS) and the partition to about 0.29%
+and 0.74%. That is within the 2% in sum and within each level's 1.0% share. The BIST current is
 gathered in the SRAMs rather than spread as in the workload, so this scaling is a rough estimate.
 
 The supply straps are horizontal TopMetal2 straps, 15 um wide, alternating VSS and VDD with centres 25 um apart, that
@@ -234,7 +233,7 @@ Scan
 Every flop on clk_core and clk_reg is a scan flop, in 16 chains from scan_in[i] to scan_out[i] on the west edge.
 Chain i runs through a first segment of the top's flops, partition i div 4 and a second segment of the top's
 flops, and starts and ends on a rising-edge clk_core flop. The chains hold 769 or 770 flops and 36 lockup latches
-in all (layout run 27, the scan chain report). The TAP's flops are not on the chains, so the TAP works in every
+in all (release 1.0, the scan chain report). The TAP's flops are not on the chains, so the TAP works in every
 mode.
 
 In shift and capture the tester's one clock must reach clk_core and clk_reg in phase, because the chains cross
@@ -249,7 +248,7 @@ constant within each mode, so its switching is not covered by sign-off. It reach
 the slow corner (layout run 27), so one tester period between the last shift edge and the capture edge is ample.
 
 The SRAMs are off in capture, so the flops behind their outputs capture unknown values. The shift check on the
-final netlist found 2,368 unknown bits at shift-out after its capture (layout run 27), and the tester must mask
+final netlist found 2,368 unknown bits at shift-out after its capture (release 1.0), and the tester must mask
 them.
 
 Memory BIST
@@ -288,8 +287,8 @@ A BIST run goes as follows:
 2. Load MBIST_CTRL into the instruction register, shift a 1 into its data register and pass Update-DR. The
    request crosses into clk_core.
 3. Wait. With no pass running, done rises within 5,320 clk_core cycles of that Update-DR (43.3 us, 866 tck
-   periods at 20 MHz). The testbench's BIST run takes 5,155 cycles on the RTL and on the final netlist of layout
-   run 27.
+   periods at 20 MHz). The testbench's BIST run takes 5,155 cycles on the RTL and on the final netlists of
+   release 1.0.
 4. Load MBIST_STAT and read its 20 bits, done first. Read again until done is 1. The fail bits are then valid.
 5. Load MBIST_CTRL and write run = 0. done falls.
 6. BIST has overwritten every macro and emptied the windows. The host rewrites the tables through the register
