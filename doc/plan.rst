@@ -438,6 +438,8 @@ Open points
 
 * The pilot pattern above was typed from the pattern table for six pilot bits in TS 25.211 (section 5.2.1); it has
   not been compared with the standard's text on this project's machines, and must be before tape-out.
-* Only CORR_CHIPS = 8 is simulated.
-* TopMetal1 covers 21.6% of the top's die, under the kit's density minimum of 25%; the top metals have no fill
-  yet, and the sign-off run has no density deck.
+* The block is built and signed off at CORR_CHIPS = 8. At 4 the RTL gives the model's taps in every pass run,
+  but a pass no longer fits in half a slot (77,349 cycles), and no layout was made at 4.
+* The block is delivered without metal fill. Metal1 to Metal5 and TopMetal1 cover less than the kit's global
+  minimum density (TopMetal1 21.5% against 25%), so the chip's fill must cover the block; the sign-off run has
+  no density deck.
