@@ -197,7 +197,14 @@ the new ``trst_n`` budget that the configuration did not give yet. Its deck chec
 
     front, back, wells: no marker, 8 to 12 minutes each
     extra-rule parts 1, 2, 3 and 5: no marker, 11 to 35 minutes each
-    extra-rule parts 0 (front-end rules) and 4 (latch-up, LU.c and LU.c1): still running after 2 h 25 min
+    extra-rule part 0 (front-end rules): no marker, 8,788 s
+    extra-rule part 4 (latch-up, LU.c and LU.c1): no marker, 12,264 s
+    PASS  drc          3 of 3 items passed, 13332 s
+
+The run ended after 3 h 42 min in SIGNOFF FAIL, on checks that read the files edited meanwhile: sdc and
+exceptions (the new ``trst_n`` constraint, which its configuration did not yet budget), record (22 exceptions
+where 12 were recorded, from the same edit) and levels (the RTL had changed since the partition's run). On its
+own layout, run 27 passed drc with the kit's extra rules, and every check that read only the layout passed.
 
 Runs 28 to 30 without the decks
 -------------------------------
@@ -284,8 +291,8 @@ are caught; three survive, each listed in the run's notes.
 
 The top's whole run inside ``make signoff`` started at 00:39 with the kit's extra rules, and every check
 before drc passed. Its drc was still running when this was written: the extra-rule parts take hours on this
-die, as in the second attempt on run 27 above, where part 0 ended after 2 h 26 min with no marker and part 4
-(latch-up) was still running after 2 h 55 min. The own checks that ``make signoff`` runs after it were run by
+die, as in the second attempt on run 27 above, where part 0 took 2 h 26 min and part 4 (latch-up) 3 h 24 min,
+both without a marker. The own checks that ``make signoff`` runs after it were run by
 hand on the same build meanwhile, and all passed:
 
 ::
