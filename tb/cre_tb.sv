@@ -27,6 +27,7 @@ module cre_tb;
   localparam int PASS_CYCLE_LIMIT = 40960;
   localparam int REG_ACK_LIMIT = 400;
   localparam int BIST_DONE_LIMIT = 5320;
+  localparam int BIST_MARCH_CYCLES = 5120;
 
   // Clocks and resets
   real period_ns = 8.138;
@@ -1118,7 +1119,8 @@ module cre_tb;
 
   // MBIST_STAT polled until done reads 1, with no pass running. Every read captured more than BIST_DONE_LIMIT
   // clk_core cycles after the Update-DR of run = 1 must show done. The last read that would be captured before
-  // the limit is held back until just past it, so that a late done cannot slip between two reads.
+  // the limit is held back until just past it, so that a late done cannot slip between two reads. A done read
+  // sooner than BIST_MARCH_CYCLES fails too, because March C- on the 512-word banks alone takes that long.
   task automatic bist_wait_done(input longint start, input int polls, output logic [19:0] status);
     logic [31:0] value;
     longint deadline;
@@ -1144,7 +1146,12 @@ module cre_tb;
       if (last_capture >= 0) span = tap_capture_cycle - last_capture;
       lead = tap_capture_cycle - call;
       last_capture = tap_capture_cycle;
-      if (status[0] === 1'b1) return;
+      if (status[0] === 1'b1) begin
+        if (tap_capture_cycle - start < BIST_MARCH_CYCLES)
+          fail($sformatf("MBIST_STAT done reads 1 only %0d cycles after the Update-DR of run = 1, March C- takes %0d",
+                         tap_capture_cycle - start, BIST_MARCH_CYCLES));
+        return;
+      end
       if (tap_capture_cycle - start > BIST_DONE_LIMIT)
         fail($sformatf("MBIST_STAT done reads %b %0d cycles after the Update-DR of run = 1, limit %0d", status[0],
                        tap_capture_cycle - start, BIST_DONE_LIMIT));
@@ -1378,6 +1385,16 @@ module cre_tb;
       if (entry !== (128'h2345_6789_ABCD_EF01_2345_6789_ABCD_EF01 & {2'b00, {126{1'b1}}}))
         fail($sformatf("finger entry 201 reads %h after BIST", entry));
     end
+
+    // Every engine must leave its finished state when run falls, or a repeated BIST ends at once untested
+    step = "BIST repeated without a reset";
+    bist_run_through_tap(cycles, 400);
+    bist_cleared = 1'b1;
+    bist_release_through_tap();
+    reg_expect(ADDR_STATUS, STATUS_MASK, 32'h1, "STATUS after the repeated BIST");
+    wait_core(4);
+    if (res_ready !== 4'b1111) fail($sformatf("res_ready %b after the repeated BIST", res_ready));
+    bist_pending = 1'b0;
 
     // Core and TAP resets together in the middle of a BIST, which must end it and clear the run bit, then a
     // BIST that must pass
