@@ -221,10 +221,19 @@ $(BUILD)/cre_top/abstract/cre_top.lef: $(BUILD)/cre_top/final.odb ;
 # tables have their rules in the layout include. The tables are committed, so they are written again on every call.
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 INTEGRATION_TABLES := $(addprefix doc/generated/,cre_top_pins.rst cre_top_pin_list.rst cre_antenna_pins.rst \
-  clock_insertion.rst power_modes.rst metal_density.rst)
+  clock_insertion.rst power_modes.rst metal_density.rst test_timing.rst)
 
 .PHONY: integration-tables
 integration-tables: $(INTEGRATION_TABLES)
+
+# Test-mode timing: the top in shift, capture and func and the partition in shift, at the slow and fast
+# corners, each a session, from the constraints that the hand-off writes out per mode
+TEST_SESSIONS := $(foreach corner,slow fast,cre_top:shift:$(corner) cre_top:capture:$(corner) cre_top:func:$(corner) \
+  cre_antenna:shift:$(corner))
+doc/generated/test_timing.rst: $(INTEGRATION_INPUTS) scripts/test_timing.tcl scripts/rst_table.tcl \
+  $(foreach level,$(LEVELS),$(foreach mode,shift capture func,$(BUILD)/$(level)/constraints/$(level)_$(mode).sdc)) FORCE
+	$(foreach session,$(TEST_SESSIONS),$(call integration_run,$(word 1,$(subst :, ,$(session))),scripts/test_timing.tcl,test_$(subst :,_,$(session)),TEST_DIR=$(abspath $(INTEGRATION_DIR)) TEST_MODE=$(word 2,$(subst :, ,$(session))) TEST_CORNER=$(word 3,$(subst :, ,$(session)))) && ) true
+	$(call integration_run,cre_top,scripts/test_timing.tcl,test_table,TEST_STEP=table TEST_DIR=$(abspath $(INTEGRATION_DIR)) TEST_TABLE=$(abspath $@))
 
 doc/generated/cre_top_pins.rst doc/generated/cre_top_pin_list.rst &: $(BUILD)/cre_top/abstract/cre_top.lef \
   $(BUILD)/cre_top/power_sources.toml scripts/pin_table.py FORCE

@@ -9,9 +9,7 @@ clock, power, fill and test the block.
 
 The tables that depend on the layout are written from the routed build by ``make integration-tables`` into
 doc/generated/, and each says in its first line which script wrote it and from which file. The present tables
-come from the release build of layout run 30 (49.92 um channels). Figures in the text that name layout run 27
-were measured on that earlier layout (50.40 um channels, the TAP behind its reset synchronizer) and were not
-measured again.
+come from the release build of layout run 30 (49.92 um channels).
 
 Hand-off views
 --------------
@@ -236,16 +234,22 @@ flops, and starts and ends on a rising-edge clk_core flop. The chains hold 769 o
 in all (release 1.0, the scan chain report). The TAP's flops are not on the chains, so the TAP works in every
 mode.
 
-In shift and capture the tester's one clock must reach clk_core and clk_reg in phase, because the chains cross
-between the two domains through lockup latches that are timed as one synchronous pair. At the fast corner in
-shift these crossings hold by 0.19 ns from clk_reg to clk_core and by 0.25 ns the other way (layout run 27, the
-flow's extraction), so the skew between the two pins must stay well inside that. tck may keep running.
+In shift and capture the tester's one clock must reach clk_core and clk_reg in phase, because the two domains
+are timed as one synchronous pair. The chains cross between them through lockup latches, which hold by about half
+a tester period (20.1 ns at the fast corner). In capture the functional paths between the domains are live, and
+they hold by 0.28 ns from clk_reg to clk_core and by 0.24 ns the other way at the fast corner, so the skew between
+the two pins must stay well inside 0.24 ns. tck may keep running. The table below gives these figures at both
+corners, from the release build.
 
 scan_mode is static. It passes rst_core_n and rst_reg_n straight through their synchronizers, so the tester
 controls the resets directly, and it turns the SRAMs off (both enables low, A_BIST_EN low). scan_en is 1 while
 shifting and 0 for the capture cycle, and the clock gates are open while it is 1. The constraints hold scan_en
-constant within each mode, so its switching is not covered by sign-off. It reaches every scan flop in 3.7 ns at
-the slow corner (layout run 27), so one tester period between the last shift edge and the capture edge is ample.
+constant within each mode, so its switching is not covered by sign-off. At the slow corner it reaches the
+top's last scan enable 6.4 ns after it changes at the pin, and a partition's about 10.3 ns after (an estimate:
+4.5 ns to the partition's pin in the top, 5.7 ns inside it from the partition's own database). One tester period
+of 40 ns between the last shift edge and the capture edge is therefore ample.
+
+.. include:: generated/test_timing.rst
 
 The SRAMs are off in capture, so the flops behind their outputs capture unknown values. The shift check on the
 final netlist found 2,368 unknown bits at shift-out after its capture (release 1.0), and the tester must mask
@@ -303,8 +307,8 @@ difference which tck edge first sees the release, and the TAP takes an access fr
 after trst_n rises. No further tck edges are needed, and the earlier rule that asked the driver for two more
 edges is withdrawn. trst_n alone clears the run bit. A BIST already running finishes, but its result is not kept.
 
-tdo leaves a rising-edge flop at the west edge and settles 2.8 ns after the rising edge of tck at the block's pin
-(slow corner, layout run 27). It carries the bit that a standard TAP drives after the following falling edge,
+tdo leaves a rising-edge flop at the west edge and settles 2.6 ns after the rising edge of tck at the block's pin
+(slow corner, release build; the table under Scan). It carries the bit that a standard TAP drives after the following falling edge,
 half a period early, because half a TCK period outside leaves no room inside for a falling-edge TDO. A standard
 TAP changes TDO on the falling edge, so the chip must retime the block's tdo where it leaves the chip. A flop on
 the falling edge of the chip's TCK takes tdo and drives the TDO pad, whose enable comes from the chip's own TAP
@@ -315,8 +319,8 @@ Tables from the build
 ---------------------
 
 ``make integration-tables`` writes every generated table from the routed build named by BUILD (build/ by
-default). The clock and power tables run the layout tool, one session a corner or mode, with their logs in
-build/integration/.
+default). The clock, power and test-timing tables run the layout tool, one session a corner or mode, with their
+logs in build/integration/.
 
 =========================================  ===================================  ====================================
 Table in doc/generated/                    Script                               Read from
@@ -330,6 +334,9 @@ power_modes.rst                            scripts/power_modes.tcl              
                                                                                 both levels
 metal_density.rst                          scripts/metal_density.py             the top's final GDS, with the kit's
                                                                                 layer table and density rules
+test_timing.rst                            scripts/test_timing.tcl              final databases and SPEF of both
+                                                                                levels, slow and fast, and the
+                                                                                constraints written out per mode
 =========================================  ===================================  ====================================
 
 Pin list of cre_top
