@@ -59,7 +59,8 @@
       "+test=slots",
       "+test=tap_stall",
       "+test=host_writes",
-      "+test=edges"
+      "+test=edges",
+      "+test=pilot_slots"
     ],
     "instance": "dut.u_ant0"
   },

@@ -83,7 +83,8 @@
       "+test=host_writes",
       "+test=edges",
       "+test=tap_reset",
-      "+test=advance_race"
+      "+test=advance_race",
+      "+test=pilot_slots"
     ]
   },
   "spec": "doc/plan.rst",

@@ -3,8 +3,8 @@ Design review of the plan
 
 Two reviews of the plan, made from the requirements and the plan alone, reported the faults below, each with
 a concrete failing case. The first gave R1 to R12. The second gave S1 to S6, found by reading, with nothing run.
-Each finding has the fix now in the specification and the bench run (``+test=NAME``) or layout run that shows
-it.
+S7 came later, from comparing the pilot pattern's columns with the published frame synchronization words. Each
+finding has the fix now in the specification and the bench run (``+test=NAME``) or layout run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +146,17 @@ it.
        no difference. trst_n is timed against tck in every mode.
      - ``tap_reset`` (the release once between the edges of tck and once just after a rising edge; the run
        failed on the synchronized release before the change)
+   * - S7
+     - The pilot pattern of slot 5 had bit 4 at 0 where the standard's table has 1 (111100 for 111110). A user
+       in slot 5 is despread with one pilot symbol of the wrong sign, so its correlation loses a third of its
+       amplitude and the refined tap is wrong in one slot of every frame. Model and RTL agreed, and no bench run
+       correlated in slots 5, 6, 7 or 10, so nothing failed.
+     - high
+     - Bit 4 of slot 5 is 1 in the specification's table, the model and u_long_code. The model's self-check
+       compares the four frame synchronization columns of the table with the published words and requires
+       each to be an m-sequence of length 15 or its complement; it failed on the old table.
+     - ``pilot_slots`` (one pass in each of the 15 slots of a frame; failed at the first tap of slot 5 on the
+       old RTL), the model's ``check_pilot_table``
 
 Sign-off's bench rules allow no reference into the design, so the cycle probes of ``advance_race`` and
 ``tap_stall`` (the advance's read, the commit and the write-back, and the assertion that a cancelled write-back

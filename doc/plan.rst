@@ -206,7 +206,7 @@ The slot's six pilot bits (``Npilot = 6``), bit 0 first:
 ====  ======  ====  ======  ====  ======
 Slot  Bits    Slot  Bits    Slot  Bits
 ====  ======  ====  ======  ====  ======
-0     111110  5     111100  10    101101
+0     111110  5     111110  10    101101
 1     100110  6     111100  11    110111
 2     101101  7     110100  12    110100
 3     100100  8     101110  13    100111
@@ -436,8 +436,11 @@ The top's south band takes what the 5:1 outline leaves below the partitions and 
 Open points
 -----------
 
-* The pilot pattern above was typed from the pattern table for six pilot bits in TS 25.211 (section 5.2.1); it has
-  not been compared with the standard's text on this project's machines, and must be before tape-out.
+* The pilot pattern above was typed from the pattern table for six pilot bits in TS 25.211 (section 5.2.1). Its
+  columns for bits 1, 2, 4 and 5 have since been compared with the frame synchronization words C1 to C4 as
+  published with the pattern (US 7,848,393, claim 1), which found bit 4 of slot 5 wrong (design review S7), and
+  each is an m-sequence of length 15 or its complement, as the model's self-check asserts. The table as a whole
+  has still not been compared with the standard's own text here, and must be before tape-out.
 * The block is built and signed off at CORR_CHIPS = 8. At 4 the RTL gives the model's taps in every pass run,
   but a pass no longer fits in half a slot (77,349 cycles), and no layout was made at 4.
 * The block is delivered without metal fill. Metal1 to Metal5 and TopMetal1 cover less than the kit's global

@@ -539,6 +539,22 @@ def advance_race_case():
     return case
 
 
+def pilot_slots_case():
+    # One pass in each slot of a frame, so that the pilot pattern of every slot is correlated
+    rng = np.random.default_rng(1212)
+    scene = Scene(1212, noise=8.0)
+    tables = empty_tables()
+    for user, offset in enumerate(spread_offsets(rng, 4, 2400)):
+        add_standard_user(scene, tables, rng, user, offset, 0, 8.0, fingers=2)
+    tags = [tag_of(slot, 0) for slot in range(cm.FRAME_SLOTS)]
+    case = run_sequence(Case("pilot_slots", tables.copy()), scene, tags, rng)
+
+    for slot, records in enumerate(case.records):
+        refreshed = [record for record in records if record.kind == "refreshed"]
+        assert len(refreshed) == 8, f"slot {slot}: {len(refreshed)} fingers refreshed"
+    return case
+
+
 # files
 
 def hex_line(value, digits):
@@ -599,6 +615,7 @@ BUILDERS = [
     edges_case,
     tap_reset_case,
     advance_race_case,
+    pilot_slots_case,
 ]
 
 

@@ -269,6 +269,40 @@ def check_commit_drop():
     assert tables.fingers[1] == replacement
 
 
+# Frame synchronization words of the pilot pattern for six bits, as published with it: bits 1, 2, 4 and 5
+# of the fifteen slots, slot 0 first (Pilot signals for synchronization and/or channel estimation,
+# US 7,848,393, claim 1, words C1 to C4). Bits 0 and 3 are 1 in every slot.
+FRAME_SYNC_WORDS = {1: "100011110101100", 2: "101001101110000", 4: "110001001101011", 5: "001010000111011"}
+
+
+def m_sequences():
+    """Every cyclic shift of both binary m-sequences of length 15, and their complements."""
+    words = set()
+    for taps in ((4, 1), (4, 3)):
+        state = [1, 0, 0, 0]
+        bits = []
+        for _ in range(15):
+            bits.append(state[-1])
+            feedback = state[taps[0] - 1] ^ state[taps[1] - 1]
+            state = [feedback] + state[:-1]
+        for shift in range(15):
+            word = bits[shift:] + bits[:shift]
+            words.add("".join(map(str, word)))
+            words.add("".join(str(1 - bit) for bit in word))
+    return words
+
+
+def check_pilot_table():
+    assert len(cm.PILOT_TABLE) == 15
+    columns = ["".join(cm.PILOT_TABLE[slot][bit] for slot in range(15)) for bit in range(6)]
+    assert columns[0] == columns[3] == "1" * 15, columns
+    sequences = m_sequences()
+    assert len(sequences) == 60
+    for bit, word in FRAME_SYNC_WORDS.items():
+        assert columns[bit] in sequences, f"bit {bit} ({columns[bit]}) is no m-sequence or complement"
+        assert columns[bit] == word, f"bit {bit}: {columns[bit]}, published {word}"
+
+
 CHECKS = [
     check_code_against_stepping,
     check_second_code_shift,
@@ -286,6 +320,7 @@ CHECKS = [
     check_entries,
     check_scheduler,
     check_commit_drop,
+    check_pilot_table,
 ]
 
 

@@ -171,7 +171,7 @@ module cre_long_code #(
       4'd2:    pilot_bits = 6'b101101;
       4'd3:    pilot_bits = 6'b001001;
       4'd4:    pilot_bits = 6'b101011;
-      4'd5:    pilot_bits = 6'b001111;
+      4'd5:    pilot_bits = 6'b011111;
       4'd6:    pilot_bits = 6'b001111;
       4'd7:    pilot_bits = 6'b001011;
       4'd8:    pilot_bits = 6'b011101;
