@@ -78,8 +78,8 @@ The figures come from the routed databases with their SPEF, one session of the l
 (scripts/clock_insertion.tcl). The top's own registers are measured on the top. The partitions' registers are
 the arrival at each partition's clk_core pin, where the top sees the partition through its abstract, plus the
 partition's own insertion, so those rows and the clk_core totals are estimates. On the release build the flat
-timing check, which links the partitions' netlists into the top, reads clk_core at 2.10 to 2.27 ns (mean 2.18 ns)
-at the slow corner and 0.95 to 1.04 ns (mean 0.99 ns) at the fast corner, within 20 ps of the table. SRAMs and clock
+timing check, which links the partitions' netlists into the top, reads clk_core at 1.99 to 2.36 ns (mean 2.12 ns)
+at the slow corner and 0.86 to 1.04 ns (mean 0.94 ns) at the fast corner, within 30 ps of the table. SRAMs and clock
 gates are not counted as registers.
 
 Port budgets
@@ -89,7 +89,7 @@ Every port delay counts from the clock edge as the block's own registers see it.
 of the top that is nearest the mean arrival of the top's own registers, which is the ``cre_top, own`` row of the
 clock table for clk_core and the clk_reg and tck rows for the others. The budgets therefore hold as written when
 the neighbours' flops are clocked at that mean insertion. For example, at the slow corner a residual word must
-reach res0_data within 2.18 + 3.3 = 5.48 ns of the clk_core edge at the block's pin, and tap_data is
+reach res0_data within 2.24 + 3.3 = 5.54 ns of the clk_core edge at the block's pin, and tap_data is
 stable from 3.7 ns before the next edge at the block's registers.
 
 The table gives the share outside the block and the share left inside, in ns, as constraints/cre_top.sdc sets
@@ -237,16 +237,16 @@ mode.
 In shift and capture the tester's one clock must reach clk_core and clk_reg in phase, because the two domains
 are timed as one synchronous pair. The chains cross between them through lockup latches, which hold by about half
 a tester period (20.1 ns at the fast corner). In capture the functional paths between the domains are live, and
-they hold by 0.28 ns from clk_reg to clk_core and by 0.24 ns the other way at the fast corner, so the skew between
-the two pins must stay well inside 0.24 ns. tck may keep running. The table below gives these figures at both
+they hold by 0.19 ns from clk_reg to clk_core and by 0.15 ns the other way at the fast corner, so the skew between
+the two pins must stay well inside 0.15 ns. tck may keep running. The table below gives these figures at both
 corners, from the release build.
 
 scan_mode is static. It passes rst_core_n and rst_reg_n straight through their synchronizers, so the tester
 controls the resets directly, and it turns the SRAMs off (both enables low, A_BIST_EN low). scan_en is 1 while
 shifting and 0 for the capture cycle, and the clock gates are open while it is 1. The constraints hold scan_en
 constant within each mode, so its switching is not covered by sign-off. At the slow corner it reaches the
-top's last scan enable 6.4 ns after it changes at the pin, and a partition's about 10.3 ns after (an estimate:
-4.5 ns to the partition's pin in the top, 5.7 ns inside it from the partition's own database). One tester period
+top's last scan enable 7.2 ns after it changes at the pin, and a partition's about 11.7 ns after (an estimate:
+5.9 ns to the partition's pin in the top, 5.7 ns inside it from the partition's own database). One tester period
 of 40 ns between the last shift edge and the capture edge is therefore ample.
 
 .. include:: generated/test_timing.rst
@@ -307,12 +307,12 @@ difference which tck edge first sees the release, and the TAP takes an access fr
 after trst_n rises. No further tck edges are needed, and the earlier rule that asked the driver for two more
 edges is withdrawn. trst_n alone clears the run bit. A BIST already running finishes, but its result is not kept.
 
-tdo leaves a rising-edge flop at the west edge and settles 2.6 ns after the rising edge of tck at the block's pin
+tdo leaves a rising-edge flop at the west edge and settles 3.7 ns after the rising edge of tck at the block's pin
 (slow corner, release build; the table under Scan). It carries the bit that a standard TAP drives after the following falling edge,
 half a period early, because half a TCK period outside leaves no room inside for a falling-edge TDO. A standard
 TAP changes TDO on the falling edge, so the chip must retime the block's tdo where it leaves the chip. A flop on
 the falling edge of the chip's TCK takes tdo and drives the TDO pad, whose enable comes from the chip's own TAP
-(Shift-IR and Shift-DR). That flop samples 25 ns after the rising edge, about 22 ns after tdo has settled. Inside
+(Shift-IR and Shift-DR). That flop samples 25 ns after the rising edge, about 21 ns after tdo has settled. Inside
 the chip, a TAP that follows the block in the chain may take tdo straight, on its next rising edge.
 
 Tables from the build
