@@ -59,8 +59,7 @@
       "+test=slots",
       "+test=tap_stall",
       "+test=host_writes",
-      "+test=edges",
-      "+test=pilot_slots"
+      "+test=edges"
     ],
     "instance": "dut.u_ant0"
   },

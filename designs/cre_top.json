@@ -83,8 +83,7 @@
       "+test=host_writes",
       "+test=edges",
       "+test=tap_reset",
-      "+test=advance_race",
-      "+test=pilot_slots"
+      "+test=advance_race"
     ]
   },
   "spec": "doc/plan.rst",

@@ -155,8 +155,8 @@ finding has the fix now in the specification and the bench run (``+test=NAME``) 
      - Bit 4 of slot 5 is 1 in the specification's table, the model and u_long_code. The model's self-check
        compares the four frame synchronization columns of the table with the published words and requires
        each to be an m-sequence of length 15 or its complement; it failed on the old table.
-     - ``pilot_slots`` (one pass in each of the 15 slots of a frame; failed at the first tap of slot 5 on the
-       old RTL), the model's ``check_pilot_table``
+     - ``fractional``, which now runs a pass in each of the 15 slots of a frame after its first six (it failed
+       at the first tap of slot 5 on the old RTL); the model's ``check_pilot_table``
 
 Sign-off's bench rules allow no reference into the design, so the cycle probes of ``advance_race`` and
 ``tap_stall`` (the advance's read, the commit and the write-back, and the assertion that a cancelled write-back

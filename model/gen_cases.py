@@ -348,8 +348,14 @@ def fractional_case():
         tables.fingers[4 * user] = cm.FingerEntry((0,) * 8, start, 0, 0, 1).pack()
         for k in range(1, 4):
             tables.fingers[4 * user + k] = cm.FingerEntry((0,) * 8, start + 16 * k, 0, 0, 0).pack()
+    # Both passes of slots 0 to 2, then one pass in each further slot of the frame, so that the pilot pattern of
+    # every slot is correlated
     tags = [tag_of(slot, half) for slot in range(3) for half in range(2)]
+    tags += [tag_of(slot, 0) for slot in range(3, cm.FRAME_SLOTS)]
     case = run_sequence(Case("fractional", tables.copy()), scene, tags, rng)
+    assert {tag >> 1 for tag in tags} == set(range(cm.FRAME_SLOTS))
+    for records in case.records:
+        assert [record.kind for record in records if record.finger in (0, 4)] == ["refreshed", "refreshed"]
 
     for user, _, delay_chips, _ in setups:
         finger = 4 * user
@@ -539,22 +545,6 @@ def advance_race_case():
     return case
 
 
-def pilot_slots_case():
-    # One pass in each slot of a frame, so that the pilot pattern of every slot is correlated
-    rng = np.random.default_rng(1212)
-    scene = Scene(1212, noise=8.0)
-    tables = empty_tables()
-    for user, offset in enumerate(spread_offsets(rng, 4, 2400)):
-        add_standard_user(scene, tables, rng, user, offset, 0, 8.0, fingers=2)
-    tags = [tag_of(slot, 0) for slot in range(cm.FRAME_SLOTS)]
-    case = run_sequence(Case("pilot_slots", tables.copy()), scene, tags, rng)
-
-    for slot, records in enumerate(case.records):
-        refreshed = [record for record in records if record.kind == "refreshed"]
-        assert len(refreshed) == 8, f"slot {slot}: {len(refreshed)} fingers refreshed"
-    return case
-
-
 # files
 
 def hex_line(value, digits):
@@ -615,7 +605,6 @@ BUILDERS = [
     edges_case,
     tap_reset_case,
     advance_race_case,
-    pilot_slots_case,
 ]
 
 

@@ -1816,7 +1816,7 @@ module cre_tb;
       "bist": run_bist();
       "bist_midpass": run_bist_midpass();
       "resets": run_resets();
-      "stall_early", "fractional", "slots", "tap_stall", "host_writes", "edges", "pilot_slots": run_passes();
+      "stall_early", "fractional", "slots", "tap_stall", "host_writes", "edges": run_passes();
       "tap_reset": run_tap_reset();
       "advance_race": run_advance_race();
       default: fail($sformatf("unknown run '%s'", test_name));
