@@ -10,8 +10,10 @@ set_routing_layers -signal [join $signal_layers -]
 # Rerouting a repaired net can lead another round the strips, so rounds go on until the
 # repair, with its margin, finds nothing more to change on the extracted wires. A check of
 # the nominal limits alone let pins through that sign-off's wider capacitance puts over.
+# Hold is repaired here too: on a register-to-SRAM input path sign-off's fast corner read 45 ps less
+# than the routed wires' estimate in the routing stage, which left +0.036 ns.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  set changed [flow_eco_repair $eco_design_margin]
+  set changed [flow_eco_repair $eco_design_margin 1]
   flow_extract_for_timing
   set violators [flow_limit_violators]
   puts "eco: round $round changed $changed cells and leaves [llength $violators] pins over their limits: [lrange $violators 0 5]"

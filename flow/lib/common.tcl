@@ -368,12 +368,16 @@ proc flow_global_route {stage} {
 # Setup, then hold with the wider margin into the macros' clock pins, in this session only
 proc flow_repair_timing {macro_masters} {
   repair_timing -setup -setup_margin $::setup_margin
-  set pins [flow_macro_clock_pins $macro_masters]
+  flow_repair_hold [flow_macro_clock_pins $macro_masters]
+}
+
+# Hold repair with the wider margin into the given macro clock pins, in this session only. Clocks that are
+# asynchronous in function run as one in the scan modes, where their crossings have a hold check; their
+# exceptions are lifted for the repair.
+proc flow_repair_hold {pins} {
   if {[llength $pins]} {
     set_clock_uncertainty -hold [expr {0.05 + $::macro_hold_margin - $::hold_margin}] [get_pins $pins]
   }
-  # Clocks that are asynchronous in function run as one in the scan modes, where their
-  # crossings have a hold check; their exceptions are lifted for the hold repair.
   if {[info exists ::hold_joined_clocks]} {
     foreach {from to} $::hold_joined_clocks {
       unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
@@ -490,7 +494,7 @@ proc flow_balance_clock {clock reference cell} {
 
 # Repair on a routed database: only new and resized cells move, and only their nets are
 # routed again.
-proc flow_eco_repair {margin} {
+proc flow_eco_repair {margin {hold 0}} {
   set block [ord::get_db_block]
   flow_extract_for_timing
 
@@ -503,6 +507,8 @@ proc flow_eco_repair {margin} {
   # The repairs read the extracted wires only while no incremental global route is open.
   repair_design -slew_margin $margin -cap_margin $margin
   repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap
+  # With hold set, hold too, on the extracted wires and with the wider margin into the macros' clock pins
+  if {$hold} { flow_repair_hold [flow_macro_clock_pins $::sram_masters] }
 
   set changed {}
   foreach inst [$block getInsts] {
