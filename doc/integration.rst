@@ -9,7 +9,7 @@ clock, power, fill and test the block.
 
 The tables that depend on the layout are written from the routed build by ``make integration-tables`` into
 doc/generated/, and each says in its first line which script wrote it and from which file. The present tables
-come from the release build of layout run 30 (49.92 um channels).
+come from the release build of layout run 32 (49.92 um channels).
 
 Hand-off views
 --------------
@@ -237,22 +237,22 @@ mode.
 In shift and capture the tester's one clock must reach clk_core and clk_reg in phase, because the two domains
 are timed as one synchronous pair. The chains cross between them through lockup latches, which hold by about half
 a tester period (20.1 ns at the fast corner). In capture the functional paths between the domains are live, and
-they hold by 0.19 ns from clk_reg to clk_core and by 0.15 ns the other way at the fast corner, so the skew between
-the two pins must stay well inside 0.15 ns. tck may keep running. The table below gives these figures at both
+they hold by 0.18 ns from clk_reg to clk_core and by 0.17 ns the other way at the fast corner, so the skew between
+the two pins must stay well inside 0.17 ns. tck may keep running. The table below gives these figures at both
 corners, from the release build.
 
 scan_mode is static. It passes rst_core_n and rst_reg_n straight through their synchronizers, so the tester
 controls the resets directly, and it turns the SRAMs off (both enables low, A_BIST_EN low). scan_en is 1 while
 shifting and 0 for the capture cycle, and the clock gates are open while it is 1. The constraints hold scan_en
 constant within each mode, so its switching is not covered by sign-off. At the slow corner it reaches the
-top's last scan enable 7.2 ns after it changes at the pin, and a partition's about 11.7 ns after (an estimate:
+top's last scan enable 6.9 ns after it changes at the pin, and a partition's about 11.6 ns after (an estimate:
 5.9 ns to the partition's pin in the top, 5.7 ns inside it from the partition's own database). One tester period
 of 40 ns between the last shift edge and the capture edge is therefore ample.
 
 .. include:: generated/test_timing.rst
 
 The SRAMs are off in capture, so the flops behind their outputs capture unknown values. The shift check on the
-final netlist found 2,368 unknown bits at shift-out after its capture (release 1.0), and the tester must mask
+final netlist found 2,432 unknown bits at shift-out after its capture (release 1.0), and the tester must mask
 them.
 
 Memory BIST

@@ -10,7 +10,7 @@ slow delays and hide hold misses at the chip.
 At the slow corner the script also writes an abstract LEF, without the blanket obstruction on the grid pin
 layer. The top's abstract is the one that the final stage writes, so the top's sessions run in
 build/cre_top/views/ on links to final.odb and the SPEF files. The script's own LEF stays in
-views/abstract/ and is not handed off. We left views.tcl as it was because it is one of the flow library files
+views/abstract/ and is not handed off. views.tcl was left as it was because it is one of the flow library files
 whose content goes into every layout stage's sum, so any edit would run both layouts again.
 
 Comparison with the top's own timing

@@ -3,7 +3,7 @@ Hand-off constraints, one mode a file
 
 Each level has one SDC for all four modes. It reads the mode from SIGNOFF_MODE and takes every port budget from
 the sign-off installation's port-arrival procedure (``at_mean_arrival``), which turns into a reference pin
-only once the clock tree is built. The chip team has neither the installation nor our environment, so
+only once the clock tree is built. The chip team has neither the installation nor the project's environment, so
 ``make handoff`` now writes each mode out of the routed database as a file that stands alone, and checks it.
 
 How the files are made
@@ -61,7 +61,7 @@ clk_reg   ``u_registers.host_addr[10]$_DFFE_PP_/CLK``
 tck       ``u_jtag.dr_shift[23]$_DFFE_PP_/CLK``
 ========  ==========================================================  =============================
 
-As a second reader we gave cre_top_func.sdc to OpenSTA 3.1.0 with the hand-off netlist, SPEF and partition
+As a second reader, cre_top_func.sdc was given to OpenSTA 3.1.0 with the hand-off netlist, SPEF and partition
 views and the kit's Liberty files, and nothing else. It read the file without an error and gave 0.7847 ns
 setup and 0.0694 ns hold, within 0.1 ps of the router's timer. The session, in ``sta -exit``, with H for
 BUILD/handoff and K for the platform's lib folder:

@@ -2,9 +2,9 @@ Surviving mutants
 =================
 
 Sign-off draws mutants in a netlist elaborated from the RTL and runs the bench against each, two-state and from
-random initial values. The release sign-off left 6 survivors in the top and 8 in the partition. We made each by
-hand in a scratch copy of the RTL and ran the 12 runs of the bench on it in the simulator. For every mutant that
-passed, we also compared the port traces of all 12 runs with those of the real RTL: every accepted tap with its
+random initial values. The release sign-off left 6 survivors in the top and 8 in the partition. Each was made by
+hand in a scratch copy of the RTL and the 12 runs of the bench were run on it in the simulator. For every mutant
+that passed, the port traces of all 12 runs were also compared with those of the real RTL: every accepted tap with its
 cycle, every change of res<a>_ready, every register read and every TDO bit.
 
 A mutant of one instance (3, 20, 92 and 102) was made in the module, so that it acts in every instance. The

@@ -4,7 +4,7 @@ Correlator width 4
 The correlator takes ``CORR_CHIPS`` chips a cycle. The block is built and signed off at 8, and the
 specification allows 4 to 8. At 4 a partition reads each of a finger's 193 rows over two cycles and the
 scheduler issues a finger every 392 cycles (1,536 / 4 + 8) instead of every 200, so a pass no longer fits in
-half a slot and only one refresh a slot is possible. We ran the bench at 4 to see that the taps still match the
+half a slot and only one refresh a slot is possible. The bench was run at 4 to see that the taps still match the
 reference model bit for bit. The pass time is recorded, but it is not judged.
 
 What was run
@@ -60,7 +60,7 @@ one more cycle of latency on the last finger. Lines from the width-4 log of the 
 
 No tap or entry differed from the model, so there is no mismatch to explain.
 
-We also gave the script the other four runs by name (``tools/width4.sh bist bist_midpass advance_race
+The script was also given the other four runs by name (``tools/width4.sh bist bist_midpass advance_race
 tap_reset``). Width 4 does not touch the TAP, BIST or the table access, and these came out as at 8: bist
 (5,155 cycles), bist_midpass and advance_race pass, and tap_reset failed as it did at 8 on the release of
 ``trst_n`` through the TAP's reset synchronizer. With the TAP released straight from ``trst_n`` (commit
