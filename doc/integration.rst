@@ -137,9 +137,9 @@ Level                              Power (mW)  Rail (mA)  Source
 =================================  ==========  =========  ===================================================
 cre_antenna, each                  21.6        18.0       sign-off's power check, partition, release 1.0
                                                           (layout run 13)
-cre_top, own cells                 19.5        16.3       sign-off's power check, top, release 1.0 (layout
-                                                          run 30)
-block                              105.9       88.3       the same run, the top's own cells and four
+cre_top, own cells                 19.1        15.9       sign-off's power check, top, release 1.0 (layout
+                                                          run 32)
+block                              105.5       88.0       the same run, the top's own cells and four
                                                           partitions
 =================================  ==========  =========  ===================================================
 
@@ -176,14 +176,14 @@ checks at each level. Sign-off feeds each rail from ideal sources at the feed po
 =====  ===============  ===============  =================  ===================
 Rail   cre_antenna      cre_top          Sum, at workload   Sum, at 1.25 times
 =====  ===============  ===============  =================  ===================
-VDD    0.12% (1.49 mV)  0.29% (3.43 mV)  0.41%              0.51% of 2%
-VSS    0.31% (3.67 mV)  0.23% (2.82 mV)  0.54%              0.68% of 2%
+VDD    0.12% (1.49 mV)  0.34% (4.13 mV)  0.46%              0.58% of 2%
+VSS    0.31% (3.67 mV)  0.22% (2.67 mV)  0.53%              0.66% of 2%
 =====  ===============  ===============  =================  ===================
 
-Both levels' figures come from the ir checks of the release runs (layout runs 13 and 30). The 2% belongs to the block. The chip's own drop from
+Both levels' figures come from the ir checks of the release runs (layout runs 13 and 32). The 2% belongs to the block. The chip's own drop from
 its supply to the feed points comes on top and must be budgeted by the chip.
 
-Scaled by current, BIST would take the top to about 0.66% (VDD) and 0.52% (VSS) and the partition to about 0.29%
+Scaled by current, BIST would take the top to about 0.78% (VDD) and 0.51% (VSS) and the partition to about 0.29%
 and 0.74%. That is within the 2% in sum and within each level's 1.0% share. The BIST current is
 gathered in the SRAMs rather than spread as in the workload, so this scaling is a rough estimate.
 

@@ -444,5 +444,5 @@ Open points
 * The block is built and signed off at CORR_CHIPS = 8. At 4 the RTL gives the model's taps in every pass run,
   but a pass no longer fits in half a slot (77,349 cycles), and no layout was made at 4.
 * The block is delivered without metal fill. Metal1 to Metal5 and TopMetal1 cover less than the kit's global
-  minimum density (TopMetal1 21.5% against 25%), so the chip's fill must cover the block; the sign-off run has
+  minimum density (TopMetal1 21.6% against 25%), so the chip's fill must cover the block; the sign-off run has
   no density deck.

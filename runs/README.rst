@@ -101,6 +101,8 @@ Run  Commit   Level, stage reached              WNS (ns)  TNS (ns)  Hold (ns)  O
 28   b82dd21  cre_top, synthesis to GDS         +0.744    0.000     +0.071     not kept  0    356,922
 29   c77a888  cre_top, change and GDS           +0.799    0.000     +0.071     625       0    357,134
 30   aae2e5a  cre_top, grid to GDS              +0.799    0.000     +0.071     625       0    357,134
+31   6f9276e  cre_top, synthesis to GDS         +0.898    0.000     +0.072     401       0    357,529
+32   69bd7da  cre_top, change and GDS           +0.893    0.000     +0.072     401       0    357,742
 ===  =======  ================================  ========  ========  =========  ========  ===  ==========
 
 Run 11 put the partition at 50.7% utilization, below the plan's 53%, so the outline now leaves 12% for the
@@ -175,3 +177,17 @@ Runs 28 to 30 were built in a build folder of their own, with the partition rebu
 is run 30's top over run 13's partition: ``make signoff`` on a clean checkout of commit b51cdff rebuilt both
 from the RTL byte for byte (signoff_runs.rst, section Release 1.0).
 
+
+Run 31 takes the corrected pilot pattern (design review S7): one constant of u_long_code differs, and the top
+was synthesized again (15,425 cells) and laid out from scratch. The partition, which does not hold the pattern,
+came out byte for byte as in run 13. The new netlist placed differently: the ports of the south and west edges
+moved along their edges, the wires grew by 1.8%, and setup gained 0.18 ns at sign-off (+0.817 ns). Sign-off's
+hold fell to +0.036 ns at the fast corner, on a register-to-SRAM data input of the first finger table
+(``u_registers.g_stage[0].stage_word[26]`` to ``u_finger_table.u_sram0`` A_DIN[26]), where the flow's own
+extraction read +0.08 ns: its SRAM clock pin arrived 56 ps later in sign-off's extraction than in the flow's.
+Hold was repaired only at the tree and at global route, with a wider margin into the macros' clock pins, and the
+routing took that margin away. From run 32 the change stage repairs hold too, on the extracted wires with the same
+margin, in its rounds: 145, 34, 11 and 0 cells. Sign-off then reads +0.072 ns of hold (the scan crossings) and
++0.817 ns of setup. The area column is sign-off's cell area. Runs 31 and 32 were built in build folders of their
+own; run 32 is the layout of release 1.0, rebuilt byte for byte by ``make signoff`` on a clean checkout
+(signoff_runs.rst, section Release 1.0).

@@ -150,3 +150,7 @@ Not checked
 * The first finger after power-up (mutant 3) depends on a register without reset.
 * The port traces compare whole runs of the bench. They show that no run of the bench tells these mutants apart,
   and only the arguments above show that no input can.
+
+The release 1.0 runs (commit 6a504d8, whole and release runs at both levels) leave the same survivors: 3, 12
+and 20 with 92, 102 and 104 at the top, and 7, 18 and 28 with 101, 105 and 114 at the partition, 90% and 85% at
+each level.

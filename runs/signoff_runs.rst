@@ -220,8 +220,12 @@ figures were recorded in signoff.csv (``--record``):
     SIGNOFF PARTIAL cre_top (not signed off): 28 passed; not applicable: frozen, record; not run: drc, rebuilt,
     levels, faults
 
-Release 1.0: make signoff from a clean checkout
------------------------------------------------
+First release candidate: make signoff from a clean checkout of b51cdff
+-----------------------------------------------------------------------
+
+This candidate was withdrawn before its top's whole run had ended: the machine was replaced during the run, which
+ended with it, and the pilot pattern was then found wrong in one bit (design review S7). Release 1.0 is built
+from a later commit (section Release 1.0 below).
 
 Commit b51cdff was cloned into an empty folder beside the project's lock, with an empty build folder and an
 empty HOME, and ``make -j 2 signoff`` was run there on the machine's 15 cores, from 00:13:38. Both levels came
@@ -290,7 +294,7 @@ rail. Coverage is 97.8% of lines and 93.4% of branches, and 90% of the mutants (
 are caught; three survive, each listed in the run's notes.
 
 The top's whole run inside ``make signoff`` started at 00:39 with the kit's extra rules, and every check
-before drc passed. Its drc was still running when this was written: the extra-rule parts take hours on this
+before drc passed. Its drc had not ended when the machine was replaced, and the run ended with it: the extra-rule parts take hours on this
 die, as in the second attempt on run 27 above, where part 0 took 2 h 26 min and part 4 (latch-up) 3 h 24 min,
 both without a marker. The own checks that ``make signoff`` runs after it were run by
 hand on the same build meanwhile, and all passed:
@@ -307,3 +311,64 @@ hand on the same build meanwhile, and all passed:
 
 The hand-off records of ``make signoff`` hold the BIST run on the final netlists (5,155 cycles, all 19 macros
 pass) and the shift through all 16 chains (SHIFT PASS 16 chains, and 4 in the partition).
+
+Runs on the replacement machine
+-------------------------------
+
+The replacement machine has the same tool versions (tools/README.rst). Its build folders start empty.
+
+Commit e49cd8d (bench and records after b51cdff, no change to the design or the flow) was cloned and ``make -j 2
+signoff`` started at 02:21:35. Both levels came out byte for byte as in runs 13 and 30, and as in a rebuild of
+b51cdff on this machine (GDS, DEF, netlists and SPEF compared). The partition's whole run passed in 863 s
+(``SIGNOFF PASS cre_antenna: 30 passed``). A release run of the top, started by hand beside it at 02:28, ended
+in an error on drc and lvs, because it started before the partition's whole run had written its report:
+
+::
+
+    ERROR drc          2 of 3 items passed, 390 s
+            error run: macro.report: there is no file build/signoff/cre_antenna/report.json
+
+Started again once the report was there, it passed (``SIGNOFF PASS cre_top: 31 passed``), as did the
+partition's release run (30 passed). The top's whole run was stopped at 03:55 in its drc, when the pilot pattern
+had been found wrong; every check before drc had passed.
+
+Commit 6f9276e took the corrected pattern (layout run 31) with a thirteenth bench run, ``pilot_slots``. The
+partition's whole run passed (850 s), but sign-off's design check allows the bench twelve runs, which CI's
+function checks showed (``fail bench/runs: 13 runs (at most 12)``), so the top's runs were stopped. The pattern
+of every slot is now covered by the fractional run instead. A run of the checks that give the recorded figures
+(``--only ... --record``) on layout 31 read +0.036 ns of hold at the fast corner, under the margin of +0.04 ns
+that closure keeps, which the change stage's hold repair of run 32 restores to +0.072 ns (runs/README.rst). The
+figures of run 32 were then recorded in signoff.csv, and release 1.0 was built from that commit.
+
+Release 1.0: make signoff from a clean checkout
+-----------------------------------------------
+
+Commit 6a504d8 was cloned into an empty folder, with an empty build folder, and ``make -j 2 signoff`` was run
+there on the machine's 15 cores, from 04:20:22. The top came out byte for byte as layout run 32 (built before in
+another folder) and the partition as run 13. Stage times from the build's stage_times.txt (wall time, four layout
+threads on cores 8 to 11; synthesis and layout steps reuse the tools' earlier results where their inputs are
+unchanged, so they are short):
+
+=====================================================  ===========
+Step                                                   Time
+=====================================================  ===========
+cre_antenna synthesis                                  2 s
+cre_antenna layout, floorplan to GDS and three views   40 s
+cre_antenna hand-off constraints, four modes           5 s
+cre_top synthesis                                      3 s
+cre_top layout, floorplan to GDS                       2 min 14 s
+cre_top views and constraints of the hand-off          14 s
+cre_antenna sign-off, whole run with the extra rules   12 min 49 s
+cre_top sign-off, whole run with the extra rules       started 04:33:56, running when this was written
+=====================================================  ===========
+
+The partition's whole run passed:
+
+::
+
+    PASS  drc          3 of 3 items passed, 617 s
+    SIGNOFF PASS cre_antenna: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The partition's figures are those of run 13: setup +0.520 ns, hold +0.046 ns (shift, fast corner), 21.6 mW,
+0.31% of static drop, coverage 98.7% of lines and 96.9% of branches, and now 90% of the mutants and 85% of the
+control mutants caught (three and three survive, each argued in mutants.rst).
