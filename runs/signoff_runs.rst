@@ -359,7 +359,8 @@ cre_top synthesis                                      3 s
 cre_top layout, floorplan to GDS                       2 min 14 s
 cre_top views and constraints of the hand-off          14 s
 cre_antenna sign-off, whole run with the extra rules   12 min 49 s
-cre_top sign-off, whole run with the extra rules       started 04:33:56, running when this was written
+cre_top sign-off, whole run with the extra rules       2 h 11 min 25 s
+Own checks after the top's run                         28 s
 =====================================================  ===========
 
 The partition's whole run passed:
@@ -372,3 +373,62 @@ The partition's whole run passed:
 The partition's figures are those of run 13: setup +0.520 ns, hold +0.046 ns (shift, fast corner), 21.6 mW,
 0.31% of static drop, coverage 98.7% of lines and 96.9% of branches, and now 90% of the mutants and 85% of the
 control mutants caught (three and three survive, each argued in mutants.rst).
+
+The top's whole run passed, its drc with the kit's extra rules in 7,870 s. The extra-rule parts 0 (front-end
+rules) and 4 (latch-up) took 1 h 11 min and 2 h 0 min on one core each, the other parts 7 to 29 minutes, all
+without a marker:
+
+::
+
+    PASS  lvs          12 of 12 items passed, 898 s
+    PASS  drc          3 of 3 items passed, 7870 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cre_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The own checks that ``make signoff`` runs after it all passed:
+
+::
+
+    PASS  channels     3 channels of 49.92 to 49.92 um between u_ant0 u_ant1 u_ant2 u_ant3, at most 50.00
+    PASS  chains       16 chains of 769 to 770 flops (0.13% apart), 36 lockup latches, 16 partition chains
+                       each entered once, 16 through scan_en multiplexers
+    XRESET PASS 7 control outputs known in 400 cycles after reset
+    LATENCY PASS 29 cycles, limit 40
+    utilization 52.92% is within the target 53 +- 1
+    FLAT PASS: setup and hold met in 8 sessions      (setup +0.547 ns, hold +0.072 ns)
+
+``make -j 2 signoff`` ended at 06:45:49 with exit status 0, 2 h 25 min after it started. Its hand-off records
+hold the BIST run on the final netlists (5,155 cycles, all 19 macros pass) and the shift through all 16 chains
+(SHIFT PASS 16 chains, 2,432 captured bits unknown at shift-out, and 4 chains in the partition).
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run --release`` ran at each level on the same build from 04:36, once the partition's whole run had
+written its report, each into a folder of its own and beside the top's whole run. At a release the kit's extra
+rules are left out for a design of over 10,000 cells, so these drc runs hold the main rules only:
+
+::
+
+    SIGNOFF PASS cre_antenna: 30 passed; not applicable: frozen, rebuilt, levels, faults      (11 min)
+    PASS  drc          3 of 3 items passed, 1203 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cre_top: 31 passed; not applicable: frozen, rebuilt, faults                  (21 min)
+
+The top's figures, the same in the whole run and the release run:
+
+============================  ===========  ===========  ===========
+Figure                        slow         typ          fast
+============================  ===========  ===========  ===========
+Setup slack, worst mode (ns)  +0.817       +2.171       +2.900
+Hold slack, worst mode (ns)   +0.239       +0.134       +0.072
+============================  ===========  ===========  ===========
+
+TNS is zero at every corner. Sign-off reads 306 ps of skew over the top's registers, 2.40 ns of clock latency,
+57 ps of clock slew and 136 ps between the port registers. Power on the workload is 105.5 mW (the partitions'
+21.6 mW each among it), and the static drop is 0.34% on VDD (4.13 mV) and 0.22% on VSS (2.67 mV) at the 57 feed
+points a rail. Coverage is 98.2% of lines and 94.3% of branches, and 90% of the mutants (85% of the control
+mutants) are caught; the survivors are those of mutants.rst.
