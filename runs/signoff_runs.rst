@@ -346,8 +346,7 @@ Release 1.0: make signoff from a clean checkout
 Commit 6a504d8 was cloned into an empty folder, with an empty build folder, and ``make -j 2 signoff`` was run
 there on the machine's 15 cores, from 04:20:22. The top came out byte for byte as layout run 32 (built before in
 another folder) and the partition as run 13. Stage times from the build's stage_times.txt (wall time, four layout
-threads on cores 8 to 11; synthesis and layout steps reuse the tools' earlier results where their inputs are
-unchanged, so they are short):
+threads on cores 8 to 11):
 
 =====================================================  ===========
 Step                                                   Time
