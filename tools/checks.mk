@@ -88,13 +88,13 @@ check-flat:
 FINAL_NETLISTS := $(BUILD)/cre_top/final.v $(BUILD)/cre_antenna/final.v
 
 $(CHECKS)/final/bist.log: $(FINAL_NETLISTS) tb/cre_tb.sv $(wildcard tests/cases/bist/*.hex) scripts/checks/sim_files.py
-	$(MAKE) --no-print-directory check-bist-netlist STAGE=final
+	$(call timed,BIST on the final netlists,$(MAKE) --no-print-directory check-bist-netlist STAGE=final)
 	@mkdir -p $(@D)
 	cp $(CHECKS)/bist_final.f $(@D)/bist.f
 	cp $(CHECKS)/bist_final.log $@
 
 $(CHECKS)/final/shift_%.log: $(FINAL_NETLISTS) tests/shift/shift_tb.sv scripts/checks/scan_chains.py scripts/checks/sim_files.py
-	$(MAKE) --no-print-directory check-shift LEVEL=$* STAGE=final
+	$(call timed,shift on the final netlist of $*,$(MAKE) --no-print-directory check-shift LEVEL=$* STAGE=final)
 	@mkdir -p $(@D)
 	cp $(CHECKS)/shift_$*.f $(@D)/shift_$*.f
 	cp $(CHECKS)/shift_$*.args $(@D)/shift_$*.args
