@@ -111,7 +111,7 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb ;
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def scripts/def2gds.py $$(GDS_BLOCKS_$(1))
-	$$(call stream,$(1))
+	$$(call timed,$(1) GDS merge,$$(call stream,$(1)))
 
 # Whole sign-off of the level
 signoff-$(1):
@@ -156,7 +156,8 @@ $(wordlist 2,3,$(TOP_LIBS)): $(firstword $(TOP_LIBS)) ;
 scan-report: $(BUILD)/scan_report.rst
 
 $(BUILD)/scan_report.rst: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v) scripts/scan_report.py
-	$(PYTHON) scripts/scan_report.py --partition $(BUILD)/cre_antenna/final.v --top $(BUILD)/cre_top/final.v -o $@
+	$(call timed,scan report,$(PYTHON) scripts/scan_report.py --partition $(BUILD)/cre_antenna/final.v \
+	  --top $(BUILD)/cre_top/final.v -o $@)
 
 # Hand-off views of both levels, the test records of the final netlists, and an index
 HANDOFF := $(BUILD)/handoff

@@ -162,4 +162,7 @@ Sign-off's bench rules allow no reference into the design, so the cycle probes o
 ``tap_stall`` (the advance's read, the commit and the write-back, and the assertion that a cancelled write-back
 never reaches the table) run only in the project's own simulator runs (``make bench``), where the bench is built
 with RTL_PROBES. Sign-off's runs of the same cases judge the outcome alone: the taps, the table read back at the
-end and DISCARD_COUNT. On copies of the RTL with the cancel taken out, both kinds of run failed.
+end and DISCARD_COUNT. On copies of the RTL with one cancel taken out, the run that aims at it failed in both
+kinds (``advance_race`` without the advance's cancel, ``tap_stall`` without the presented tap's), while the
+other run passed. The cycles, the failures and the old TAP's failure of ``tap_reset`` are recorded in
+runs/review_cases.rst.

@@ -26,8 +26,13 @@ cre_top.sdc           the level's own constraints, all four modes in one file
 ====================  ===================================================================================
 
 The corners are those of the kit's cell libraries: slow at 1.08 V and 125 C, typical at 1.20 V and 25 C, and
-fast at 1.32 V and -40 C. The extraction has one set of rules, so the three SPEF files carry the same wires,
-and the corners differ only in their libraries.
+fast at 1.32 V and -40 C. The kit's SRAM views of the fast corner are at 1.32 V and -55 C, the coldest that it
+gives, and the flow and sign-off read them with the cells' fast views. The extraction has one set of rules, so
+the three SPEF files carry the same wires, and the corners differ only in their libraries.
+
+The top's timing models and every timing figure of the top read each partition through its own timing view
+(the cre_antenna files here), not through its netlist. The project's flat timing check reads the partitions'
+netlists and SPEF instead, and its slacks are given with the release's figures.
 
 Each timing model was written from the routed layout and its SPEF at one corner, in func mode, with no driving
 cell on the inputs. Its setup and hold arcs already hold the level's 5% on-chip derate, while its delay arcs

@@ -267,7 +267,8 @@ afterwards, as they are after any BIST, and STATUS.invalid is set.
 TAP
 ---
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
+The TAP follows IEEE Standard Test Access Port and Boundary-Scan Architecture
+(IEEE 1149.1) with a 4-bit instruction register, which captures
 0001. ``tdo`` is driven by a register clocked on the rising edge of ``tck``
 and is read by the next device on the following rising edge, as with a
 standard TAP.

@@ -41,7 +41,7 @@ def pilot_word(slot):
     return sum(bit << index for index, bit in enumerate(pilot_bits(slot)))
 
 
-# fixed-width helpers
+# fixed-width arithmetic
 
 def to_signed(value, width):
     value &= (1 << width) - 1

@@ -137,7 +137,7 @@ def make_windows(scene, tables, slot_abs, rng, cancel=True):
     return windows, clipped
 
 
-# scene and table helpers
+# scenes and tables
 
 def random_gains(rng, rms):
     return rms * (rng.normal(size=4) + 1j * rng.normal(size=4)) / np.sqrt(2)

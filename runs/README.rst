@@ -173,9 +173,10 @@ took five rounds (139, 39, 5, 1 and 0 cells) and passes the electrical check.
 Run 30 runs the TopMetal2 straps out to the die's west and east edges and feeds the drop analysis only where
 the chip can reach the straps (``cre_top_grid.rst``). Signals, timing and cells are those of run 29.
 
-Runs 28 to 30 were built in a build folder of their own, with the partition rebuilt byte for byte. Release 1.0
-is run 30's top over run 13's partition: ``make signoff`` on a clean checkout of commit b51cdff rebuilt both
-from the RTL byte for byte (signoff_runs.rst, section Release 1.0).
+Runs 28 to 30 were built in a build folder of their own, with the partition rebuilt byte for byte. A first
+release candidate was run 30's top over run 13's partition: ``make signoff`` on a clean checkout of commit
+b51cdff rebuilt both from the RTL byte for byte. That candidate was withdrawn (signoff_runs.rst, section First
+release candidate).
 
 
 Run 31 takes the corrected pilot pattern (design review S7): one constant of u_long_code differs, and the top

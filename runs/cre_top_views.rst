@@ -2,10 +2,10 @@ Timing views of the routed top
 ==============================
 
 The chip team times ``cre_top`` as one cell, so the top now gets Liberty views at the slow, typical and fast
-corners, like the partition. They come from the partition's script, flow/lib/views.tcl, on layout run 27: one
-session a corner, func mode, the level's SDC with its set_driving_cell line taken out, and final.odb with the
-SPEF of that corner. A session with several corners loaded would give the fast view the
-slow delays and hide hold misses at the chip.
+corners, like the partition. They come from the partition's script, flow/lib/views.tcl: one session a corner,
+func mode, the level's SDC with its set_driving_cell line taken out, and final.odb with the SPEF of that
+corner. A session with several corners loaded would give the fast view the slow delays and hide hold misses at
+the chip.
 
 At the slow corner the script also writes an abstract LEF, without the blanket obstruction on the grid pin
 layer. The top's abstract is the one that the final stage writes, so the top's sessions run in
@@ -26,55 +26,61 @@ find_timing_paths. The top was read from final.odb with the corner's SPEF, and t
 LEF and Liberty in a shell module with the top's ports. Both read views.sdc, the SDC that the model was
 written from, with its 5% derates. All values are in ns.
 
+The table below is of release 1.0, whose views ``make signoff`` built from layout run 32 on a clean checkout of
+commit 6a504d8 (build folder rel2), and which the hand-off carries.
+
 ===================================  ========  ==========  ========  =========  ==========  ========  =========
 Arc                                  Clock     Model slow  Top slow  Diff slow  Model fast  Top fast  Diff fast
 ===================================  ========  ==========  ========  =========  ==========  ========  =========
-reg_req setup                        clk_reg   -0.378      -0.379    +0.001     -0.202      -0.202    +0.000
-reg_req hold                         clk_reg   1.760       1.760     +0.000     0.781       0.781     +0.000
-reg_addr[0] setup                    clk_reg   -1.243      -1.243    +0.000     -0.536      -0.536    +0.000
-reg_addr[0] hold                     clk_reg   1.730       1.730     +0.000     0.743       0.743     +0.000
-reg_ack clock to output, late        clk_reg   4.869       4.865     +0.004     2.088       2.088     +0.000
-reg_ack clock to output, early       clk_reg   4.291       4.295     -0.004     1.843       1.844     -0.001
-reg_rdata[0] clock to output, late   clk_reg   4.348       4.343     +0.005     1.887       1.887     +0.000
-reg_rdata[0] clock to output, early  clk_reg   3.815       3.816     -0.001     1.656       1.656     +0.000
-res0_valid setup                     clk_core  -0.428      -0.428    +0.000     -0.265      -0.265    +0.000
-res0_valid hold                      clk_core  1.279       1.279     +0.000     0.623       0.623     +0.000
-res0_data[0] setup                   clk_core  -1.279      -1.279    +0.000     -0.613      -0.613    +0.000
-res0_data[0] hold                    clk_core  1.644       1.644     +0.000     0.768       0.768     +0.000
-res0_ready clock to output, late     clk_core  3.691       3.689     +0.002     1.599       1.599     +0.000
-res0_ready clock to output, early    clk_core  3.255       3.257     -0.002     1.413       1.414     -0.001
-tap_ready setup                      clk_core  0.791       0.791     +0.000     0.233       0.233     +0.000
-tap_ready hold                       clk_core  1.563       1.563     +0.000     0.750       0.750     +0.000
-tap_valid clock to output, late      clk_core  3.287       3.284     +0.003     1.458       1.457     +0.001
-tap_valid clock to output, early     clk_core  2.925       2.926     -0.001     1.297       1.298     -0.001
-tap_data[0] clock to output, late    clk_core  3.680       3.678     +0.002     1.601       1.601     +0.000
-tap_data[0] clock to output, early   clk_core  3.227       3.227     +0.000     1.406       1.407     -0.001
-tms setup                            tck       0.978       0.978     +0.000     0.396       0.396     +0.000
-tms hold                             tck       -0.127      -0.127    +0.000     -0.044      -0.044    +0.000
-tdo clock to output, late            tck       2.666       2.664     +0.002     1.135       1.134     +0.001
-tdo clock to output, early           tck       2.355       2.357     -0.002     1.002       1.003     -0.001
+reg_req setup                        clk_reg   0.426       0.425     +0.001     0.154       0.154     +0.000
+reg_req hold                         clk_reg   0.991       0.991     +0.000     0.451       0.451     +0.000
+reg_addr[0] setup                    clk_reg   -0.682      -0.682    +0.000     -0.326      -0.326    +0.000
+reg_addr[0] hold                     clk_reg   1.141       1.141     +0.000     0.517       0.517     +0.000
+reg_ack clock to output, late        clk_reg   4.750       4.746     +0.004     2.024       2.024     +0.000
+reg_ack clock to output, early       clk_reg   4.204       4.208     -0.004     1.796       1.797     -0.001
+reg_rdata[0] clock to output, late   clk_reg   4.093       4.092     +0.001     1.781       1.781     +0.000
+reg_rdata[0] clock to output, early  clk_reg   3.556       3.557     -0.001     1.547       1.548     -0.001
+res0_valid setup                     clk_core  -0.303      -0.303    +0.000     -0.243      -0.243    +0.000
+res0_valid hold                      clk_core  1.150       1.150     +0.000     0.602       0.602     +0.000
+res0_data[0] setup                   clk_core  -1.079      -1.079    +0.000     -0.559      -0.559    +0.000
+res0_data[0] hold                    clk_core  1.445       1.445     +0.000     0.716       0.716     +0.000
+res0_ready clock to output, late     clk_core  3.581       3.579     +0.002     1.586       1.586     +0.000
+res0_ready clock to output, early    clk_core  3.156       3.158     -0.002     1.401       1.402     -0.001
+tap_ready setup                      clk_core  0.927       0.927     +0.000     0.324       0.324     +0.000
+tap_ready hold                       clk_core  1.487       1.487     +0.000     0.680       0.680     +0.000
+tap_valid clock to output, late      clk_core  3.272       3.269     +0.003     1.418       1.417     +0.001
+tap_valid clock to output, early     clk_core  2.902       2.903     -0.001     1.258       1.258     +0.000
+tap_data[0] clock to output, late    clk_core  3.435       3.433     +0.002     1.472       1.472     +0.000
+tap_data[0] clock to output, early   clk_core  3.018       3.019     -0.001     1.294       1.295     -0.001
+tms setup                            tck       2.694       2.694     +0.000     1.045       1.045     +0.000
+tms hold                             tck       -1.433      -1.433    +0.000     -0.540      -0.540    +0.000
+tdo clock to output, late            tck       3.593       3.592     +0.001     1.497       1.497     +0.000
+tdo clock to output, early           tck       3.136       3.137     -0.001     1.308       1.309     -0.001
 ===================================  ========  ==========  ========  =========  ==========  ========  =========
 
-The model follows the top within 5 ps at the slow corner, and the same 24 arcs agree within 2 ps at the typical
-corner and 1 ps at the fast one. The fast view holds the fast delays (reg_ack late 2.088 ns against 4.869 ns at
-slow), so the corners did not mix.
+The model follows the top within 4 ps at the slow corner, and the same 24 arcs agree within 3 ps at the typical
+corner and 1 ps at the fast one. The fast view holds the fast delays (reg_ack late 2.024 ns against 4.750 ns at
+slow), so the corners did not mix. The first views, of layout run 27, had been compared in the same way and
+agreed within 5, 2 and 1 ps. Between the two layouts the tms arcs moved the most (setup 0.978 ns in run 27,
+2.694 ns in run 32). The cause of that move was not traced, since the model follows the layout in both.
 
-At the slow corner the setup and hold arcs came out the same with the shell's derates set to 1.0, because the
-timer does not derate a check and the model's check values already hold the derated paths. The clock-to-output
-arcs do not. Without the derates in the shell, reg_ack late read 4.638 ns at the slow corner, 0.227 ns under
-the top, so the chip must apply its own 5% to the model's delay arcs. The hand-off index says so.
+On run 27, at the slow corner, the setup and hold arcs came out the same with the shell's derates set to 1.0,
+because the timer does not derate a check and the model's check values already hold the derated paths. The
+clock-to-output arcs do not. Without the derates in the shell, reg_ack late read 4.638 ns at the slow corner,
+0.227 ns under the top, so the chip must apply its own 5% to the model's delay arcs. The hand-off index says
+so.
 
 How it was made
 ---------------
 
-The views come from ``make BUILD=/var/cache/rohtang-build/h_handoff LAYOUT_CPUS=4-7 handoff`` (rule of
-``$(TOP_VIEWS)`` in the Makefile). The comparison used the three small scripts below, saved in /tmp and run
-from the repository's root in the router's shell (``ROUTER``, the command of LAYOUT_TOOL in tools/layout.mk),
-once a corner:
+The views come from ``make handoff`` (rule of ``$(TOP_VIEWS)`` in the Makefile), which ``make signoff`` runs.
+Run 27's were made in a build folder of their own (h_handoff), the release's in rel2. The comparison used the
+three small scripts below, saved in /tmp and run from the root of the release's checkout in the router's shell
+(``ROUTER``, the command of LAYOUT_TOOL in tools/layout.mk), once a corner:
 
 ::
 
-    B=/var/cache/rohtang-build/h_handoff
+    B=/var/cache/rohtang-build/rel2
     for corner in slow typ fast; do
       export LEVEL=cre_top BUILD_DIR=$B/cre_top BLOCK_BUILD_DIR=$B/cre_antenna VIEW_CORNER=$corner ARCS=/tmp/arcs.tcl
       $ROUTER -exit /tmp/top.tcl > /tmp/top_$corner.log
@@ -177,6 +183,6 @@ Not covered
   -to, and the model leaves such exceptions out (the router warns that it may be too tight), so a port path
   that crosses into another clock is a plain path in it. Only same-clock arcs were compared.
 * tap_data[127] is tied low in the netlist, so the model has no arc on it.
-* The models were written from constraints/cre_top.sdc of commit b82dd21, which times trst_n against tck in
-  every mode, on layout run 27, which is older and still has the TAP's reset synchronizer. No arc above
-  involves trst_n, and the views will change with the next layout of the top.
+* trst_n's arcs against tck were not compared. The model has them from the level's SDC, which times trst_n
+  against tck in every mode.
+* The test with the shell's derates at 1.0 was made on run 27's views only.

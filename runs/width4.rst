@@ -19,8 +19,10 @@ print a pass over 40,960 cycles as a figure instead of failing on it. Nothing el
 The model has no width setting, and needs none. The correlation is an exact integer sum over the same 1,536
 chips at any width, so the cases of ``make vectors`` serve both widths unchanged.
 
-The RTL was that of commit ebd4b0a, which is unchanged since the freeze at 165eb88. The bench and cases were
-those that add the tap_reset and advance_race runs and the held commits of tap_stall.
+The runs below are on the RTL, bench and cases of release 1.0 (commit 6a504d8, unchanged in these files up to
+e90c178), which hold the TAP released straight from ``trst_n`` and the corrected pilot pattern of slot 5
+(design review S7). A first set of runs, on commit ebd4b0a before those two changes, had also passed at 4 in
+every run but tap_reset, and is summed up at the end.
 
 Results
 -------
@@ -32,7 +34,7 @@ Run          8 chips     4 chips     Checked at 4
 ===========  ==========  ==========  =============================
 workload     pass        pass        192 taps, 320 table entries
 stall_early  pass        pass        64 taps, 320 table entries
-fractional   pass        pass        12 taps, 320 table entries
+fractional   pass        pass        36 taps, 320 table entries
 slots        pass        pass        32 taps, 320 table entries
 tap_stall    pass        pass        63 taps, 320 table entries
 host_writes  pass        pass        62 taps, 320 table entries
@@ -61,10 +63,20 @@ one more cycle of latency on the last finger. Lines from the width-4 log of the 
 No tap or entry differed from the model, so there is no mismatch to explain.
 
 The script was also given the other four runs by name (``tools/width4.sh bist bist_midpass advance_race
-tap_reset``). Width 4 does not touch the TAP, BIST or the table access, and these came out as at 8: bist
-(5,155 cycles), bist_midpass and advance_race pass, and tap_reset failed as it did at 8 on the release of
-``trst_n`` through the TAP's reset synchronizer. With the TAP released straight from ``trst_n`` (commit
-b82dd21), tap_reset and bist pass at 4 as well.
+tap_reset``). Width 4 does not touch the TAP, BIST or the table access, and all four pass at 4 as at 8, bist
+in 5,155 cycles:
+
+::
+
+    test=bist          PASS     1.8 s  bist_cycles 5155
+    test=bist_midpass  PASS     2.6 s
+    test=tap_reset     PASS     0.2 s
+    test=advance_race  PASS     2.0 s
+    4 passed, 0 failed
+
+On commit ebd4b0a the same twelve runs had given the same pass_cycles (77,349), and tap_reset had failed at 4
+as it did at 8, on the release of ``trst_n`` through the TAP's reset synchronizer that design review S6 then
+removed.
 
 Not checked
 -----------
