@@ -187,14 +187,15 @@ Scaled by current, BIST would take the top to about 0.78% (VDD) and 0.51% (VSS) 
 and 0.74%. That is within the 2% in sum and within each level's 1.0% share. The BIST current is
 gathered in the SRAMs rather than spread as in the workload, so this scaling is a rough estimate.
 
-The supply straps are horizontal TopMetal2 straps, 15 um wide, alternating VSS and VDD with centres 25 um apart, that
-run the whole length of the die out to its west and east edges. TopMetal2 is the kit's top metal and the
-abstract blocks it everywhere else, so the chip joins the block from the side. It should join every strap at
-both ends, for example with a short TopMetal2 stub from each strap end to a supply ring beside the west and east
-edges, and may also join the outermost strap of each long edge (VSS in the south, VDD in the north) along its
-length. A strap next to a long edge that lies behind the other rail's outermost strap can't be reached there.
-Sign-off feeds each rail at exactly these points, 57 a rail: both ends of every strap and three points on the
-outermost strap of its own long edge (the pin table lists them). The drop above holds for that feed.
+The supply straps are horizontal TopMetal2 straps, 15 um wide, alternating VSS and VDD with centres 25 um apart,
+that run the whole length of the die. TopMetal2 is the kit's top metal and the abstract blocks it everywhere but
+at the pins, so the chip joins the block at its edges. Each rail has six taps, three along each long edge at one
+sixth, one half and five sixths of the length: at each of these points a 15 um TopMetal2 stub of each rail runs
+from one of its straps to the die edge, where it is a pin 2 um deep, and the two stubs stand 40 um apart (centre
+to centre). The chip must join all six taps of each rail, for example with a TopMetal2 stub from each to a
+supply ring or strap along the long edges. Sign-off feeds each rail at exactly these six points, 1 um inside the
+edge (the pin table lists them), and the drop above holds for that feed. The straps also end on the west and east
+edges as pins, where the chip may join them as well.
 
 Metal fill
 ----------
@@ -259,7 +260,8 @@ Memory BIST
 ~~~~~~~~~~~
 
 BIST runs March C- on all 19 SRAMs at once (the 16 banks and the three tables), at clk_core's full rate, and is
-started and read through the TAP. The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
+started and read through the TAP. The TAP follows IEEE Standard Test Access Port and Boundary-Scan Architecture
+(IEEE 1149.1) with a 4-bit instruction register that captures
 0001.
 
 ===========  ====  ==========================================================================

@@ -171,8 +171,8 @@ of the user's slot, where the DPCCH pilot field starts, and runs from 0 to
 Long code
 ~~~~~~~~~
 
-The uplink long scrambling code follows TS 25.213, section 4.3.2.2. Two 25-bit
-registers hold the x and y sequences. A step shifts each down by one:
+The uplink long scrambling code follows 3GPP TS 25.213, Spreading and modulation (FDD), section 4.3.2.2.
+Two 25-bit registers hold the x and y sequences. A step shifts each down by one:
 ``X'[j] = X[j+1]`` for j < 24, ``X'[24] = X[3] ^ X[0]``, and
 ``Y'[24] = Y[3] ^ Y[2] ^ Y[1] ^ Y[0]``. At the start of a frame, X holds the
 24-bit code number in bits 23:0 and a 1 in bit 24, and Y holds all ones.
@@ -382,12 +382,15 @@ top and 1.0% to the partition. Drop scales with current, so each level's limit a
 0.8%.
 
 The partition's grid has Metal5 straps, which also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps,
-which are its supply pins. The top's grid uses TopMetal1 and TopMetal2, and TopMetal2 carries the feeds. TopMetal2 carries no
-signals, so it is a mesh of 15 um straps at a 50 um pitch a rail over the whole die, partitions included, tied
-to every TopMetal1 strap it crosses; pairs of 20 um TopMetal1 straps stand in every channel and across both
-bands. With about 88 mA a rail this keeps the top's own drop near 0.4%. Each rail
-(VDD, VSS) is fed by six taps on TopMetal2, three along each long edge at one sixth, one half and five sixths of
-the length. VDDARRAY is joined to VDD.
+which are its supply pins. The top's grid uses TopMetal1 and TopMetal2, and TopMetal2 carries the feeds.
+TopMetal2 carries no signals, so it is a mesh of 15 um straps at a 50 um pitch a rail over the whole die,
+partitions included, tied to every TopMetal1 strap that it crosses. Pairs of 20 um TopMetal1 straps stand in every
+channel and across both bands. With about 88 mA a rail this keeps the top's own drop near 0.4%. Each rail (VDD, VSS) is fed by six taps
+on TopMetal2, three along each long edge at one sixth, one half and five sixths of the length. At each of these
+points both rails reach the edge through 15 um TopMetal2 stubs, VSS 20 um west of the point and VDD 20 um east of
+it on the south edge, and the other way round on the north edge. The outermost strap of a long edge belongs to one
+rail (VSS in the south, VDD in the north), so it is cut 5 um clear of the other rail's stub. The straps also run
+out to the west and east edges. VDDARRAY is joined to VDD.
 
 Test
 ----
@@ -397,9 +400,8 @@ runs through a first segment of the top's flops, crosses into partition i div 4 
 a second segment of the top's flops, and ends at scan_out[i]. Each chain holds a sixteenth of the top's flops and a
 quarter of one partition's, so the lengths match within 2% when each level balances its own segments. With
 2,332 flops in a partition (four chains of 583) and 2,981 scan flops in the top, a chain holds 583 + 186 or 187
-= 769 or 770 flops (layout run 27). A chain
-ends on a rising-edge flop, never on a lockup latch, whose falling-edge launch would leave 3.75 ns for up to 6.3
-mm back to the west edge. The chains are ordered by placement within each segment. A lockup latch sits at every
+= 769 or 770 flops (layout runs 27 and 32). A chain ends on a rising-edge flop, never on a lockup latch, whose
+falling-edge launch would leave 3.75 ns for up to 6.3 mm back to the west edge. The chains are ordered by placement within each segment. A lockup latch sits at every
 crossing between clk_core and clk_reg and between a partition and the top, in both directions. The TAP's
 registers are not on the chains, because the TAP controls BIST and must keep working while the chains shift.
 Clock gates gate the correlator pipeline and the registers around the tables, with their test enable on scan_en.
@@ -436,11 +438,13 @@ The top's south band takes what the 5:1 outline leaves below the partitions and 
 Open points
 -----------
 
-* The pilot pattern above was typed from the pattern table for six pilot bits in TS 25.211 (section 5.2.1). Its
-  columns for bits 1, 2, 4 and 5 have since been compared with the frame synchronization words C1 to C4 as
-  published with the pattern (US 7,848,393, claim 1), which found bit 4 of slot 5 wrong (design review S7), and
-  each is an m-sequence of length 15 or its complement, as the model's self-check asserts. The table as a whole
-  has still not been compared with the standard's own text here, and must be before tape-out.
+* The pilot pattern above was typed from the pattern table for six pilot bits in 3GPP TS 25.211, Physical
+  channels and mapping of transport channels onto physical channels (FDD), section 5.2.1. Its columns for bits
+  1, 2, 4 and 5 have since been compared with the frame synchronization words C1 to C4 as published with the
+  pattern (Pilot signals for synchronization and/or channel estimation, US 7,848,393, claim 1), which found bit
+  4 of slot 5 wrong (design review S7), and each is an m-sequence of length 15 or its complement, as the model's
+  self-check asserts. The table as a whole has still not been compared with the standard's own text here, and
+  must be before tape-out.
 * The block is built and signed off at CORR_CHIPS = 8. At 4 the RTL gives the model's taps in every pass run,
   but a pass no longer fits in half a slot (77,349 cycles), and no layout was made at 4.
 * The block is delivered without metal fill. Metal1 to Metal5 and TopMetal1 cover less than the kit's global

@@ -103,6 +103,10 @@ Run  Commit   Level, stage reached              WNS (ns)  TNS (ns)  Hold (ns)  O
 30   aae2e5a  cre_top, grid to GDS              +0.799    0.000     +0.071     625       0    357,134
 31   6f9276e  cre_top, synthesis to GDS         +0.898    0.000     +0.072     401       0    357,529
 32   69bd7da  cre_top, change and GDS           +0.893    0.000     +0.072     401       0    357,742
+33   36a8ba4  cre_top, grid to GDS              +0.893    0.000     +0.072     not kept  0    357,644
+34   36a8ba4  cre_top, grid to GDS              +0.461    0.000     +0.072     not kept  0    358,531
+35   36a8ba4  cre_top, grid to GDS              +0.584    0.000     +0.072     not kept  0    not kept
+36   36a8ba4  cre_top, grid to GDS              +0.869    0.000     +0.072     327       0    358,656
 ===  =======  ================================  ========  ========  =========  ========  ===  ==========
 
 Run 11 put the partition at 50.7% utilization, below the plan's 53%, so the outline now leaves 12% for the
@@ -192,3 +196,16 @@ margin, in its rounds: 145, 34, 11 and 0 cells. Sign-off then reads +0.072 ns of
 +0.817 ns of setup. The area column is sign-off's cell area. Runs 31 and 32 were built in build folders of their
 own; run 32 is the layout of release 1.0, rebuilt byte for byte by ``make signoff`` on a clean checkout
 (signoff_runs.rst, section Release 1.0).
+
+Runs 33 to 36 feed each rail at the specification's six taps, three along each long edge, where runs 30 to 32
+let sign-off feed 57 points a rail (``cre_top_grid.rst``, section Six taps a rail). They were built from commit
+36a8ba4 with the grid and change-stage settings not yet committed. Run 33 put TopMetal2 stubs of both rails out to
+the long edges and cut the outermost strap around the other rail's stub, but left the pin that the grid had made
+of that strap whole, and sign-off's routing check found it shorted to the stubs. Run 34 cuts the pin as well. Its
+new pins placed the design differently, and repair left a 6 mm path from scan_in[13] to u_ant3 with small
+repeaters: sign-off read +0.138 ns of setup on it, against +0.461 ns in the flow's own extraction. The change
+stage's repair had kept a setup margin of 0.05 ns. With 0.6 ns (run 35) sign-off read +0.269 ns, and with 0.85
+ns (run 36) the path's repeaters were sized up and sign-off's worst setup is +0.762 ns, on a path inside the tap
+update, with hold at +0.072 ns. The area column of runs 32 to 36 is sign-off's cell area where sign-off was run,
+else the flow's. Sign-off's figures of run 36 were recorded in runs/signoff.csv.
+

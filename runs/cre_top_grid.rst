@@ -116,3 +116,50 @@ The first and third columns are sign-off's ir check in the runs of runs/signoff_
 scratch run above, and run 29's layout with run 30's feed points gave the third column's figures in a
 scratch run too, before the straps were extended by 10.56 um. The chip's own drop from its supply to these
 points comes on top, and the integration notes say how the block is to be joined.
+
+Six taps a rail (runs 33 to 36)
+-------------------------------
+
+The specification feeds each rail at six taps, three along each long edge, and fixes the drop limit for that
+feed. From run 30 sign-off had fed the drop analysis at 57 points a rail instead (both ends of every strap and
+three points on the outermost strap of a long edge), so the drop it judged was not the one that the
+specification asks for. Fed at the plan's six points a rail, run 29's layout had read 0.39% and 0.42%, but three
+of each rail's points lay on the other rail's outermost strap, which the chip cannot reach through it.
+
+From run 33 every tap is a place where the chip can join the rail at the die edge. At one sixth, one half and five
+sixths of the length, each rail has a 15 um TopMetal2 stub from one of its straps out to the long edge, 20 um
+either side of the point, with a pin 2 um deep at the edge. The outermost strap of the edge (VSS in the south,
+VDD in the north) is cut 5 um clear of the other rail's stub, together with its TopVia2 cuts and the pin that
+the grid had made of the whole strap. The power grid step writes the six stub ends, 1 um inside the edge, as the
+feed points, and sign-off reads exactly those. The straps still end on the west and east edges as pins, but
+the drop is judged without them.
+
+Run 33 left the cut strap's full-length pin in place, and sign-off's routing check found it shorted to the other
+rail's stubs:
+
+::
+
+    fail shorts: 1 shorts: VDD to VSS on TopMetal2 at 1162.160 21.340 um
+
+With the pin cut too (run 34), sign-off's ir check in a release run on that build:
+
+::
+
+    Worstcase IR drop: 6.01e-03 V
+    Percentage drop  : 0.50 %        (VDD)
+    Worstcase IR drop: 5.92e-03 V
+    Percentage drop  : 0.49 %        (VSS)
+
+======  ================================  ==============================
+Rail    Run 32, 57 feed points a rail     Run 34, six taps a rail
+======  ================================  ==============================
+VDD     0.34% (4.13 mV)                   0.50% (6.01 mV)
+VSS     0.22% (2.67 mV)                   0.49% (5.92 mV)
+======  ================================  ==============================
+
+Both are within the top's 0.8% at the workload's power. The worst point of both rails is now in the west
+partition (u_ant0, near x = 870 um and y = 954 um), which the strap ends on the west edge had fed before and
+which now draws its current from the taps at one sixth of the length.
+
+Runs 35 and 36 differ from run 34 only in the change stage's setup margin (runs/README.rst). The drop of the
+release's own layout is given with its sign-off runs (signoff_runs.rst).

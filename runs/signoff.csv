@@ -16,16 +16,16 @@ cre_antenna,timed_endpoints,20678
 cre_antenna,wire_length_um,1.21193e+06
 cre_top,bench_bist_cycles,5155
 cre_top,bench_pass_cycles,40484
-cre_top,cell_area_um2,357742
+cre_top,cell_area_um2,358656
 cre_top,core_area_um2,9.19347e+06
 cre_top,die_area_um2,9.3926e+06
 cre_top,excepted_endpoints,556
 cre_top,exceptions,12
-cre_top,hold_slack_ns,0.072186
+cre_top,hold_slack_ns,0.072172
 cre_top,max_delays_ns,8
 cre_top,period_ns,8.138
-cre_top,power_mw,105.542
-cre_top,setup_slack_ns,0.816686
+cre_top,power_mw,105.517
+cre_top,setup_slack_ns,0.762111
 cre_top,synth_cells,15418
 cre_top,timed_endpoints,31384
-cre_top,wire_length_um,2.54416e+06
+cre_top,wire_length_um,2.54418e+06

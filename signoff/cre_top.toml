@@ -1,5 +1,7 @@
 include = "signoff/cre_top.limits.toml"
 design = "designs/cre_top.json"
+# The kit's extra DRC rules take up to two hours a part on one core on this 9.4 mm2 die, so every
+# time-out is tripled.
 patience = 3
 
 # Layout runs may keep their databases under another build folder (-D build=PATH).
@@ -11,50 +13,17 @@ synth = "$build/cre_top/synth/cre_top.v"
 def = "$build/cre_top/final.def"
 gds = "$build/cre_top/final.gds"
 
-# Feed points as the power grid step writes them: both ends of every TopMetal2 strap on the west and east
-# edges, and the outermost strap of each long edge (VSS south, VDD north) along its length
+# Feed points as the power grid step writes them: the six taps of each rail, three along each
+# long edge at one sixth, one half and five sixths of the length, where the rail's TopMetal2 stub
+# meets the die edge
 [power]
 sources.VDD = [
-  ["TopMetal2", 1.00, 46.34], ["TopMetal2", 6851.96, 46.34], ["TopMetal2", 1.00, 96.34],
-  ["TopMetal2", 6851.96, 96.34], ["TopMetal2", 1.00, 146.34], ["TopMetal2", 6851.96, 146.34],
-  ["TopMetal2", 1.00, 196.34], ["TopMetal2", 6851.96, 196.34], ["TopMetal2", 1.00, 246.34],
-  ["TopMetal2", 6851.96, 246.34], ["TopMetal2", 1.00, 296.34], ["TopMetal2", 6851.96, 296.34],
-  ["TopMetal2", 1.00, 346.34], ["TopMetal2", 6851.96, 346.34], ["TopMetal2", 1.00, 396.34],
-  ["TopMetal2", 6851.96, 396.34], ["TopMetal2", 1.00, 446.34], ["TopMetal2", 6851.96, 446.34],
-  ["TopMetal2", 1.00, 496.34], ["TopMetal2", 6851.96, 496.34], ["TopMetal2", 1.00, 546.34],
-  ["TopMetal2", 6851.96, 546.34], ["TopMetal2", 1.00, 596.34], ["TopMetal2", 6851.96, 596.34],
-  ["TopMetal2", 1.00, 646.34], ["TopMetal2", 6851.96, 646.34], ["TopMetal2", 1.00, 696.34],
-  ["TopMetal2", 6851.96, 696.34], ["TopMetal2", 1.00, 746.34], ["TopMetal2", 6851.96, 746.34],
-  ["TopMetal2", 1.00, 796.34], ["TopMetal2", 6851.96, 796.34], ["TopMetal2", 1.00, 846.34],
-  ["TopMetal2", 6851.96, 846.34], ["TopMetal2", 1.00, 896.34], ["TopMetal2", 6851.96, 896.34],
-  ["TopMetal2", 1.00, 946.34], ["TopMetal2", 6851.96, 946.34], ["TopMetal2", 1.00, 996.34],
-  ["TopMetal2", 6851.96, 996.34], ["TopMetal2", 1.00, 1046.34], ["TopMetal2", 6851.96, 1046.34],
-  ["TopMetal2", 1.00, 1096.34], ["TopMetal2", 6851.96, 1096.34], ["TopMetal2", 1.00, 1146.34],
-  ["TopMetal2", 6851.96, 1146.34], ["TopMetal2", 1.00, 1196.34], ["TopMetal2", 6851.96, 1196.34],
-  ["TopMetal2", 1.00, 1246.34], ["TopMetal2", 6851.96, 1246.34], ["TopMetal2", 1.00, 1296.34],
-  ["TopMetal2", 6851.96, 1296.34], ["TopMetal2", 1142.16, 1346.34], ["TopMetal2", 3426.48, 1346.34],
-  ["TopMetal2", 5710.80, 1346.34], ["TopMetal2", 1.00, 1346.34], ["TopMetal2", 6851.96, 1346.34]
+  ["TopMetal2", 1162.16, 1.00], ["TopMetal2", 3446.48, 1.00], ["TopMetal2", 5730.80, 1.00],
+  ["TopMetal2", 1122.16, 1369.59], ["TopMetal2", 3406.48, 1369.59], ["TopMetal2", 5690.80, 1369.59]
 ]
 sources.VSS = [
-  ["TopMetal2", 1142.16, 21.34], ["TopMetal2", 3426.48, 21.34], ["TopMetal2", 5710.80, 21.34],
-  ["TopMetal2", 1.00, 21.34], ["TopMetal2", 6851.96, 21.34], ["TopMetal2", 1.00, 71.34],
-  ["TopMetal2", 6851.96, 71.34], ["TopMetal2", 1.00, 121.34], ["TopMetal2", 6851.96, 121.34],
-  ["TopMetal2", 1.00, 171.34], ["TopMetal2", 6851.96, 171.34], ["TopMetal2", 1.00, 221.34],
-  ["TopMetal2", 6851.96, 221.34], ["TopMetal2", 1.00, 271.34], ["TopMetal2", 6851.96, 271.34],
-  ["TopMetal2", 1.00, 321.34], ["TopMetal2", 6851.96, 321.34], ["TopMetal2", 1.00, 371.34],
-  ["TopMetal2", 6851.96, 371.34], ["TopMetal2", 1.00, 421.34], ["TopMetal2", 6851.96, 421.34],
-  ["TopMetal2", 1.00, 471.34], ["TopMetal2", 6851.96, 471.34], ["TopMetal2", 1.00, 521.34],
-  ["TopMetal2", 6851.96, 521.34], ["TopMetal2", 1.00, 571.34], ["TopMetal2", 6851.96, 571.34],
-  ["TopMetal2", 1.00, 621.34], ["TopMetal2", 6851.96, 621.34], ["TopMetal2", 1.00, 671.34],
-  ["TopMetal2", 6851.96, 671.34], ["TopMetal2", 1.00, 721.34], ["TopMetal2", 6851.96, 721.34],
-  ["TopMetal2", 1.00, 771.34], ["TopMetal2", 6851.96, 771.34], ["TopMetal2", 1.00, 821.34],
-  ["TopMetal2", 6851.96, 821.34], ["TopMetal2", 1.00, 871.34], ["TopMetal2", 6851.96, 871.34],
-  ["TopMetal2", 1.00, 921.34], ["TopMetal2", 6851.96, 921.34], ["TopMetal2", 1.00, 971.34],
-  ["TopMetal2", 6851.96, 971.34], ["TopMetal2", 1.00, 1021.34], ["TopMetal2", 6851.96, 1021.34],
-  ["TopMetal2", 1.00, 1071.34], ["TopMetal2", 6851.96, 1071.34], ["TopMetal2", 1.00, 1121.34],
-  ["TopMetal2", 6851.96, 1121.34], ["TopMetal2", 1.00, 1171.34], ["TopMetal2", 6851.96, 1171.34],
-  ["TopMetal2", 1.00, 1221.34], ["TopMetal2", 6851.96, 1221.34], ["TopMetal2", 1.00, 1271.34],
-  ["TopMetal2", 6851.96, 1271.34], ["TopMetal2", 1.00, 1321.34], ["TopMetal2", 6851.96, 1321.34]
+  ["TopMetal2", 1122.16, 1.00], ["TopMetal2", 3406.48, 1.00], ["TopMetal2", 5690.80, 1.00],
+  ["TopMetal2", 1162.16, 1369.59], ["TopMetal2", 3446.48, 1369.59], ["TopMetal2", 5730.80, 1369.59]
 ]
 
 # Modes: one constraints file, which reads SIGNOFF_MODE

@@ -12,6 +12,7 @@ set_routing_layers -signal [join $signal_layers -]
 # the nominal limits alone let pins through that sign-off's wider capacitance puts over.
 # Hold is repaired here too: on a register-to-SRAM input path sign-off's fast corner read 45 ps less
 # than the routed wires' estimate in the routing stage, which left +0.036 ns.
+set setup_margin $eco_setup_margin
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set changed [flow_eco_repair $eco_design_margin 1]
   flow_extract_for_timing

@@ -63,41 +63,125 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 pdngen
 foreach cover $covers { odb::dbObstruction_destroy $cover }
+
+# Supply taps on the long edges. At each share of the length, both rails get a TopMetal2 stub
+# from a strap of their own out to the die edge, so the chip reaches either rail there. The
+# outermost strap belongs to one rail, so it is cut around the other rail's stub, and its
+# TopVia2 cuts in the gap go with it.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set tech [ord::get_db_tech]
+set tm2 [$tech findLayer TopMetal2]
+set dbu [$block getDbUnitsPerMicron]
+set straps {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $tm2 || [$box dx] < [$die dx] / 2} { continue }
+      lappend straps [list [$box yMin] $name $box]
+    }
+  }
+}
+set straps [lsort -integer -index 0 $straps]
+set half_width [expr {round($tap_width * $dbu / 2)}]
+set clearance [expr {$half_width + round($tap_spacing * $dbu)}]
+set pin_depth [expr {round($tap_pin_depth * $dbu)}]
+set edge_inset [expr {round($feed_edge_inset * $dbu)}]
+set feeds [dict create VDD {} VSS {}]
+foreach edge {south north} {
+  if {$edge eq "south"} {
+    set order $straps
+    set edge_y [$die yMin]
+    set inward 1
+  } else {
+    set order [lreverse $straps]
+    set edge_y [$die yMax]
+    set inward -1
+  }
+  lassign [lindex $order 0] - outer_net outer_box
+  foreach entry [lrange $order 1 end] {
+    lassign $entry - inner_net inner_box
+    if {$inner_net ne $outer_net} { break }
+  }
+  set outer_swire [$outer_box getSWire]
+  set outer_y [list [$outer_box yMin] [$outer_box yMax]]
+  set inner_y [list [$inner_box yMin] [$inner_box yMax]]
+  set gaps {}
+  foreach share $tap_shares {
+    set centre [expr {[$die xMin] + round($share * [$die dx])}]
+    foreach net [list $outer_net $inner_net] box [list $outer_box $inner_box] side {-1 1} {
+      set x [expr {$centre + $side * round($tap_offset * $dbu)}]
+      set far [expr {$inward > 0 ? [$box yMax] : [$box yMin]}]
+      set y1 [expr {min($edge_y, $far)}]
+      set y2 [expr {max($edge_y, $far)}]
+      odb::dbSBox_create [$box getSWire] $tm2 [expr {$x - $half_width}] $y1 [expr {$x + $half_width}] $y2 STRIPE
+      set pin [odb::dbBPin_create [$block findBTerm $net]]
+      set pin_y [expr {$edge_y + $inward * $pin_depth}]
+      odb::dbBox_create $pin $tm2 [expr {$x - $half_width}] [expr {min($edge_y, $pin_y)}] \
+        [expr {$x + $half_width}] [expr {max($edge_y, $pin_y)}]
+      $pin setPlacementStatus FIRM
+      dict lappend feeds $net [list $x [expr {$edge_y + $inward * $edge_inset}]]
+      if {$net eq $inner_net} { lappend gaps [list [expr {$x - $clearance}] [expr {$x + $clearance}]] }
+    }
+  }
+
+  # Cut the outermost strap around the inner rail's stubs
+  set pieces {}
+  set start [$outer_box xMin]
+  foreach gap $gaps {
+    lappend pieces [list $start [lindex $gap 0]]
+    set start [lindex $gap 1]
+  }
+  lappend pieces [list $start [$outer_box xMax]]
+  set shape [$outer_box getWireShapeType]
+  odb::dbSBox_destroy $outer_box
+  foreach piece $pieces {
+    odb::dbSBox_create $outer_swire $tm2 [lindex $piece 0] [lindex $outer_y 0] [lindex $piece 1] [lindex $outer_y 1] $shape
+  }
+
+  # The grid made the whole strap a pin too, so that pin is cut the same way
+  set outer_term [$block findBTerm $outer_net]
+  foreach pin [$outer_term getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box getTechLayer] ne $tm2 || [$box yMin] != [lindex $outer_y 0] || [$box dx] < [$die dx] / 2} { continue }
+      set status [$pin getPlacementStatus]
+      odb::dbBPin_destroy $pin
+      foreach piece $pieces {
+        set cut [odb::dbBPin_create $outer_term]
+        odb::dbBox_create $cut $tm2 [lindex $piece 0] [lindex $outer_y 0] [lindex $piece 1] [lindex $outer_y 1]
+        $cut setPlacementStatus $status
+      }
+      break
+    }
+  }
+
+  foreach swire [[$block findNet $outer_net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box yMax] <= [lindex $outer_y 0] || [$box yMin] >= [lindex $outer_y 1]} { continue }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} { set via [$box getBlockVia] }
+      if {[$via getTopLayer] ne $tm2} { continue }
+      foreach gap $gaps {
+        if {[$box xMax] > [lindex $gap 0] && [$box xMin] < [lindex $gap 1]} {
+          odb::dbSBox_destroy $box
+          break
+        }
+      }
+    }
+  }
+  puts "pdn: $edge edge, $outer_net strap cut at [llength $gaps] taps of $inner_net"
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Feed points where the chip can reach the straps: both ends of every TopMetal2 strap on the
-# west and east edges, and the outermost strap of each long edge along its length. A rail's
-# other strap next to a long edge lies behind the outermost one, out of the chip's reach.
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set strap_ys [dict create]
-foreach name {VDD VSS} {
-  set ys {}
-  foreach swire [[$block findNet $name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} { continue }
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-  }
-  dict set strap_ys $name [lsort -integer -unique $ys]
-}
-set all_ys [lsort -integer [concat {*}[dict values $strap_ys]]]
-set edge_inset [expr {round($feed_edge_inset * [$block getDbUnitsPerMicron])}]
+# Feed points for the drop analysis: the six taps of each rail, just inside the die edge
 set file [open [file join $build_dir power_sources.toml] w]
 puts $file "# Feed points written by the power grid step of the layout"
 foreach name {VDD VSS} {
   set points {}
-  foreach y [dict get $strap_ys $name] {
-    if {$y == [lindex $all_ys 0] || $y == [lindex $all_ys end]} {
-      foreach share $feed_shares {
-        set x [expr {[$die xMin] + $share * [$die dx]}]
-        lappend points "\[\"TopMetal2\", [format %.2f [flow_um $x]], [format %.2f [flow_um $y]]\]"
-      }
-    }
-    foreach x [list [expr {[$die xMin] + $edge_inset}] [expr {[$die xMax] - $edge_inset}]] {
-      lappend points "\[\"TopMetal2\", [format %.2f [flow_um $x]], [format %.2f [flow_um $y]]\]"
-    }
+  foreach point [dict get $feeds $name] {
+    lassign $point x y
+    lappend points "\[\"TopMetal2\", [format %.2f [flow_um $x]], [format %.2f [flow_um $y]]\]"
   }
   puts $file "sources.$name = \[[join $points {, }]\]"
 }

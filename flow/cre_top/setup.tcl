@@ -64,9 +64,14 @@ set tm2_strap_width 15.0
 set tm2_strap_pitch 50.0
 set tm2_strap_offset 10.0
 set grid_pin_layer TopMetal2
-# Feed points on the outermost strap of each long edge, as shares of the length, and at
-# the strap ends, this far inside the west and east edges
-set feed_shares [list [expr {1.0 / 6}] 0.5 [expr {5.0 / 6}]]
+# Supply taps: three a rail along each long edge, at these shares of the length. At each
+# share the two rails' TopMetal2 stubs run out to the edge side by side, this far either side
+# of the share, and the outermost strap leaves this much room around the other rail's stub.
+set tap_shares [list [expr {1.0 / 6}] 0.5 [expr {5.0 / 6}]]
+set tap_offset 20.0
+set tap_width 15.0
+set tap_spacing 5.0
+set tap_pin_depth 2.0
 set feed_edge_inset 1.0
 
 # Scan: chain n runs through a first piece of the top's flops, partition n / 4 as its
@@ -117,6 +122,11 @@ set hold_joined_clocks {clk_reg clk_core clk_core clk_reg}
 set design_margin 15
 set eco_design_margin 35
 set eco_rounds 5
+# Setup margin of the change stage's repair. Sign-off reads a 6 mm scan input path 0.32 ns
+# slower than the routed wires' extraction here (12% more capacitance at its slow corner, and a
+# later reference register), so the repair keeps that much above the 0.5 ns that sign-off must
+# show. At 0.6 the path ended at +0.27 ns in sign-off.
+set eco_setup_margin 0.85
 
 # Routing: capacity kept back per layer, as {layer share}. Signals cross the partitions
 # on TopMetal1 only, between the partitions' own straps, which their abstracts keep.
