@@ -89,7 +89,7 @@ Every port delay counts from the clock edge as the block's own registers see it.
 of the top that is nearest the mean arrival of the top's own registers, which is the ``cre_top, own`` row of the
 clock table for clk_core and the clk_reg and tck rows for the others. The budgets therefore hold as written when
 the neighbours' flops are clocked at that mean insertion. For example, at the slow corner a residual word must
-reach res0_data within 2.24 + 3.3 = 5.54 ns of the clk_core edge at the block's pin, and tap_data is
+reach res0_data within 2.36 + 3.3 = 5.66 ns of the clk_core edge at the block's pin, and tap_data is
 stable from 3.7 ns before the next edge at the block's registers.
 
 The table gives the share outside the block and the share left inside, in ns, as constraints/cre_top.sdc sets
@@ -194,8 +194,9 @@ sixth, one half and five sixths of the length: at each of these points a 15 um T
 from one of its straps to the die edge, where it is a pin 2 um deep, and the two stubs stand 40 um apart (centre
 to centre). The chip must join all six taps of each rail, for example with a TopMetal2 stub from each to a
 supply ring or strap along the long edges. Sign-off feeds each rail at exactly these six points, 1 um inside the
-edge (the pin table lists them), and the drop above holds for that feed. The straps also end on the west and east
-edges as pins, where the chip may join them as well.
+edge (the pin table lists them), and the drop above holds for that feed. The abstract's supply pins are these
+taps and the pieces of the outermost strap of each long edge. The other straps also run out to the west and east
+edges, but they are not pins there.
 
 Metal fill
 ----------
@@ -238,8 +239,8 @@ mode.
 In shift and capture the tester's one clock must reach clk_core and clk_reg in phase, because the two domains
 are timed as one synchronous pair. The chains cross between them through lockup latches, which hold by about half
 a tester period (20.1 ns at the fast corner). In capture the functional paths between the domains are live, and
-they hold by 0.18 ns from clk_reg to clk_core and by 0.17 ns the other way at the fast corner, so the skew between
-the two pins must stay well inside 0.17 ns. tck may keep running. The table below gives these figures at both
+they hold by 0.42 ns from clk_reg to clk_core and by 0.23 ns the other way at the fast corner, so the skew between
+the two pins must stay well inside 0.23 ns. tck may keep running. The table below gives these figures at both
 corners, from the release build.
 
 scan_mode is static. It passes rst_core_n and rst_reg_n straight through their synchronizers, so the tester

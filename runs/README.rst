@@ -194,8 +194,8 @@ Hold was repaired only at the tree and at global route, with a wider margin into
 routing took that margin away. From run 32 the change stage repairs hold too, on the extracted wires with the same
 margin, in its rounds: 145, 34, 11 and 0 cells. Sign-off then reads +0.072 ns of hold (the scan crossings) and
 +0.817 ns of setup. The area column is sign-off's cell area. Runs 31 and 32 were built in build folders of their
-own; run 32 is the layout of release 1.0, rebuilt byte for byte by ``make signoff`` on a clean checkout
-(signoff_runs.rst, section Release 1.0).
+own; run 32 is the layout of the second release candidate, rebuilt byte for byte by ``make signoff`` on a clean
+checkout of 6a504d8 and withdrawn afterwards (signoff_runs.rst, section Second release candidate).
 
 Runs 33 to 36 feed each rail at the specification's six taps, three along each long edge, where runs 30 to 32
 let sign-off feed 57 points a rail (``cre_top_grid.rst``, section Six taps a rail). They were built from commit

@@ -131,8 +131,10 @@ sixths of the length, each rail has a 15 um TopMetal2 stub from one of its strap
 either side of the point, with a pin 2 um deep at the edge. The outermost strap of the edge (VSS in the south,
 VDD in the north) is cut 5 um clear of the other rail's stub, together with its TopVia2 cuts and the pin that
 the grid had made of the whole strap. The power grid step writes the six stub ends, 1 um inside the edge, as the
-feed points, and sign-off reads exactly those. The straps still end on the west and east edges as pins, but
-the drop is judged without them.
+feed points, and sign-off reads exactly those. The straps still run out to the west and east edges, but from
+run 34 they are not pins there. The grid had made one pin of every strap of a rail, and that pin is replaced by
+the pieces of the cut strap, so the abstract's supply pins are the six taps of each rail and the pieces of its
+outermost strap.
 
 Run 33 left the cut strap's full-length pin in place, and sign-off's routing check found it shorted to the other
 rail's stubs:

@@ -26,43 +26,44 @@ find_timing_paths. The top was read from final.odb with the corner's SPEF, and t
 LEF and Liberty in a shell module with the top's ports. Both read views.sdc, the SDC that the model was
 written from, with its 5% derates. All values are in ns.
 
-The table below is of release 1.0, whose views ``make signoff`` built from layout run 32 on a clean checkout of
-commit 6a504d8 (build folder rel2), and which the hand-off carries.
+The table below is of release 1.0, whose views ``make signoff`` built from layout run 36 on a clean checkout of
+commit 6edf773 (build folder rel3), and which the hand-off carries.
 
 ===================================  ========  ==========  ========  =========  ==========  ========  =========
 Arc                                  Clock     Model slow  Top slow  Diff slow  Model fast  Top fast  Diff fast
 ===================================  ========  ==========  ========  =========  ==========  ========  =========
-reg_req setup                        clk_reg   0.426       0.425     +0.001     0.154       0.154     +0.000
-reg_req hold                         clk_reg   0.991       0.991     +0.000     0.451       0.451     +0.000
-reg_addr[0] setup                    clk_reg   -0.682      -0.682    +0.000     -0.326      -0.326    +0.000
-reg_addr[0] hold                     clk_reg   1.141       1.141     +0.000     0.517       0.517     +0.000
-reg_ack clock to output, late        clk_reg   4.750       4.746     +0.004     2.024       2.024     +0.000
-reg_ack clock to output, early       clk_reg   4.204       4.208     -0.004     1.796       1.797     -0.001
-reg_rdata[0] clock to output, late   clk_reg   4.093       4.092     +0.001     1.781       1.781     +0.000
-reg_rdata[0] clock to output, early  clk_reg   3.556       3.557     -0.001     1.547       1.548     -0.001
-res0_valid setup                     clk_core  -0.303      -0.303    +0.000     -0.243      -0.243    +0.000
-res0_valid hold                      clk_core  1.150       1.150     +0.000     0.602       0.602     +0.000
-res0_data[0] setup                   clk_core  -1.079      -1.079    +0.000     -0.559      -0.559    +0.000
-res0_data[0] hold                    clk_core  1.445       1.445     +0.000     0.716       0.716     +0.000
-res0_ready clock to output, late     clk_core  3.581       3.579     +0.002     1.586       1.586     +0.000
-res0_ready clock to output, early    clk_core  3.156       3.158     -0.002     1.401       1.402     -0.001
-tap_ready setup                      clk_core  0.927       0.927     +0.000     0.324       0.324     +0.000
-tap_ready hold                       clk_core  1.487       1.487     +0.000     0.680       0.680     +0.000
-tap_valid clock to output, late      clk_core  3.272       3.269     +0.003     1.418       1.417     +0.001
-tap_valid clock to output, early     clk_core  2.902       2.903     -0.001     1.258       1.258     +0.000
-tap_data[0] clock to output, late    clk_core  3.435       3.433     +0.002     1.472       1.472     +0.000
-tap_data[0] clock to output, early   clk_core  3.018       3.019     -0.001     1.294       1.295     -0.001
-tms setup                            tck       2.694       2.694     +0.000     1.045       1.045     +0.000
-tms hold                             tck       -1.433      -1.433    +0.000     -0.540      -0.540    +0.000
-tdo clock to output, late            tck       3.593       3.592     +0.001     1.497       1.497     +0.000
-tdo clock to output, early           tck       3.136       3.137     -0.001     1.308       1.309     -0.001
+reg_req setup                        clk_reg   0.407       0.406     +0.001     0.134       0.133     +0.001
+reg_req hold                         clk_reg   1.010       1.010     +0.000     0.470       0.470     +0.000
+reg_addr[0] setup                    clk_reg   0.320       0.320     +0.000     0.056       0.056     +0.000
+reg_addr[0] hold                     clk_reg   0.350       0.350     +0.000     0.224       0.224     +0.000
+reg_ack clock to output, late        clk_reg   4.751       4.747     +0.004     2.024       2.024     +0.000
+reg_ack clock to output, early       clk_reg   4.205       4.209     -0.004     1.796       1.797     -0.001
+reg_rdata[0] clock to output, late   clk_reg   4.319       4.314     +0.005     1.874       1.874     +0.000
+reg_rdata[0] clock to output, early  clk_reg   3.731       3.732     -0.001     1.618       1.618     +0.000
+res0_valid setup                     clk_core  -0.354      -0.354    +0.000     -0.258      -0.258    +0.000
+res0_valid hold                      clk_core  1.205       1.205     +0.000     0.618       0.618     +0.000
+res0_data[0] setup                   clk_core  -1.227      -1.227    +0.000     -0.615      -0.615    +0.000
+res0_data[0] hold                    clk_core  1.587       1.587     +0.000     0.770       0.770     +0.000
+res0_ready clock to output, late     clk_core  3.632       3.631     +0.001     1.601       1.601     +0.000
+res0_ready clock to output, early    clk_core  3.203       3.204     -0.001     1.415       1.416     -0.001
+tap_ready setup                      clk_core  0.787       0.787     +0.000     0.243       0.243     +0.000
+tap_ready hold                       clk_core  1.626       1.626     +0.000     0.778       0.778     +0.000
+tap_valid clock to output, late      clk_core  3.424       3.422     +0.002     1.522       1.522     +0.000
+tap_valid clock to output, early     clk_core  3.038       3.039     -0.001     1.350       1.351     -0.001
+tap_data[0] clock to output, late    clk_core  3.601       3.600     +0.001     1.580       1.580     +0.000
+tap_data[0] clock to output, early   clk_core  3.164       3.165     -0.001     1.390       1.391     -0.001
+tms setup                            tck       2.710       2.710     +0.000     1.052       1.052     +0.000
+tms hold                             tck       -1.434      -1.434    +0.000     -0.541      -0.541    +0.000
+tdo clock to output, late            tck       3.463       3.463     +0.000     1.442       1.442     +0.000
+tdo clock to output, early           tck       3.024       3.025     -0.001     1.261       1.262     -0.001
 ===================================  ========  ==========  ========  =========  ==========  ========  =========
 
-The model follows the top within 4 ps at the slow corner, and the same 24 arcs agree within 3 ps at the typical
-corner and 1 ps at the fast one. The fast view holds the fast delays (reg_ack late 2.024 ns against 4.750 ns at
-slow), so the corners did not mix. The first views, of layout run 27, had been compared in the same way and
-agreed within 5, 2 and 1 ps. Between the two layouts the tms arcs moved the most (setup 0.978 ns in run 27,
-2.694 ns in run 32). The cause of that move was not traced, since the model follows the layout in both.
+The model follows the top within 5 ps at the slow corner, and the same 24 arcs agree within 2 ps at the typical
+corner and 1 ps at the fast one. The fast view holds the fast delays (reg_ack late 2.024 ns against 4.751 ns at
+slow), so the corners did not mix. The views of layout run 27 and of run 32 (the withdrawn candidate 6a504d8)
+had been compared in the same way and agreed within 5, 2 and 1 ps and within 4, 3 and 1 ps. Between run 27 and
+the later layouts the tms arcs moved the most (setup 0.978 ns in run 27, 2.694 ns in run 32 and 2.710 ns in run
+36). The cause of that move was not traced, since the model follows the layout in each.
 
 On run 27, at the slow corner, the setup and hold arcs came out the same with the shell's derates set to 1.0,
 because the timer does not derate a check and the model's check values already hold the derated paths. The
@@ -73,14 +74,14 @@ so.
 How it was made
 ---------------
 
-The views come from ``make handoff`` (rule of ``$(TOP_VIEWS)`` in the Makefile), which ``make signoff`` runs.
-Run 27's were made in a build folder of their own (h_handoff), the release's in rel2. The comparison used the
-three small scripts below, saved in /tmp and run from the root of the release's checkout in the router's shell
-(``ROUTER``, the command of LAYOUT_TOOL in tools/layout.mk), once a corner:
+The views come from ``make handoff`` (rule of ``$(TOP_VIEWS)`` in the Makefile), which ``make signoff`` runs. Run
+27's were made in a build folder of their own (h_handoff), run 32's in rel2 and the release's in rel3. The
+comparison used the three small scripts below, saved in /tmp and run from the root of the release's checkout in
+the router's shell (``ROUTER``, the command of LAYOUT_TOOL in tools/layout.mk), once a corner:
 
 ::
 
-    B=/var/cache/rohtang-build/rel2
+    B=/var/cache/rohtang-build/rel3
     for corner in slow typ fast; do
       export LEVEL=cre_top BUILD_DIR=$B/cre_top BLOCK_BUILD_DIR=$B/cre_antenna VIEW_CORNER=$corner ARCS=/tmp/arcs.tcl
       $ROUTER -exit /tmp/top.tcl > /tmp/top_$corner.log

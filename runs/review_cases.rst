@@ -4,9 +4,9 @@ Directed runs of the design review
 Design review rows S3, S5 and S6 rest on three bench runs. In ``advance_race`` a host commit of user 0 lands
 while the scheduler advances that user's code state, in ``tap_stall`` commits land while a tap is held on the
 port, and in ``tap_reset`` ``trst_n`` rises close to an edge of ``tck``. The runs below were made on commit
-e90c178, whose rtl/, tb/ and tests/ match the working copy. The modified RTL was simulated only in a scratch
-worktree of that commit, which was removed afterwards. The probe runs are the build of ``make bench``
-(RTL_PROBES defined), run one case at a time with the output outside the repository::
+e90c178, whose rtl/, tb/ and tests/ are those of release 1.0 (commit 6edf773). The modified RTL was simulated
+only in a scratch worktree of that commit, which was removed afterwards. The probe runs are the build of
+``make bench`` (RTL_PROBES defined), run one case at a time with the output outside the repository::
 
     BENCH_OUT=/var/cache/rohtang-build/review_out/base tools/run_bench.sh advance_race tap_stall tap_reset
 

@@ -225,7 +225,7 @@ First release candidate: make signoff from a clean checkout of b51cdff
 
 This candidate was withdrawn before its top's whole run had ended: the machine was replaced during the run, which
 ended with it, and the pilot pattern was then found wrong in one bit (design review S7). Release 1.0 is built
-from a later commit (section Release 1.0 below).
+from a later commit (section Release 1.0 at the end).
 
 Commit b51cdff was cloned into an empty folder beside the project's lock, with an empty build folder and an
 empty HOME, and ``make -j 2 signoff`` was run there on the machine's 15 cores, from 00:13:38. Both levels came
@@ -340,8 +340,15 @@ of every slot is now covered by the fractional run instead. A run of the checks 
 that closure keeps, which the change stage's hold repair of run 32 restores to +0.072 ns (runs/README.rst). The
 figures of run 32 were then recorded in signoff.csv, and release 1.0 was built from that commit.
 
-Release 1.0: make signoff from a clean checkout
------------------------------------------------
+Second release candidate: make signoff from a clean checkout of 6a504d8
+-----------------------------------------------------------------------
+
+This candidate passed every check of its whole and release runs at both levels. It was withdrawn afterwards,
+because its sign-off fed the top's drop analysis at 57 points a rail (both ends of every TopMetal2 strap and
+three points on the outermost strap of each long edge), where the specification feeds each rail at six taps,
+three along each long edge. The layout was changed to give both rails six taps that the chip can reach, and
+the drop is now judged there (cre_top_grid.rst, section Six taps a rail). Release 1.0 is built from a later
+commit (section Release 1.0 below). The records of this candidate's run follow.
 
 Commit 6a504d8 was cloned into an empty folder, with an empty build folder, and ``make -j 2 signoff`` was run
 there on the machine's 15 cores, from 04:20:22. The top came out byte for byte as layout run 32 (built before in
@@ -435,4 +442,6 @@ TNS is zero at every corner. Sign-off reads 306 ps of skew over the top's regist
 57 ps of clock slew and 136 ps between the port registers. Power on the workload is 105.5 mW (the partitions'
 21.6 mW each among it), and the static drop is 0.34% on VDD (4.13 mV) and 0.22% on VSS (2.67 mV) at the 57 feed
 points a rail. Coverage is 98.2% of lines and 94.3% of branches, and 90% of the mutants (85% of the control
-mutants) are caught; the survivors are those of mutants.rst.
+mutants) are caught; the survivors are those of mutants.rst. The partition's release run caught 28 of its 30
+mutants (93.3%), where its whole run caught 27: in the release run sign-off proved mutant 28 (term_valid without
+reset) equivalent and drew another in its place, which the bench caught.

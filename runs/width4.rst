@@ -19,8 +19,8 @@ print a pass over 40,960 cycles as a figure instead of failing on it. Nothing el
 The model has no width setting, and needs none. The correlation is an exact integer sum over the same 1,536
 chips at any width, so the cases of ``make vectors`` serve both widths unchanged.
 
-The runs below are on the RTL, bench and cases of release 1.0 (commit 6a504d8, unchanged in these files up to
-e90c178), which hold the TAP released straight from ``trst_n`` and the corrected pilot pattern of slot 5
+The runs below were made on commit e90c178, whose RTL, bench and cases are those of release 1.0 (commit
+6edf773), which hold the TAP released straight from ``trst_n`` and the corrected pilot pattern of slot 5
 (design review S7). A first set of runs, on commit ebd4b0a before those two changes, had also passed at 4 in
 every run but tap_reset, and is summed up at the end.
 

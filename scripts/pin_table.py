@@ -174,42 +174,24 @@ def summary_rows(signals):
 
 
 def supply_rows(pins, size):
+    """Every supply pin shape, with the edge that it touches, if any."""
+    width, height = size
+    eps = 1e-3
     rows = []
     for pin in pins.values():
         if pin["use"] not in ("POWER", "GROUND"):
             continue
         if not pin["shapes"]:
             raise LefError(f"supply pin {pin['name']} has no shape")
-        by_layer = defaultdict(list)
         for layer, box in pin["shapes"]:
-            by_layer[layer].append(box)
-        for layer, boxes in by_layer.items():
-            widths = {round(box[2] - box[0], 3) for box in boxes}
-            heights = {round(box[3] - box[1], 3) for box in boxes}
-            # A strap runs along its longer side; the table gives the centre lines across it.
-            across_x = max(widths) < min(heights)
-            if across_x:
-                centres = sorted((box[0] + box[2]) / 2 for box in boxes)
-                span = (min(box[1] for box in boxes), max(box[3] for box in boxes))
-                width = widths
-                direction = "north-south"
-                axis = "x"
-            else:
-                centres = sorted((box[1] + box[3]) / 2 for box in boxes)
-                span = (min(box[0] for box in boxes), max(box[2] for box in boxes))
-                width = heights
-                direction = "east-west"
-                axis = "y"
-            gaps = {round(b - a, 2) for a, b in zip(centres, centres[1:])}
-            pitch = f"{gaps.pop():,.2f}" if len(gaps) == 1 else "varies"
-            rows.append({"name": pin["name"], "use": pin["use"].lower(), "layer": layer, "count": len(boxes),
-                         "direction": direction,
-                         "width": ", ".join(f"{value:.2f}" for value in sorted(width)),
-                         "centres": f"{axis} = {centres[0]:,.2f} to {centres[-1]:,.2f}",
-                         "pitch": pitch, "span": f"{span[0]:,.2f} to {span[1]:,.2f}"})
+            x1, y1, x2, y2 = box
+            touches = [edge for edge, hit in (("south", abs(y1) < eps), ("north", abs(y2 - height) < eps),
+                                              ("west", abs(x1) < eps), ("east", abs(x2 - width) < eps)) if hit]
+            rows.append({"name": pin["name"], "layer": layer, "edges": ", ".join(touches) or "none",
+                         "x": f"{x1:,.2f} to {x2:,.2f}", "y": f"{y1:,.2f} to {y2:,.2f}", "key": (y1, x1)})
     if not rows:
         raise LefError("no supply pin in the abstract")
-    return rows
+    return sorted(rows, key=lambda row: (row["name"], row["key"]))
 
 
 def table(header, rows):
@@ -281,9 +263,8 @@ def main():
         with open(args.list, "w") as file:
             file.write("\n".join(listing) + "\n")
     out += ["", "Supply pins:", ""]
-    out += table(["Net", "Layer", "Straps", "Running", "Width (um)", "Centres (um)", "Pitch (um)", "Extent (um)"],
-                 [[row["name"], row["layer"], row["count"], row["direction"], row["width"], row["centres"],
-                   row["pitch"], row["span"]] for row in supplies])
+    out += table(["Net", "Layer", "Edges touched", "x (um)", "y (um)"],
+                 [[row["name"], row["layer"], row["edges"], row["x"], row["y"]] for row in supplies])
     if feeds:
         out += ["", "Feed points of the power grid, where sign-off's drop analysis places its sources:", ""]
         rows = []
