@@ -35,7 +35,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch \
   -spacing $tm1_strap_spacing -offset $tm1_strap_offset -extend_to_core_ring
-# The TopMetal2 straps run out to the west and east edges, where the chip joins every one of them
+# The TopMetal2 straps run out to the west and east edges
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -pitch $tm2_strap_pitch \
   -offset $tm2_strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $tm1_via_columns
