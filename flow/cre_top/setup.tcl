@@ -124,8 +124,8 @@ set eco_design_margin 35
 set eco_rounds 5
 # Setup margin of the change stage's repair. Sign-off reads a 6 mm scan input path 0.32 ns
 # slower than the routed wires' extraction here (12% more capacitance at its slow corner, and a
-# later reference register), so the repair keeps that much above the 0.5 ns that sign-off must
-# show. At 0.6 the path ended at +0.27 ns in sign-off.
+# later reference register), so the repair keeps that much above the 0.5 ns of setup slack that
+# the block keeps at sign-off. At 0.6 the path ended at +0.27 ns in sign-off.
 set eco_setup_margin 0.85
 
 # Routing: capacity kept back per layer, as {layer share}. Signals cross the partitions
