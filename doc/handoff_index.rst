@@ -30,9 +30,9 @@ fast at 1.32 V and -40 C. The kit's SRAM views of the fast corner are at 1.32 V 
 gives, and the flow and sign-off read them with the cells' fast views. The extraction has one set of rules, so
 the three SPEF files carry the same wires, and the corners differ only in their libraries.
 
-The top's timing models and every timing figure of the top read each partition through its own timing view
-(the cre_antenna files here), not through its netlist. The project's flat timing check reads the partitions'
-netlists and SPEF instead, and its slacks are given with the release's figures.
+The top's timing models and every timing figure of the top read each partition through its own timing view (the
+cre_antenna files here), not through its netlist, so they are estimates in that sense. The project's flat timing
+check reads the partitions' netlists and SPEF instead, and its slacks are given with the release's figures.
 
 Each timing model was written from the routed layout and its SPEF at one corner, in func mode, with no driving
 cell on the inputs. Its setup and hold arcs already hold the level's 5% on-chip derate, while its delay arcs

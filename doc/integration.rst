@@ -9,7 +9,7 @@ clock, power, fill and test the block.
 
 The tables that depend on the layout are written from the routed build by ``make integration-tables`` into
 doc/generated/, and each says in its first line which script wrote it and from which file. The present tables
-come from the release build of layout run 32 (49.92 um channels).
+come from the release build of layout run 36 (release 1.0).
 
 Hand-off views
 --------------
@@ -24,8 +24,9 @@ File                       Use
 =========================  ===========================================================================
 cre_top.gds                layout for the chip's GDS merge, DRC and LVS, with the cells, SRAMs and
                            partitions merged in and no metal fill
-cre_top.lef                abstract for floorplanning and routing, with the signal pins, the TopMetal2
-                           supply straps as pins and every metal blocked over the whole die
+cre_top.lef                abstract for floorplanning and routing, with the signal pins, the supply taps
+                           and outermost TopMetal2 straps as pins, and every metal blocked over the whole
+                           die
 cre_top.v                  routed netlist for LVS, timing and gate-level simulation, in which the
                            partitions are instances of cre_antenna (netlist cre_antenna/cre_antenna.v)
 cre_top_CORNER.spef        wires of the top at slow, typ and fast, all three the same because the kit's
@@ -78,8 +79,8 @@ The figures come from the routed databases with their SPEF, one session of the l
 (scripts/clock_insertion.tcl). The top's own registers are measured on the top. The partitions' registers are
 the arrival at each partition's clk_core pin, where the top sees the partition through its abstract, plus the
 partition's own insertion, so those rows and the clk_core totals are estimates. On the release build the flat
-timing check, which links the partitions' netlists into the top, reads clk_core at 1.99 to 2.36 ns (mean 2.12 ns)
-at the slow corner and 0.86 to 1.04 ns (mean 0.94 ns) at the fast corner, within 30 ps of the table. SRAMs and clock
+timing check, which links the partitions' netlists into the top, reads clk_core at 2.08 to 2.51 ns (mean 2.20 ns)
+at the slow corner and 0.91 to 1.13 ns (mean 0.99 ns) at the fast corner, within 30 ps of the table. SRAMs and clock
 gates are not counted as registers.
 
 Port budgets
@@ -138,8 +139,8 @@ Level                              Power (mW)  Rail (mA)  Source
 cre_antenna, each                  21.6        18.0       sign-off's power check, partition, release 1.0
                                                           (layout run 13)
 cre_top, own cells                 19.1        15.9       sign-off's power check, top, release 1.0 (layout
-                                                          run 32)
-block                              105.5       88.0       the same run, the top's own cells and four
+                                                          run 36)
+block                              105.5       87.9       the same run, the top's own cells and four
                                                           partitions
 =================================  ==========  =========  ===================================================
 
@@ -157,7 +158,7 @@ therefore set high throughout, so each write counts as a read and write, and the
 The same assumption makes the workload figure low on the banks. The workload run has each bank's A_MEN and
 A_REN high together about a third of the time (sign-off's activity), which the analysis counts as a tenth. A
 bank read costs 68.9 pJ in the kit's typical SRAM model, and back-to-back passes with all 192 fingers enabled
-keep the banks reading about 92% of the time. Continuous operation at full rate will therefore draw roughly 100
+keep the banks reading about 92% of the time. Continuous operation at full rate will therefore draw roughly 110
 mW more than the workload figure for the banks alone, close to the BIST estimate. This is an estimate, and BIST
 is the mode to size the supply for.
 
@@ -176,16 +177,22 @@ checks at each level. Sign-off feeds each rail from ideal sources at the feed po
 =====  ===============  ===============  =================  ===================
 Rail   cre_antenna      cre_top          Sum, at workload   Sum, at 1.25 times
 =====  ===============  ===============  =================  ===================
-VDD    0.12% (1.49 mV)  0.34% (4.13 mV)  0.46%              0.58% of 2%
-VSS    0.31% (3.67 mV)  0.22% (2.67 mV)  0.53%              0.66% of 2%
+VDD    0.12% (1.49 mV)  0.50% (6.01 mV)  0.62%              0.78% of 2%
+VSS    0.31% (3.67 mV)  0.49% (5.92 mV)  0.80%              1.00% of 2%
 =====  ===============  ===============  =================  ===================
 
-Both levels' figures come from the ir checks of the release runs (layout runs 13 and 32). The 2% belongs to the block. The chip's own drop from
-its supply to the feed points comes on top and must be budgeted by the chip.
+Both levels' figures come from the ir checks of the release runs (layout runs 13 and 36), at the top fed at its six
+taps a rail. They rest on the workload's power above, so they are estimates as well. The 2% belongs to the block.
+The chip's own drop from its supply to the taps comes on top and must be budgeted by the chip.
 
-Scaled by current, BIST would take the top to about 0.78% (VDD) and 0.51% (VSS) and the partition to about 0.29%
-and 0.74%. That is within the 2% in sum and within each level's 1.0% share. The BIST current is
-gathered in the SRAMs rather than spread as in the workload, so this scaling is a rough estimate.
+Scaled by current, BIST would take the top to about 1.14% (VDD) and 1.13% (VSS) and the partition to about 0.30%
+and 0.73%. That is within the 2% in sum (1.44% and 1.86%), but the top's own drop is over its 1.0% share. At
+full-rate operation, with the banks reading about 92% of the time (section Power), the block would draw roughly
+216 mW and each partition about 49 mW, and the same scaling gives sums of about 1.6% (VDD) and 2.1% (VSS) at
+1.25 times that power, over the limit on VSS. The BIST and full-rate currents are gathered in the SRAMs rather
+than spread as in the workload, so these scalings are rough estimates. The worst point of both rails is in the
+west partition, u_ant0, which draws its current from the taps at one sixth of the length, so a stronger top grid
+towards the end partitions is where margin would be won.
 
 The supply straps are horizontal TopMetal2 straps, 15 um wide, alternating VSS and VDD with centres 25 um apart,
 that run the whole length of the die. TopMetal2 is the kit's top metal and the abstract blocks it everywhere but
@@ -247,8 +254,8 @@ scan_mode is static. It passes rst_core_n and rst_reg_n straight through their s
 controls the resets directly, and it turns the SRAMs off (both enables low, A_BIST_EN low). scan_en is 1 while
 shifting and 0 for the capture cycle, and the clock gates are open while it is 1. The constraints hold scan_en
 constant within each mode, so its switching is not covered by sign-off. At the slow corner it reaches the
-top's last scan enable 6.9 ns after it changes at the pin, and a partition's about 11.6 ns after (an estimate:
-5.9 ns to the partition's pin in the top, 5.7 ns inside it from the partition's own database). One tester period
+top's last scan enable 7.3 ns after it changes at the pin, and a partition's about 11.5 ns after (an estimate:
+5.75 ns to the partition's pin in the top, 5.7 ns inside it from the partition's own database). One tester period
 of 40 ns between the last shift edge and the capture edge is therefore ample.
 
 .. include:: generated/test_timing.rst
@@ -310,13 +317,14 @@ difference which tck edge first sees the release, and the TAP takes an access fr
 after trst_n rises. No further tck edges are needed, and the earlier rule that asked the driver for two more
 edges is withdrawn. trst_n alone clears the run bit. A BIST already running finishes, but its result is not kept.
 
-tdo leaves a rising-edge flop at the west edge and settles 3.7 ns after the rising edge of tck at the block's pin
-(slow corner, release build; the table under Scan). It carries the bit that a standard TAP drives after the following falling edge,
-half a period early, because half a TCK period outside leaves no room inside for a falling-edge TDO. A standard
-TAP changes TDO on the falling edge, so the chip must retime the block's tdo where it leaves the chip. A flop on
-the falling edge of the chip's TCK takes tdo and drives the TDO pad, whose enable comes from the chip's own TAP
-(Shift-IR and Shift-DR). That flop samples 25 ns after the rising edge, about 21 ns after tdo has settled. Inside
-the chip, a TAP that follows the block in the chain may take tdo straight, on its next rising edge.
+tdo leaves a rising-edge flop at the west edge and settles 3.6 ns after the rising edge of tck at the block's pin
+(slow corner, release build; the table under Scan). It carries the bit that a standard TAP drives after the
+following falling edge, half a period early, because half a TCK period outside leaves no room inside for a
+falling-edge TDO. A standard TAP changes TDO on the falling edge, so the chip must retime the block's tdo where it
+leaves the chip. A flop on the falling edge of the chip's TCK takes tdo and drives the TDO pad, whose enable comes
+from the chip's own TAP (Shift-IR and Shift-DR). That flop samples 25 ns after the rising edge, about 21 ns after
+tdo has settled. Inside the chip, a TAP that follows the block in the chain may take tdo straight, on its next
+rising edge.
 
 Tables from the build
 ---------------------

@@ -313,7 +313,8 @@ capture  1          0        as shift
 
 BIST is entered only from idle. The scheduler issues no further finger, the fingers in flight finish, and
 then the engines start. While BIST runs, res_ready is low. The SRAM wrappers hold both enables low for one cycle
-on each side of every A_BIST_EN edge, as the macro's datasheet asks; the macro's Liberty has no arc on A_BIST_EN,
+on each side of every A_BIST_EN edge, as the macro's datasheet asks (the kit's SRAM datasheet of
+RM_IHPSG13_1P_512x64_c2_bm_bist, section Operation Tables); the macro's Liberty has no arc on A_BIST_EN,
 so an assertion in the wrapper checks the rule in every simulation. After BIST the windows are empty and
 STATUS.invalid marks the tables, which March C- has overwritten, until the host rewrites them. In scan_mode the
 wrappers force both enables low and A_BIST_EN to 0.
@@ -382,29 +383,30 @@ top and 1.0% to the partition. Drop scales with current, so each level's limit a
 0.8%.
 
 The partition's grid has Metal5 straps, which also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps,
-which are its supply pins. The top's grid uses TopMetal1 and TopMetal2, and TopMetal2 carries the feeds.
-TopMetal2 carries no signals, so it is a mesh of 15 um straps at a 50 um pitch a rail over the whole die,
-partitions included, tied to every TopMetal1 strap that it crosses. Pairs of 20 um TopMetal1 straps stand in every
-channel and across both bands. With about 88 mA a rail this keeps the top's own drop near 0.4%. Each rail (VDD, VSS) is fed by six taps
-on TopMetal2, three along each long edge at one sixth, one half and five sixths of the length. At each of these
-points both rails reach the edge through 15 um TopMetal2 stubs, VSS 20 um west of the point and VDD 20 um east of
-it on the south edge, and the other way round on the north edge. The outermost strap of a long edge belongs to one
-rail (VSS in the south, VDD in the north), so it is cut 5 um clear of the other rail's stub. The straps also run
-out to the west and east edges. VDDARRAY is joined to VDD.
+which are its supply pins. The top's grid uses TopMetal1 and TopMetal2, and TopMetal2 carries the feeds. TopMetal2
+carries no signals, so it is a mesh of 15 um straps at a 50 um pitch a rail over the whole die, partitions
+included, tied to every TopMetal1 strap that it crosses. Pairs of 20 um TopMetal1 straps stand in every channel
+and across both bands. With about 88 mA a rail this keeps the top's own drop near 0.5% when each rail (VDD, VSS)
+is fed by six taps on TopMetal2, three along each long edge at one sixth, one half and five sixths of the length.
+At each of these points both rails reach the edge through 15 um TopMetal2 stubs, VSS 20 um west of the point and
+VDD 20 um east of it on the south edge, and the other way round on the north edge. The outermost strap of a long
+edge belongs to one rail (VSS in the south, VDD in the north), so it is cut 5 um clear of the other rail's stub.
+The straps also run out to the west and east edges. VDDARRAY is joined to VDD.
 
 Test
 ----
 
 Every flop on clk_core and clk_reg is a scan flop, in 16 chains. Chain i starts at scan_in[i] on the west edge,
 runs through a first segment of the top's flops, crosses into partition i div 4 as its chain i mod 4, runs through
-a second segment of the top's flops, and ends at scan_out[i]. Each chain holds a sixteenth of the top's flops and a
-quarter of one partition's, so the lengths match within 2% when each level balances its own segments. With
-2,332 flops in a partition (four chains of 583) and 2,981 scan flops in the top, a chain holds 583 + 186 or 187
-= 769 or 770 flops (layout runs 27 and 32). A chain ends on a rising-edge flop, never on a lockup latch, whose
-falling-edge launch would leave 3.75 ns for up to 6.3 mm back to the west edge. The chains are ordered by placement within each segment. A lockup latch sits at every
-crossing between clk_core and clk_reg and between a partition and the top, in both directions. The TAP's
-registers are not on the chains, because the TAP controls BIST and must keep working while the chains shift.
-Clock gates gate the correlator pipeline and the registers around the tables, with their test enable on scan_en.
+a second segment of the top's flops, and ends at scan_out[i]. Each chain holds a sixteenth of the top's flops and
+a quarter of one partition's, so the lengths match within 2% when each level balances its own segments. With 2,332
+flops in a partition (four chains of 583) and 2,981 scan flops in the top, a chain holds 583 + 186 or 187 = 769 or
+770 flops (layout runs 27 to 36, release 1.0 among them). A chain ends on a rising-edge flop, never on a lockup
+latch, whose falling-edge launch would leave 3.75 ns for up to 6.3 mm back to the west edge. The chains are
+ordered by placement within each segment. A lockup latch sits at every crossing between clk_core and clk_reg and
+between a partition and the top, in both directions. The TAP's registers are not on the chains, because the TAP
+controls BIST and must keep working while the chains shift. Clock gates gate the correlator pipeline and the
+registers around the tables, with their test enable on scan_en.
 
 Memory BIST runs March C- through each macro's own BIST port. The five engines (one per partition and the top's
 own for its three tables) run in parallel, started and read through the TAP; only start, done and one fail bit

@@ -126,7 +126,7 @@ synthesized netlist, which a multiplexer on ``scan_en`` settles from run 21, and
 RTL: run 23 starts from the top synthesized again. Run 24 gave the ports their buffers back in the change
 stage and lost setup on the table writes; run 25 pulls only late table clocks up the tree and repairs
 setup in the change stage too. Run 26 is run 25 with the three port buffers of the change named without
-brackets, for the same reason as in run 20, and is the top's layout as it stands. Runs 21 to 26 were built in
+brackets, for the same reason as in run 20, and was the top's layout at that point. Runs 21 to 26 were built in
 build folders of their own (``make BUILD=...``), each with the partition rebuilt byte for byte.
 
 ========================  ==================  ==========================

@@ -37,8 +37,9 @@ testbench case reader        a flipped tap, a missing file, a short line, a     
                              missing end marker, a wrong final entry
 ===========================  ===================================================  ==============================================
 
-The channel item fails on the top as it stands, in place.def and final.def alike. Its partitions were placed at
-a pitch of 1,720.80 um, the partition width plus 50 um rounded up to the site grid, so every channel is 50.40 um
-wide. The same place.def with the partitions shifted to a pitch of 1,720.32 um (channels of 49.92 um) passes, and
-the broken chain inputs were made from that copy, so that only the chain item fails on them. The partition has no
+The channel item failed on the top as it then stood, in place.def and final.def alike. Its partitions were
+placed at a pitch of 1,720.80 um, the partition width plus 50 um rounded up to the site grid, so every channel
+was 50.40 um wide. The same place.def with the partitions shifted to a pitch of 1,720.32 um (channels of 49.92
+um) passed, and the broken chain inputs were made from that copy, so that only the chain item fails on them.
+From layout run 28 on the floorplan places the partitions at that pitch. The partition has no
 channels, so the item prints N/A there and does not fail.

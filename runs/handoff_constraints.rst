@@ -55,13 +55,13 @@ of scan_en. The files written on layout runs 27 and 32 agreed in the same way.
 Every budget of a clock counts from one register's clock pin, the one nearest that clock's mean arrival at both
 corners:
 
-========  ==========================================================  =============================
-Clock     Reference pin in cre_top                                    Reference pin in cre_antenna
-========  ==========================================================  =============================
-clk_core  ``u_registers.g_stage[2].stage_word[5]$_DFF_PP0_/CLK``     ``u_accumulate.pair[12]$_DFF_P_/CLK``
+========  ======================================================  =====================================
+Clock     Reference pin in cre_top                                Reference pin in cre_antenna
+========  ======================================================  =====================================
+clk_core  ``u_registers.g_stage[2].stage_word[5]$_DFF_PP0_/CLK``  ``u_accumulate.pair[12]$_DFF_P_/CLK``
 clk_reg   ``u_registers.host_wdata[17]$_DFFE_PP_/CLK``
 tck       ``u_jtag.u_done_sync.q$_DFF_PN0_/CLK``
-========  ==========================================================  =============================
+========  ======================================================  =====================================
 
 As a second reader, cre_top_func.sdc was given to OpenSTA 3.1.0 with the hand-off netlist, SPEF and partition
 views and the kit's Liberty files, and nothing else. On the release's hand-off folder it read the file without

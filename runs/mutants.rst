@@ -2,10 +2,10 @@ Surviving mutants
 =================
 
 Sign-off draws mutants in a netlist elaborated from the RTL and runs the bench against each, two-state and from
-random initial values. The release sign-off left 6 survivors in the top and 8 in the partition. Each was made by
-hand in a scratch copy of the RTL and the 12 runs of the bench were run on it in the simulator. For every mutant
-that passed, the port traces of all 12 runs were also compared with those of the real RTL: every accepted tap with its
-cycle, every change of res<a>_ready, every register read and every TDO bit.
+random initial values. The first release sign-off left 6 survivors in the top and 8 in the partition. Each was
+made by hand in a scratch copy of the RTL and the 12 runs of the bench were run on it in the simulator. For every
+mutant that passed, the port traces of all 12 runs were also compared with those of the real RTL: every accepted
+tap with its cycle, every change of res<a>_ready, every register read and every TDO bit.
 
 A mutant of one instance (3, 20, 92 and 102) was made in the module, so that it acts in every instance. The
 partition's BIST engine mutants (18, 19 and 103) were made in a renamed copy of the engine that only the
@@ -111,7 +111,7 @@ cycle and the mutant would show, but only 8 is built.
 
 Mutant 92 keeps A_MEN of one bank high. The macro does nothing with A_MEN high unless A_WEN or A_REN is high,
 and it ignores A_MEN while A_BIST_EN is high. What changes is the datasheet's idle cycle on each side of an
-A_BIST_EN edge, which the model does not model. The wrapper's assertion (rtl/cre_sram.sv line 35) fails on it in
+A_BIST_EN edge (the kit's SRAM datasheet, section Operation Tables), which the model does not model. The wrapper's assertion (rtl/cre_sram.sv line 35) fails on it in
 the bist and bist_midpass runs of the RTL bench. Sign-off leaves assertions out, and the ports show nothing.
 
 Sign-off
@@ -151,6 +151,10 @@ Not checked
 * The port traces compare whole runs of the bench. They show that no run of the bench tells these mutants apart,
   and only the arguments above show that no input can.
 
-The release 1.0 runs (commit 6a504d8, whole and release runs at both levels) leave the same survivors: 3, 12
-and 20 with 92, 102 and 104 at the top, and 7, 18 and 28 with 101, 105 and 114 at the partition, 90% and 85% at
-each level.
+The runs of the withdrawn candidate 6a504d8 (whole and release runs at both levels) left the same survivors,
+with one exception: in the partition's release run sign-off proved mutant 28 (term_valid without reset)
+equivalent and drew another in its place, which the bench caught, so that run read 93.3% (28 of 30).
+
+The partition's whole and release runs of release 1.0 (commit 6edf773) leave 7, 18 and 28 with 101, 105 and 114,
+90% and 85%, with mutant 28 a survivor in both. The top's runs are given in runs/signoff_runs.rst, section
+Release 1.0.

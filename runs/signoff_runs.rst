@@ -247,8 +247,7 @@ cre_top sign-off, whole run with the extra rules       not ended (see below)
 =====================================================  ===========
 
 The partition's sign-off ran beside the top's synthesis and layout, which took four minutes together. The
-synthesis reused its earlier results, so its times are not those of a first synthesis (about 1.5 minutes a
-level). The partition's whole run passed:
+partition's whole run passed:
 
 ::
 
@@ -338,7 +337,8 @@ function checks showed (``fail bench/runs: 13 runs (at most 12)``), so the top's
 of every slot is now covered by the fractional run instead. A run of the checks that give the recorded figures
 (``--only ... --record``) on layout 31 read +0.036 ns of hold at the fast corner, under the margin of +0.04 ns
 that closure keeps, which the change stage's hold repair of run 32 restores to +0.072 ns (runs/README.rst). The
-figures of run 32 were then recorded in signoff.csv, and release 1.0 was built from that commit.
+figures of run 32 were then recorded in signoff.csv, and the second release candidate, 6a504d8, was built from
+that commit.
 
 Second release candidate: make signoff from a clean checkout of 6a504d8
 -----------------------------------------------------------------------
@@ -445,3 +445,123 @@ points a rail. Coverage is 98.2% of lines and 94.3% of branches, and 90% of the 
 mutants) are caught; the survivors are those of mutants.rst. The partition's release run caught 28 of its 30
 mutants (93.3%), where its whole run caught 27: in the release run sign-off proved mutant 28 (term_valid without
 reset) equivalent and drew another in its place, which the bench caught.
+
+Release 1.0: make signoff from a clean checkout of 6edf773
+----------------------------------------------------------
+
+Commit 6edf773 was cloned into an empty folder, with an empty build folder and an empty HOME, and ``make -j 2
+signoff`` was run there on the machine's 15 cores, from 08:30:20. The top came out byte for byte as layout run
+36 (built before in another folder) and the partition as run 13. Stage times from the build's stage_times.txt
+(wall time, four layout threads on cores 8 to 11):
+
+=====================================================  ===========
+Step                                                   Time
+=====================================================  ===========
+cre_antenna synthesis                                  2 s
+cre_antenna layout, floorplan to GDS and three views   45 s
+cre_antenna hand-off constraints, four modes           5 s
+cre_top synthesis                                      3 s
+cre_top layout, floorplan to GDS                       2 min 0 s
+Scan report, BIST and shift on the final netlists      61 s
+cre_top views and constraints of the hand-off          16 s
+cre_antenna sign-off, whole run with the extra rules   14 min 0 s
+cre_top sign-off, whole run with the extra rules       2 h 7 min 34 s
+Own checks after the top's run                         18 s
+=====================================================  ===========
+
+The partition's whole run passed:
+
+::
+
+    PASS  drc          3 of 3 items passed, 684 s
+    SIGNOFF PASS cre_antenna: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures are those of run 13: setup +0.520 ns, hold +0.046 ns (shift, fast corner), 21.6 mW, 0.12% and
+0.31% of static drop, coverage 98.7% of lines and 96.9% of branches, 90% of the mutants and 85% of the control
+mutants caught (mutants.rst).
+
+The top's whole run passed, its drc with the kit's extra rules in 7,644 s. Of the extra-rule parts, part 0
+(front-end rules) took 1 h 17 min and part 4 (latch-up) 1 h 53 min on one core each, and the others 9 to 36
+minutes, all without a marker:
+
+::
+
+    PASS  lvs          12 of 12 items passed, 1210 s
+    PASS  drc          3 of 3 items passed, 7644 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cre_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its figures are those of the release run below. The own checks that ``make signoff`` runs after it all passed:
+
+::
+
+    PASS  channels     3 channels of 49.92 to 49.92 um between u_ant0 u_ant1 u_ant2 u_ant3, at most 50.00
+    PASS  chains       16 chains of 769 to 770 flops (0.13% apart), 36 lockup latches, 16 partition chains
+                       each entered once, 16 through scan_en multiplexers
+    XRESET PASS 7 control outputs known in 400 cycles after reset
+    LATENCY PASS 29 cycles, limit 40
+    utilization 52.92% is within the target 53 +- 1
+    FLAT PASS: setup and hold met in 8 sessions      (setup +0.547 ns, hold +0.065 ns)
+
+``make -j 2 signoff`` ended at 10:52:59 with exit status 0, 2 h 23 min after it started. Its hand-off records
+hold the BIST run on the final netlists (5,155 cycles, all 19 macros pass) and the shift through all 16 chains
+(SHIFT PASS 16 chains, and 4 chains in the partition). They are kept in runs/ as bist_final.rst,
+shift_cre_top.rst, shift_cre_antenna.rst and scan_report.rst, and the hand-off's timing views and constraints were
+compared on this build (cre_top_views.rst, handoff_constraints.rst). Flat timing reads 65 ps of hold in shift at
+the fast corner, 7 ps under sign-off's reading of the top through the partitions' views, and the same setup as
+before (+0.547 ns, a path inside a partition).
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run --release`` ran at each level on the same build from 08:45, once the partition's whole run had
+written its report, each into a folder of its own and beside the top's whole run (the partition's with three
+jobs, the top's with four). At a release the kit's extra rules are left out for a design of over 10,000 cells,
+so these drc runs hold the main rules only:
+
+::
+
+    SIGNOFF PASS cre_antenna: 30 passed; not applicable: frozen, rebuilt, levels, faults      (14 min)
+    PASS  drc          3 of 3 items passed, 1668 s
+    PASS  ir           2 of 2 items passed, 1310 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cre_top: 31 passed; not applicable: frozen, rebuilt, faults                  (29 min)
+
+The top's figures:
+
+============================  ===========  ===========  ===========
+Figure                        slow         typ          fast
+============================  ===========  ===========  ===========
+Setup slack, worst mode (ns)  +0.762       +2.157       +2.885
+Hold slack, worst mode (ns)   +0.239       +0.134       +0.072
+============================  ===========  ===========  ===========
+
+TNS is zero at every corner. The worst setup path is inside the tap update
+(``u_tap_update.step[0]`` to ``u_tap_update.u_power.middle[11]``), and the worst hold is on the TAP's done
+synchronizer. Sign-off reads 335 ps of skew over the top's registers, 2.54 ns of clock latency, 61 ps of clock
+slew and 151 ps between the port registers. Power on the workload is 105.5 mW (the partitions' 21.6 mW each
+among it). The static drop, fed at the six taps of each rail, is 0.50% on VDD (6.01 mV) and 0.49% on VSS (5.92
+mV), both at u_ant0. Coverage is 98.2% of lines and 94.3% of branches, and 90% of the mutants (85% of the
+control mutants) are caught, with the survivors of mutants.rst.
+
+What the release runs left out, in sign-off's own notes:
+
+* drc: the kit's extra rules (run in the whole runs instead) and the density rules. The partitions and the
+  kit's SRAMs are black boxes at the top, the partition judged in its own run.
+* lvs: the same black boxes.
+* equiv and rtl: compared with scan_en = 0 only, the scan outputs not compared. One compare point of the top
+  (``u_tap_update.u_power.middle[19]``) rests on 20,000 random cycles, not on a proof.
+* crossings: shift mode not searched, the resets and scan_mode listed with a reason and not verified, and
+  Gray coding, pulse widths and data stability left to the bench.
+* routing: the router's checker skips some LEF58_ENCLOSURE rules.
+* power: no glitch power, since the activity comes from a run without cell delays, and each partition counted
+  with the figure of its own run.
+* corners: the extraction rules are nominal only, the slow and fast corners taken as 1.12 and 0.88 times their
+  capacitance.
+* slack at the top: the partitions timed by their Liberty views, not flat (the project's flat timing check
+  covers that).
+* mutants: 111 control draws at the top and 14 and 96 at the partition set aside by rule and redrawn, each
+  changing only a RAM's idle pins, unused reads, order of words or scan mode.
