@@ -10,6 +10,12 @@ synth = "$build/cre_antenna/synth/cre_antenna.v"
 def = "$build/cre_antenna/final.def"
 gds = "$build/cre_antenna/final.gds"
 
+# Power on the workload run's pass alone, the block's sustained full-rate load, without the
+# bring-up and table set-up around it
+[power]
+from_ns = "pass_start_ns"
+to_ns = "pass_end_ns"
+
 # Modes: one constraints file, which reads SIGNOFF_MODE
 [[mode]]
 name = "func"

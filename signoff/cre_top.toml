@@ -13,10 +13,13 @@ synth = "$build/cre_top/synth/cre_top.v"
 def = "$build/cre_top/final.def"
 gds = "$build/cre_top/final.gds"
 
-# Feed points as the power grid step writes them: the six taps of each rail, three along each
-# long edge at one sixth, one half and five sixths of the length, where the rail's TopMetal2 stub
-# meets the die edge
+# Power on the workload run's pass alone, the block's sustained full-rate load, without the
+# bring-up and table set-up around it. Feed points as the power grid step writes them: the six
+# taps of each rail, three along each long edge at one sixth, one half and five sixths of the
+# length, where the rail's TopMetal2 stub meets the die edge.
 [power]
+from_ns = "pass_start_ns"
+to_ns = "pass_end_ns"
 sources.VDD = [
   ["TopMetal2", 1162.16, 1.00], ["TopMetal2", 3446.48, 1.00], ["TopMetal2", 5730.80, 1.00],
   ["TopMetal2", 1122.16, 1369.59], ["TopMetal2", 3406.48, 1369.59], ["TopMetal2", 5690.80, 1369.59]

@@ -363,6 +363,7 @@ module cre_tb;
   bit presenting [4] = '{default: '0};
   int words_taken [4] = '{default: '0};
   longint first_word_edge = -1;
+  longint first_word_ns = -1;
 
   // Model of each partition's window as seen at its ports
   int window_fill [4] = '{default: '0};           // -1 while waiting for a first word
@@ -383,6 +384,7 @@ module cre_tb;
   int taps_checked = 0;
   int entries_checked = 0;
   longint last_tap_edge = -1;
+  longint last_tap_ns = -1;
   bit tap_random = 1'b0;
   int tap_stall_after = -1;      // taps before the long stall
   int tap_stall_left = 0;
@@ -417,6 +419,7 @@ module cre_tb;
     end
     taps_taken = index + 1;
     last_tap_edge = edge_number;
+    last_tap_ns = longint'($time);
     last_tap[tap_finger(t)] = t;
     // A tap held while a commit landed is sent, but its entry keeps what the commit or the table had
     have_last_tap[tap_finger(t)] = !held_tap_due;
@@ -445,7 +448,10 @@ module cre_tb;
   endfunction
 
   function automatic void word_accepted(input int a, input int code, input longint edge_number);
-    if (first_word_edge < 0) first_word_edge = edge_number;
+    if (first_word_edge < 0) begin
+      first_word_edge = edge_number;
+      first_word_ns = longint'($time);
+    end
     words_taken[a]++;
     if (code % WORDS == 0) begin
       window_fill[a] = 1;
@@ -1290,6 +1296,9 @@ module cre_tb;
     finish_passes(1, 0);
     pass_cycles = last_tap_edge - first_word_edge;
     $display("FIGURE pass_cycles %0d", pass_cycles);
+    // The pass alone is the block's sustained load, without the bring-up and table set-up around it
+    $display("FIGURE pass_start_ns %0d", first_word_ns);
+    $display("FIGURE pass_end_ns %0d", last_tap_ns);
     if (pass_cycles > PASS_CYCLE_LIMIT) begin
       // +pass_limit_report: a correlator narrower than the built one, where only the taps are judged
       if ($test$plusargs("pass_limit_report"))
