@@ -15,18 +15,18 @@ gds = "$build/cre_top/final.gds"
 
 # Power on the workload run's pass alone, the block's sustained full-rate load, without the
 # bring-up and table set-up around it. Feed points as the power grid step writes them: the six
-# taps of each rail, three along each long edge at one sixth, one half and five sixths of the
-# length, where the rail's TopMetal2 stub meets the die edge.
+# taps of each rail, three along each long edge, where the rail's TopMetal2 spines in the
+# channels between the partitions meet the die edges.
 [power]
 from_ns = "pass_start_ns"
 to_ns = "pass_end_ns"
 sources.VDD = [
-  ["TopMetal2", 1162.16, 1.00], ["TopMetal2", 3446.48, 1.00], ["TopMetal2", 5730.80, 1.00],
-  ["TopMetal2", 1122.16, 1369.59], ["TopMetal2", 3406.48, 1369.59], ["TopMetal2", 5690.80, 1369.59]
+  ["TopMetal2", 1717.72, 1.00], ["TopMetal2", 3438.04, 1.00], ["TopMetal2", 5158.36, 1.00],
+  ["TopMetal2", 1717.72, 1369.59], ["TopMetal2", 3438.04, 1369.59], ["TopMetal2", 5158.36, 1369.59]
 ]
 sources.VSS = [
-  ["TopMetal2", 1122.16, 1.00], ["TopMetal2", 3406.48, 1.00], ["TopMetal2", 5690.80, 1.00],
-  ["TopMetal2", 1162.16, 1369.59], ["TopMetal2", 3446.48, 1369.59], ["TopMetal2", 5730.80, 1369.59]
+  ["TopMetal2", 1694.12, 1.00], ["TopMetal2", 3414.44, 1.00], ["TopMetal2", 5134.76, 1.00],
+  ["TopMetal2", 1694.12, 1369.59], ["TopMetal2", 3414.44, 1369.59], ["TopMetal2", 5134.76, 1369.59]
 ]
 
 # Modes: one constraints file, which reads SIGNOFF_MODE

@@ -64,112 +64,211 @@ foreach inst [[ord::get_db_block] getInsts] {
 pdngen
 foreach cover $covers { odb::dbObstruction_destroy $cover }
 
-# Supply taps on the long edges. At each share of the length, both rails get a TopMetal2 stub
-# from a strap of their own out to the die edge, so the chip reaches either rail there. The
-# outermost strap belongs to one rail, so it is cut around the other rail's stub, and its
-# TopVia2 cuts in the gap go with it.
+# Supply taps in the channels. The two TopMetal1 straps of each channel are widened outwards, and
+# each rail's taps feed its own strap there from both long edges: a TopMetal2 stub runs from the
+# edge along the strap, with TopVia2 arrays onto it at every strap row that it crosses, so a tap's
+# current reaches the whole height of the grid on the wide TopMetal1 strap rather than through one
+# TopMetal2 strap. The other rail's straps are cut around a stub.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set tech [ord::get_db_tech]
+set tm1 [$tech findLayer TopMetal1]
 set tm2 [$tech findLayer TopMetal2]
 set dbu [$block getDbUnitsPerMicron]
-set straps {}
-foreach name {VDD VSS} {
-  foreach swire [[$block findNet $name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $tm2 || [$box dx] < [$die dx] / 2} { continue }
-      lappend straps [list [$box yMin] $name $box]
-    }
-  }
-}
-set straps [lsort -integer -index 0 $straps]
-set half_width [expr {round($tap_width * $dbu / 2)}]
-set clearance [expr {$half_width + round($tap_spacing * $dbu)}]
+set stub_half [expr {round($tap_width * $dbu / 2)}]
+set stub_length [expr {round($tap_stub_length * $dbu)}]
+set clearance [expr {round($tap_spacing * $dbu)}]
+set widen [expr {round(($tm1_channel_width - $tm1_strap_width) * $dbu)}]
 set pin_depth [expr {round($tap_pin_depth * $dbu)}]
 set edge_inset [expr {round($feed_edge_inset * $dbu)}]
-set feeds [dict create VDD {} VSS {}]
-foreach edge {south north} {
-  if {$edge eq "south"} {
-    set order $straps
-    set edge_y [$die yMin]
-    set inward 1
-  } else {
-    set order [lreverse $straps]
-    set edge_y [$die yMax]
-    set inward -1
-  }
-  lassign [lindex $order 0] - outer_net outer_box
-  foreach entry [lrange $order 1 end] {
-    lassign $entry - inner_net inner_box
-    if {$inner_net ne $outer_net} { break }
-  }
-  set outer_swire [$outer_box getSWire]
-  set outer_y [list [$outer_box yMin] [$outer_box yMax]]
-  set inner_y [list [$inner_box yMin] [$inner_box yMax]]
-  set gaps {}
-  foreach share $tap_shares {
-    set centre [expr {[$die xMin] + round($share * [$die dx])}]
-    foreach net [list $outer_net $inner_net] box [list $outer_box $inner_box] side {-1 1} {
-      set x [expr {$centre + $side * round($tap_offset * $dbu)}]
-      set far [expr {$inward > 0 ? [$box yMax] : [$box yMin]}]
-      set y1 [expr {min($edge_y, $far)}]
-      set y2 [expr {max($edge_y, $far)}]
-      odb::dbSBox_create [$box getSWire] $tm2 [expr {$x - $half_width}] $y1 [expr {$x + $half_width}] $y2 STRIPE
-      set pin [odb::dbBPin_create [$block findBTerm $net]]
-      set pin_y [expr {$edge_y + $inward * $pin_depth}]
-      odb::dbBox_create $pin $tm2 [expr {$x - $half_width}] [expr {min($edge_y, $pin_y)}] \
-        [expr {$x + $half_width}] [expr {max($edge_y, $pin_y)}]
-      $pin setPlacementStatus FIRM
-      dict lappend feeds $net [list $x [expr {$edge_y + $inward * $edge_inset}]]
-      if {$net eq $inner_net} { lappend gaps [list [expr {$x - $clearance}] [expr {$x + $clearance}]] }
-    }
-  }
 
-  # Cut the outermost strap around the inner rail's stubs
+proc cut_span {x_min x_max gaps} {
   set pieces {}
-  set start [$outer_box xMin]
-  foreach gap $gaps {
-    lappend pieces [list $start [lindex $gap 0]]
-    set start [lindex $gap 1]
+  set start $x_min
+  foreach gap [lsort -integer -index 0 $gaps] {
+    lassign $gap gap_min gap_max
+    if {$gap_max <= $start || $gap_min >= $x_max} { continue }
+    if {$gap_min > $start} { lappend pieces [list $start $gap_min] }
+    set start [expr {max($start, $gap_max)}]
   }
-  lappend pieces [list $start [$outer_box xMax]]
-  set shape [$outer_box getWireShapeType]
-  odb::dbSBox_destroy $outer_box
-  foreach piece $pieces {
-    odb::dbSBox_create $outer_swire $tm2 [lindex $piece 0] [lindex $outer_y 0] [lindex $piece 1] [lindex $outer_y 1] $shape
-  }
+  if {$start < $x_max} { lappend pieces [list $start $x_max] }
+  return $pieces
+}
 
-  # The grid made the whole strap a pin too, so that pin is cut the same way
-  set outer_term [$block findBTerm $outer_net]
-  foreach pin [$outer_term getBPins] {
-    foreach box [$pin getBoxes] {
-      if {[$box getTechLayer] ne $tm2 || [$box yMin] != [lindex $outer_y 0] || [$box dx] < [$die dx] / 2} { continue }
-      set status [$pin getPlacementStatus]
-      odb::dbBPin_destroy $pin
-      foreach piece $pieces {
-        set cut [odb::dbBPin_create $outer_term]
-        odb::dbBox_create $cut $tm2 [lindex $piece 0] [lindex $outer_y 0] [lindex $piece 1] [lindex $outer_y 1]
-        $cut setPlacementStatus $status
-      }
-      break
-    }
-  }
-
-  foreach swire [[$block findNet $outer_net] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] || [$box yMax] <= [lindex $outer_y 0] || [$box yMin] >= [lindex $outer_y 1]} { continue }
-      set via [$box getTechVia]
-      if {$via eq "NULL"} { set via [$box getBlockVia] }
-      if {[$via getTopLayer] ne $tm2} { continue }
-      foreach gap $gaps {
-        if {[$box xMax] > [lindex $gap 0] && [$box xMin] < [lindex $gap 1]} {
-          odb::dbSBox_destroy $box
-          break
+# The channels' TopMetal1 straps, west one first
+set channel_straps {}
+for {set i 0} {$i < [llength $block_boxes] - 1} {incr i} {
+  set west [[lindex $block_boxes $i] xMax]
+  set east [[lindex $block_boxes [expr {$i + 1}]] xMin]
+  set found {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $tm1} { continue }
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$centre > $west && $centre < $east && [$box dy] > [$die dy] / 2} {
+          lappend found [list [$box xMin] $net $box]
         }
       }
     }
   }
-  puts "pdn: $edge edge, $outer_net strap cut at [llength $gaps] taps of $inner_net"
+  if {[llength $found] != 2} { error "pdn: channel $i has [llength $found] TopMetal1 straps, not 2" }
+  lappend channel_straps {*}[lsort -integer -index 0 $found]
+}
+
+# Widen the straps between the partitions, west one to the west and east one to the east, and put
+# the stubs on them. The bands keep their straps as they are, for the cells' routing around them.
+# A stub's gap in the other rail's straps reaches only the rows that the stub crosses.
+set band_y_min [[lindex $block_boxes 0] yMin]
+set band_y_max [[lindex $block_boxes 0] yMax]
+set feeds [dict create VDD {} VSS {}]
+set stubs [dict create VDD {} VSS {}]
+set side -1
+foreach entry $channel_straps {
+  lassign $entry - net box
+  set swire [$box getSWire]
+  set x_min [$box xMin]
+  set x_max [$box xMax]
+  if {$side < 0} {
+    set x_min [expr {$x_min - $widen}]
+  } else {
+    set x_max [expr {$x_max + $widen}]
+  }
+  odb::dbSBox_create $swire $tm1 $x_min $band_y_min $x_max $band_y_max STRIPE
+  set side [expr {-$side}]
+
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  foreach edge_y [list [$die yMin] [$die yMax]] inward {1 -1} {
+    set far [expr {$edge_y + $inward * $stub_length}]
+    odb::dbSBox_create $swire $tm2 [expr {$x - $stub_half}] [expr {min($edge_y, $far)}] \
+      [expr {$x + $stub_half}] [expr {max($edge_y, $far)}] STRIPE
+    dict lappend stubs $net [list [expr {$x - $stub_half}] [expr {$x + $stub_half}] \
+      [expr {min($edge_y, $far)}] [expr {max($edge_y, $far)}] $swire]
+    set pin [odb::dbBPin_create [$block findBTerm $net]]
+    set pin_y [expr {$edge_y + $inward * $pin_depth}]
+    odb::dbBox_create $pin $tm2 [expr {$x - $stub_half}] [expr {min($edge_y, $pin_y)}] \
+      [expr {$x + $stub_half}] [expr {max($edge_y, $pin_y)}]
+    $pin setPlacementStatus FIRM
+    dict lappend feeds $net [list $x [expr {$edge_y + $inward * $edge_inset}]]
+  }
+}
+
+# The outermost straps, whose pieces stay pins
+set outer_south [$die yMax]
+set outer_north [$die yMin]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $tm2 || [$box dx] < [$die dx] / 2} { continue }
+      set outer_south [expr {min($outer_south, [$box yMin])}]
+      set outer_north [expr {max($outer_north, [$box yMax])}]
+    }
+  }
+}
+
+# The gaps that a row at y_min..y_max needs around the other rail's stubs
+proc row_gaps {stubs y_min y_max clearance} {
+  set gaps {}
+  foreach stub $stubs {
+    lassign $stub x_min x_max stub_y_min stub_y_max
+    if {$y_max > $stub_y_min && $y_min < $stub_y_max} {
+      lappend gaps [list [expr {$x_min - $clearance}] [expr {$x_max + $clearance}]]
+    }
+  }
+  return $gaps
+}
+
+foreach net {VDD VSS} other {VSS VDD} {
+  set other_stubs [dict get $stubs $other]
+  set cut 0
+  set rows {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $tm2 || [$box dx] < [$die dx] / 2} { continue }
+      set y_min [$box yMin]
+      set y_max [$box yMax]
+      lappend rows [list $y_min $y_max]
+      set gaps [row_gaps $other_stubs $y_min $y_max $clearance]
+      if {$gaps eq {}} { continue }
+      set shape [$box getWireShapeType]
+      set pieces [cut_span [$box xMin] [$box xMax] $gaps]
+      odb::dbSBox_destroy $box
+      foreach piece $pieces {
+        odb::dbSBox_create $swire $tm2 [lindex $piece 0] $y_min [lindex $piece 1] $y_max $shape
+      }
+      incr cut
+    }
+  }
+
+  # A stub takes TopVia2 arrays at the other rail's rows that it crosses, where its own strap rows
+  # already have the grid's arrays; the arrays are the grid's own, sized to the stub.
+  set template ""
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} { continue }
+      set via [$box getBlockVia]
+      if {$via ne "NULL" && [$via getTopLayer] eq $tm2 && [$box dx] >= 2 * $stub_half} { set template $via; break }
+    }
+    if {$template ne ""} { break }
+  }
+  if {$template eq ""} { error "pdn: no TopVia2 array of $net to copy" }
+  set arrays 0
+  foreach stub [dict get $stubs $net] {
+    lassign $stub x_min x_max y_min y_max swire
+    foreach other_swire [[$block findNet $other] getSWires] {
+      foreach box [$other_swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $tm2 || [$box yMax] <= $y_min || [$box yMin] >= $y_max} { continue }
+        if {[$box xMax] < $x_min - $clearance || [$box xMin] > $x_max + $clearance} { continue }
+        if {[$box dy] > [$box dx]} { continue }
+        set row_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[info exists done($net,$x_min,$row_y)]} { continue }
+        set done($net,$x_min,$row_y) 1
+      }
+    }
+  }
+  foreach key [array names done $net,*] {
+    lassign [split $key ,] - x_min row_y
+    foreach stub [dict get $stubs $net] {
+      lassign $stub stub_x_min stub_x_max - - swire
+      if {$stub_x_min == $x_min} { break }
+    }
+    set params [$template getViaParams]
+    set name "stub_[expr {$stub_x_max - $stub_x_min}]_[$params getNumCutRows]x[$params getNumCutCols]"
+    set via [$block findVia $name]
+    if {$via eq "NULL"} {
+      set pitch [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
+      set enclosure [expr {max([$params getXBottomEnclosure], [$params getXTopEnclosure])}]
+      $params setNumCutCols [expr {($stub_x_max - $stub_x_min - 2 * $enclosure + [$params getXCutSpacing]) / $pitch}]
+      set via [odb::dbVia_create $block $name]
+      $via setViaParams $params
+    }
+    odb::dbSBox_create $swire $via [expr {($stub_x_min + $stub_x_max) / 2}] $row_y STRIPE
+    incr arrays
+  }
+
+  # The grid made every strap a pin. The taps and the pieces of the outermost straps stay pins.
+  set term [$block findBTerm $net]
+  foreach pin [$term getBPins] {
+    set long {}
+    foreach box [$pin getBoxes] {
+      if {[$box getTechLayer] eq $tm2 && [$box dx] >= [$die dx] / 2} {
+        lappend long [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {$long eq {}} { continue }
+    set status [$pin getPlacementStatus]
+    odb::dbBPin_destroy $pin
+    foreach rect $long {
+      lassign $rect x_min y_min x_max y_max
+      if {$y_min != $outer_south && $y_max != $outer_north} { continue }
+      foreach piece [cut_span $x_min $x_max [row_gaps $other_stubs $y_min $y_max $clearance]] {
+        set cut_pin [odb::dbBPin_create $term]
+        odb::dbBox_create $cut_pin $tm2 [lindex $piece 0] $y_min [lindex $piece 1] $y_max
+        $cut_pin setPlacementStatus $status
+      }
+    }
+  }
+  puts "pdn: $net, $cut straps cut around the other rail's stubs, $arrays TopVia2 arrays added on stubs"
 }
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -64,13 +64,13 @@ set tm2_strap_width 15.0
 set tm2_strap_pitch 50.0
 set tm2_strap_offset 10.0
 set grid_pin_layer TopMetal2
-# Supply taps: three a rail along each long edge, at these shares of the length. At each
-# share the two rails' TopMetal2 stubs run out to the edge side by side, this far either side
-# of the share, and the outermost strap leaves this much room around the other rail's stub.
-set tap_shares [list [expr {1.0 / 6}] 0.5 [expr {5.0 / 6}]]
-set tap_offset 20.0
-set tap_width 15.0
-set tap_spacing 5.0
+# Supply taps: each channel's two TopMetal1 straps are widened outwards to this width, and each
+# rail's taps are the ends of TopMetal2 stubs this long on its own strap, one from each long edge.
+# The other rail's straps leave this much room around a stub.
+set tm1_channel_width 34.0
+set tap_width 20.0
+set tap_stub_length 200.0
+set tap_spacing 2.5
 set tap_pin_depth 2.0
 set feed_edge_inset 1.0
 
