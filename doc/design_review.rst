@@ -3,8 +3,10 @@ Design review of the plan
 
 Two reviews of the plan, made from the requirements and the plan alone, reported the faults below, each with
 a concrete failing case. The first gave R1 to R12. The second gave S1 to S6, found by reading, with nothing run.
-S7 came later, from comparing the pilot pattern's columns with the published frame synchronization words. Each
-finding has the fix now in the specification and the bench run (``+test=NAME``) or layout run that shows it.
+S7 came later, from comparing the pilot pattern's columns with the published frame synchronization words, and
+S8 from the integration notes' estimate of the drop at full rate, which sign-off's power on the pass alone
+confirmed. Each finding has the fix now in the specification and the bench run (``+test=NAME``) or layout run
+that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +159,17 @@ finding has the fix now in the specification and the bench run (``+test=NAME``) 
        each to be an m-sequence of length 15 or its complement; it failed on the old table.
      - ``fractional``, which now runs a pass in each of the 15 slots of a frame after its first six (it failed
        at the first tap of slot 5 on the old RTL); the model's ``check_pilot_table``
+   * - S8
+     - Sign-off's power averaged the whole workload run, of which the pass is a third, so the drop limit was
+       judged at 105.5 mW. On the pass, the block's sustained load, the banks read in 93% of the cycles and the
+       block draws 275 mW. There the top's grid, whose taps at one sixth, one half and five sixths of the length
+       each reached the mesh through one TopMetal2 strap, drops 1.43% against its 0.8%.
+     - high
+     - Sign-off counts the workload run's pass alone, between the times that the bench prints. The taps are
+       in the channels between the partitions, at the ends of 200 um TopMetal2 stubs on the channel's
+       TopMetal1 straps, which are widened to 34 um between the partitions. The top then drops 0.70% (VDD) and
+       0.75% (VSS) on the pass, the partition 0.16% and 0.33%.
+     - sign-off's power and ir checks at both levels (release 1.1, layout runs 13 and 37)
 
 Sign-off's bench rules allow no reference into the design, so the cycle probes of ``advance_race`` and
 ``tap_stall`` (the advance's read, the commit and the write-back, and the assertion that a cancelled write-back

@@ -9,7 +9,7 @@ clock, power, fill and test the block.
 
 The tables that depend on the layout are written from the routed build by ``make integration-tables`` into
 doc/generated/, and each says in its first line which script wrote it and from which file. The present tables
-come from the release build of layout run 36 (release 1.0).
+come from the release build of layout run 37 (release 1.1).
 
 Hand-off views
 --------------
@@ -79,8 +79,8 @@ The figures come from the routed databases with their SPEF, one session of the l
 (scripts/clock_insertion.tcl). The top's own registers are measured on the top. The partitions' registers are
 the arrival at each partition's clk_core pin, where the top sees the partition through its abstract, plus the
 partition's own insertion, so those rows and the clk_core totals are estimates. On the release build the flat
-timing check, which links the partitions' netlists into the top, reads clk_core at 2.08 to 2.51 ns (mean 2.20 ns)
-at the slow corner and 0.91 to 1.13 ns (mean 0.99 ns) at the fast corner, within 30 ps of the table. SRAMs and clock
+timing check, which links the partitions' netlists into the top, reads clk_core at 2.03 to 2.34 ns (mean 2.18 ns)
+at the slow corner and 0.94 to 1.04 ns (mean 0.98 ns) at the fast corner, within 40 ps of the table. SRAMs and clock
 gates are not counted as registers.
 
 Port budgets
@@ -90,7 +90,7 @@ Every port delay counts from the clock edge as the block's own registers see it.
 of the top that is nearest the mean arrival of the top's own registers, which is the ``cre_top, own`` row of the
 clock table for clk_core and the clk_reg and tck rows for the others. The budgets therefore hold as written when
 the neighbours' flops are clocked at that mean insertion. For example, at the slow corner a residual word must
-reach res0_data within 2.36 + 3.3 = 5.66 ns of the clk_core edge at the block's pin, and tap_data is
+reach res0_data within 2.21 + 3.3 = 5.51 ns of the clk_core edge at the block's pin, and tap_data is
 stable from 3.7 ns before the next edge at the block's registers.
 
 The table gives the share outside the block and the share left inside, in ns, as constraints/cre_top.sdc sets
@@ -130,19 +130,24 @@ Power
 -----
 
 The block has one supply, VDD at 1.2 V, with VDDARRAY of every SRAM joined to it inside the block. Each rail (VDD
-and VSS) carries the block's whole current. The sign-off figures are for the testbench's sustained workload run,
-at the typical corner:
+and VSS) carries the block's whole current. The sign-off figures are for the testbench's workload run at the
+typical corner, counted over its pass alone, from the first residual word to the last tap. That is the block's
+sustained load, since passes follow each other back to back in operation. The bring-up and table loading around
+the pass are left out, and with them the whole run's average came to 105.5 mW (release 1.0).
 
 =================================  ==========  =========  ===================================================
 Level                              Power (mW)  Rail (mA)  Source
 =================================  ==========  =========  ===================================================
-cre_antenna, each                  21.6        18.0       sign-off's power check, partition, release 1.0
+cre_antenna, each                  63.8        53.2       sign-off's power check, partition, release 1.1
                                                           (layout run 13)
-cre_top, own cells                 19.1        15.9       sign-off's power check, top, release 1.0 (layout
-                                                          run 36)
-block                              105.5       87.9       the same run, the top's own cells and four
+cre_top, own cells                 19.9        16.5       sign-off's power check, top, release 1.1 (layout
+                                                          run 37)
+block                              275.2       229.3      the same run, the top's own cells and four
                                                           partitions
 =================================  ==========  =========  ===================================================
+
+On the pass each bank draws 7.9 mW in sign-off's count, which at the 68.9 pJ that a read costs in the kit's
+typical SRAM model is a read in 93% of the cycles, as back-to-back passes with all 192 fingers need.
 
 Memory BIST and scan shift have no sign-off figure, so they are estimated with the layout tool's report_power on
 the routed databases at the typical corner (scripts/power_modes.tcl, one session a level and mode). In BIST every
@@ -155,12 +160,7 @@ The partitions are measured on their own database and counted four times.
 
 The power analysis takes the enables of a macro as independent of each other. For BIST the read enable is
 therefore set high throughout, so each write counts as a read and write, and the SRAMs' share is about 7% high.
-The same assumption makes the workload figure low on the banks. The workload run has each bank's A_MEN and
-A_REN high together about a third of the time (sign-off's activity), which the analysis counts as a tenth. A
-bank read costs 68.9 pJ in the kit's typical SRAM model, and back-to-back passes with all 192 fingers enabled
-keep the banks reading about 92% of the time. Continuous operation at full rate will therefore draw roughly 110
-mW more than the workload figure for the banks alone, close to the BIST estimate. This is an estimate, and BIST
-is the mode to size the supply for.
+BIST draws less than the pass, so the pass is the load to size the supply for.
 
 Every power figure here rests on the kit's SRAM power model, which gives one energy per access at the typical
 corner, and the activity of the workload comes from a simulation without cell delays, so glitches are left out.
@@ -177,33 +177,27 @@ checks at each level. Sign-off feeds each rail from ideal sources at the feed po
 =====  ===============  ===============  =================  ===================
 Rail   cre_antenna      cre_top          Sum, at workload   Sum, at 1.25 times
 =====  ===============  ===============  =================  ===================
-VDD    0.12% (1.49 mV)  0.50% (6.01 mV)  0.62%              0.78% of 2%
-VSS    0.31% (3.67 mV)  0.49% (5.92 mV)  0.80%              1.00% of 2%
+VDD    0.16% (1.97 mV)  0.70% (8.42 mV)  0.86%              1.08% of 2%
+VSS    0.33% (4.01 mV)  0.75% (8.95 mV)  1.08%              1.35% of 2%
 =====  ===============  ===============  =================  ===================
 
-Both levels' figures come from the ir checks of the release runs (layout runs 13 and 36), at the top fed at its six
-taps a rail. They rest on the workload's power above, so they are estimates as well. The 2% belongs to the block.
-The chip's own drop from its supply to the taps comes on top and must be budgeted by the chip.
-
-Scaled by current, BIST would take the top to about 1.14% (VDD) and 1.13% (VSS) and the partition to about 0.30%
-and 0.73%. That is within the 2% in sum (1.44% and 1.86%), but the top's own drop is over its 1.0% share. At
-full-rate operation, with the banks reading about 92% of the time (section Power), the block would draw roughly
-216 mW and each partition about 49 mW, and the same scaling gives sums of about 1.6% (VDD) and 2.1% (VSS) at
-1.25 times that power, over the limit on VSS. The BIST and full-rate currents are gathered in the SRAMs rather
-than spread as in the workload, so these scalings are rough estimates. The worst point of both rails is in the
-west partition, u_ant0, which draws its current from the taps at one sixth of the length, so a stronger top grid
-towards the end partitions is where margin would be won.
+Both levels' figures come from the ir checks of the release runs (layout runs 13 and 37), at the pass's power
+and with the top fed at its six taps a rail. They rest on the power above, so they are estimates as well. The
+worst point of both rails at the top is in an end partition (u_ant0 or u_ant3), which is fed from one channel
+only. The 2% belongs to the block. The chip's own drop from its supply to the taps comes on top and must be
+budgeted by the chip. Scaled by current, BIST takes the top to about 0.66% and the partition to about 0.27%,
+below the pass's figures.
 
 The supply straps are horizontal TopMetal2 straps, 15 um wide, alternating VSS and VDD with centres 25 um apart,
 that run the whole length of the die. TopMetal2 is the kit's top metal and the abstract blocks it everywhere but
-at the pins, so the chip joins the block at its edges. Each rail has six taps, three along each long edge at one
-sixth, one half and five sixths of the length: at each of these points a 15 um TopMetal2 stub of each rail runs
-from one of its straps to the die edge, where it is a pin 2 um deep, and the two stubs stand 40 um apart (centre
-to centre). The chip must join all six taps of each rail, for example with a TopMetal2 stub from each to a
-supply ring or strap along the long edges. Sign-off feeds each rail at exactly these six points, 1 um inside the
-edge (the pin table lists them), and the drop above holds for that feed. The abstract's supply pins are these
-taps and the pieces of the outermost strap of each long edge. The other straps also run out to the west and east
-edges, but they are not pins there.
+at the pins, so the chip joins the block at its edges. Each rail has six taps, one on each long edge in each of
+the three channels between the partitions. A tap is the end of a 20 um TopMetal2 stub that runs 200 um in from
+the edge along the rail's own TopMetal1 strap in the channel (VSS on the west, VDD on the east, 23.6 um apart
+centre to centre), and is a pin 2 um deep at the edge. The chip must join all six taps of each rail, for example
+with a TopMetal2 stub from each to a supply ring or strap along the long edges. Sign-off feeds each rail at
+exactly these six points, 1 um inside the edge (the pin table lists them), and the drop above holds for that
+feed. The abstract's supply pins are these taps and the pieces of the outermost strap of each long edge. The
+other straps also run out to the west and east edges, but they are not pins there.
 
 Metal fill
 ----------
@@ -240,28 +234,28 @@ Scan
 Every flop on clk_core and clk_reg is a scan flop, in 16 chains from scan_in[i] to scan_out[i] on the west edge.
 Chain i runs through a first segment of the top's flops, partition i div 4 and a second segment of the top's
 flops, and starts and ends on a rising-edge clk_core flop. The chains hold 769 or 770 flops and 36 lockup latches
-in all (release 1.0, the scan chain report). The TAP's flops are not on the chains, so the TAP works in every
+in all (release 1.1, the scan chain report). The TAP's flops are not on the chains, so the TAP works in every
 mode.
 
 In shift and capture the tester's one clock must reach clk_core and clk_reg in phase, because the two domains
 are timed as one synchronous pair. The chains cross between them through lockup latches, which hold by about half
 a tester period (20.1 ns at the fast corner). In capture the functional paths between the domains are live, and
-they hold by 0.42 ns from clk_reg to clk_core and by 0.23 ns the other way at the fast corner, so the skew between
-the two pins must stay well inside 0.23 ns. tck may keep running. The table below gives these figures at both
+they hold by 0.25 ns from clk_reg to clk_core and by 0.19 ns the other way at the fast corner, so the skew between
+the two pins must stay well inside 0.19 ns. tck may keep running. The table below gives these figures at both
 corners, from the release build.
 
 scan_mode is static. It passes rst_core_n and rst_reg_n straight through their synchronizers, so the tester
 controls the resets directly, and it turns the SRAMs off (both enables low, A_BIST_EN low). scan_en is 1 while
 shifting and 0 for the capture cycle, and the clock gates are open while it is 1. The constraints hold scan_en
 constant within each mode, so its switching is not covered by sign-off. At the slow corner it reaches the
-top's last scan enable 7.3 ns after it changes at the pin, and a partition's about 11.5 ns after (an estimate:
-5.75 ns to the partition's pin in the top, 5.7 ns inside it from the partition's own database). One tester period
+top's last scan enable 6.1 ns after it changes at the pin, and a partition's about 10.8 ns after (an estimate:
+5.1 ns to the partition's pin in the top, 5.7 ns inside it from the partition's own database). One tester period
 of 40 ns between the last shift edge and the capture edge is therefore ample.
 
 .. include:: generated/test_timing.rst
 
 The SRAMs are off in capture, so the flops behind their outputs capture unknown values. The shift check on the
-final netlist found 2,432 unknown bits at shift-out after its capture (release 1.0), and the tester must mask
+final netlist found 2,432 unknown bits at shift-out after its capture (release 1.1), and the tester must mask
 them.
 
 Memory BIST
@@ -302,7 +296,7 @@ A BIST run goes as follows:
    request crosses into clk_core.
 3. Wait. With no pass running, done rises within 5,320 clk_core cycles of that Update-DR (43.3 us, 866 tck
    periods at 20 MHz). The testbench's BIST run takes 5,155 cycles on the RTL and on the final netlists of
-   release 1.0.
+   release 1.1.
 4. Load MBIST_STAT and read its 20 bits, done first. Read again until done is 1. The fail bits are then valid.
 5. Load MBIST_CTRL and write run = 0. done falls.
 6. BIST has overwritten every macro and emptied the windows. The host rewrites the tables through the register

@@ -380,18 +380,27 @@ Power
 Power at the typical corner is estimated at about 310 mW, of which the sixteen banks reading every cycle take
 180 mW. The static drop limit of 2% per rail at 1.25 times the workload's power is shared equally, 1.0% to the
 top and 1.0% to the partition. Drop scales with current, so each level's limit at the workload's own power is
-0.8%.
+0.8%. The workload is the sustained one: sign-off counts the activity of the workload run's pass alone, from
+its first residual word to its last tap, where the banks read in 93% of the cycles. Averaged over the whole
+run, with the bring-up and the table loading around the pass, the power came out at 105.5 mW against the
+pass's 275.2 mW.
 
 The partition's grid has Metal5 straps, which also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps,
-which are its supply pins. The top's grid uses TopMetal1 and TopMetal2, and TopMetal2 carries the feeds. TopMetal2
-carries no signals, so it is a mesh of 15 um straps at a 50 um pitch a rail over the whole die, partitions
-included, tied to every TopMetal1 strap that it crosses. Pairs of 20 um TopMetal1 straps stand in every channel
-and across both bands. With about 88 mA a rail this keeps the top's own drop near 0.5% when each rail (VDD, VSS)
-is fed by six taps on TopMetal2, three along each long edge at one sixth, one half and five sixths of the length.
-At each of these points both rails reach the edge through 15 um TopMetal2 stubs, VSS 20 um west of the point and
-VDD 20 um east of it on the south edge, and the other way round on the north edge. The outermost strap of a long
-edge belongs to one rail (VSS in the south, VDD in the north), so it is cut 5 um clear of the other rail's stub.
-The straps also run out to the west and east edges. VDDARRAY is joined to VDD.
+which are its supply pins. The top's grid uses TopMetal1 and TopMetal2, and TopMetal2 carries no signals, so it
+is a mesh of 15 um straps at a 50 um pitch a rail over the whole die, partitions included, tied to every
+TopMetal1 strap that it crosses. Pairs of 20 um TopMetal1 straps stand in every channel and across both bands.
+VDDARRAY is joined to VDD.
+
+Each rail (VDD, VSS) is fed by six taps on TopMetal2, three along each long edge, one in each channel between the
+partitions. The channel's TopMetal1 pair is the way down from the taps: between the partitions its two straps are
+widened outwards to 34 um, VSS on the west and VDD on the east, and each rail's tap is the end of a 20 um
+TopMetal2 stub that runs 200 um in from the edge along the rail's own strap, with TopVia2 arrays onto it at every
+strap row that it crosses. The other rail's TopMetal2 straps are cut 2.5 um clear of a stub. With about 230 mA a
+rail on the pass, the top's own drop is 0.70% on VDD and 0.75% on VSS. Taps at one sixth, one half and five sixths
+of the length that reached the grid through one TopMetal2 strap each left 1.43% on the same load, because the
+current then spread from a point through TopMetal2 alone. Full-height TopMetal2 spines from the taps were tried
+too, but a spine of one rail cuts every strap of the other, and on one layer half of each rail's strap pieces then
+reach a spine from one end only (0.83%). The straps also run out to the west and east edges.
 
 Test
 ----
@@ -401,8 +410,8 @@ runs through a first segment of the top's flops, crosses into partition i div 4 
 a second segment of the top's flops, and ends at scan_out[i]. Each chain holds a sixteenth of the top's flops and
 a quarter of one partition's, so the lengths match within 2% when each level balances its own segments. With 2,332
 flops in a partition (four chains of 583) and 2,981 scan flops in the top, a chain holds 583 + 186 or 187 = 769 or
-770 flops (layout runs 27 to 36, release 1.0 among them). A chain ends on a rising-edge flop, never on a lockup
-latch, whose falling-edge launch would leave 3.75 ns for up to 6.3 mm back to the west edge. The chains are
+770 flops (layout runs 27 to 37, releases 1.0 and 1.1 among them). A chain ends on a rising-edge flop, never on a
+lockup latch, whose falling-edge launch would leave 3.75 ns for up to 6.3 mm back to the west edge. The chains are
 ordered by placement within each segment. A lockup latch sits at every crossing between clk_core and clk_reg and
 between a partition and the top, in both directions. The TAP's registers are not on the chains, because the TAP
 controls BIST and must keep working while the chains shift. Clock gates gate the correlator pipeline and the
@@ -450,5 +459,5 @@ Open points
 * The block is built and signed off at CORR_CHIPS = 8. At 4 the RTL gives the model's taps in every pass run,
   but a pass no longer fits in half a slot (77,349 cycles), and no layout was made at 4.
 * The block is delivered without metal fill. Metal1 to Metal5 and TopMetal1 cover less than the kit's global
-  minimum density (TopMetal1 21.6% against 25%), so the chip's fill must cover the block; the sign-off run has
+  minimum density (TopMetal1 22.2% against 25%), so the chip's fill must cover the block; the sign-off run has
   no density deck.
