@@ -107,6 +107,12 @@ Run  Commit   Level, stage reached              WNS (ns)  TNS (ns)  Hold (ns)  O
 34   36a8ba4  cre_top, grid to GDS              +0.461    0.000     +0.072     not kept  0    358,531
 35   36a8ba4  cre_top, grid to GDS              +0.584    0.000     +0.072     not kept  0    not kept
 36   36a8ba4  cre_top, grid to GDS              +0.869    0.000     +0.072     327       0    358,656
+37a  9f1c123  cre_top, grid to GDS              +0.611    0.000     +0.073     not kept  216  362,089
+37b  9f1c123  cre_top, grid to GDS              +0.767    0.000     +0.073     not kept  0    361,782
+37c  9f1c123  cre_top, grid to GDS              +0.842    0.000     +0.072     not kept  0    357,286
+37d  9f1c123  cre_top, grid to GDS              +0.909    0.000     +0.073     not kept  0    361,790
+37e  9f1c123  cre_top, grid to GDS              +0.927    0.000     +0.070     not kept  0    360,619
+37   75b2de5  cre_top, grid to GDS              +0.861    0.000     +0.073     441       0    357,226
 ===  =======  ================================  ========  ========  =========  ========  ===  ==========
 
 Run 11 put the partition at 50.7% utilization, below the plan's 53%, so the outline now leaves 12% for the
@@ -208,4 +214,26 @@ stage's repair had kept a setup margin of 0.05 ns. With 0.6 ns (run 35) sign-off
 ns (run 36) the path's repeaters were sized up and sign-off's worst setup is +0.762 ns, on a path inside the tap
 update, with hold at +0.072 ns. The area column of runs 32 to 36 is sign-off's cell area where sign-off was run,
 else the flow's. Sign-off's figures of run 36 were recorded in runs/signoff.csv.
+
+Run 37 and the trials 37a to 37e before it rebuild the top's power grid for the block's sustained load
+(``cre_top_grid.rst``, section Sustained load and channel taps). Sign-off now counts power on the workload
+run's pass alone, 275 mW against the 105.5 mW of the whole run, and on layout run 36 the top's drop at that
+power was 1.43%. Each trial was built from commit 9f1c123 with the grid step not yet committed, in the same
+build folder, and judged by sign-off's power, drop, timing and electrical checks (``--only``). Trial 37a ran
+full-height TopMetal2 spines from the taps at one sixth, one half and five sixths, but left whole the pins that
+the grid had made of every strap, and the router found 216 shorts and undrawn ports. Trial 37b cut the pins too.
+Removing the other rail's TopVia2 cuts under each spine changed TopMetal1 where the placer reads it, so the
+design placed differently, and sign-off read +0.488 ns of setup and +0.009 ns of hold (a reset removal in shift
+mode). Trial 37c kept those cuts' TopMetal1 landings, which gave back the placement of run 36, setup +0.571 ns
+and hold +0.072 ns, but drops of 0.83% and 0.81%: a spine cuts every strap of the other rail, so half of each
+rail's strap pieces reach a spine from one end only. Trial 37d moved the taps into the channels with spines over
+widened channel straps that should bridge the cuts. In sign-off's drop analysis the current did not cross a
+wide vertical strap between the two sides of a cut but ran along its edge to the strap's end (45 mA along the
+east edge of the last channel's strap), and it read 1.20% and 0.85%, with four SRAM address pins also over their
+slew limit at the fast corner. Trial 37e fed each channel strap
+from 200 um stubs instead, with no full-height spine (0.73% and 0.72%), but its straps widened over the whole
+height took TopMetal1 from the south band's table strips, and one table write enable detoured to 1.8 mm and
+broke the SRAMs' slew limit. Run 37 widens the channel straps only between the partitions: drop 0.70% (VDD)
+and 0.75% (VSS), setup +0.693 ns, hold +0.073 ns, and every electrical check passes. It is the top's layout of
+release 1.1, which ``make signoff`` rebuilt byte for byte from a clean checkout of a9956b2.
 

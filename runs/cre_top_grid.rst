@@ -165,3 +165,93 @@ which now draws its current from the taps at one sixth of the length.
 
 Runs 35 and 36 differ from run 34 only in the change stage's setup margin (runs/README.rst). The drop of the
 release's own layout is given with its sign-off runs (signoff_runs.rst).
+
+Sustained load and channel taps (run 37)
+----------------------------------------
+
+Cause
+~~~~~
+
+Sign-off's power check averaged the workload run from its start. Of its 941 us, the pass, from the first
+residual word to the last tap, takes 329 us; before it come the bring-up and the table loading, which leave
+the banks idle. Counted over the pass alone (the bench now prints its first and last times, and both
+configurations read them as ``power.from_ns`` and ``power.to_ns``), each bank draws 7.9 mW, a read in 93% of
+the cycles, and the levels draw:
+
+===========  ==================  ==================
+Level        Whole run           Pass alone
+===========  ==================  ==================
+cre_antenna  21.6 mW             63.8 mW
+cre_top      105.5 mW            275.2 mW
+===========  ==================  ==================
+
+The partition's own drop on the pass is 0.16% (VDD) and 0.33% (VSS), inside its 0.8%. For the top, sign-off's
+drop script of the release 1.0 run was run again on layout run 36 with each partition at 63.8 mW (the top's
+own cells as counted on the pass): 17.1 mV (1.43%) on VDD and 16.8 mV on VSS, against 0.8%. Its map showed
+4 to 6 mV right beside the taps and 15 to 17 mV at the partitions' centres. Each tap's 30 to 60 mA entered the
+mesh through one 15 um TopMetal2 strap and spread from that point, and the only way across the height of the
+partition row was TopMetal1: each partition's own 2.2 um straps and one pair of 20 um straps in each channel.
+
+Trials
+~~~~~~
+
+The same script on copies of run 36's database, with shapes added in the session, gave these drops on the pass
+(VDD, VSS; none of these layouts was built):
+
+=====================================================================  ==============
+Change to run 36                                                       Drop (mV)
+=====================================================================  ==============
+none                                                                   17.1, 16.8
+partition straps 10 um wide instead of 2.2                             14.9, 14.3
+TopMetal2 straps 20 um wide instead of 15                              15.3, 15.0
+20 um TopMetal1 straps over the partitions, between their own          15.4, 15.0
+full-height TopMetal2 spines at the taps, 30 um, other rail not cut    4.7, 5.1
+taps fed into the channels' TopMetal1 straps, 20 um                    8.4, 8.4
+the same with 200 um TopMetal2 stubs from the edge along the straps    8.2, 8.2
+=====================================================================  ==============
+
+A spine of one rail must cut every TopMetal2 strap of the other, which the spine row above leaves out. Built,
+with the cuts (trials 37b and 37c, runs/README.rst), spines gave 0.83% and 0.81%: between two spines each
+rail's strap pieces reach a spine from one end only. Bridging the cuts on a widened TopMetal1 strap under the
+spine (trial 37d) did not help in sign-off's analysis. The channel straps, which cross the whole height
+without cutting anything, became the way down instead.
+
+Fix
+~~~
+
+The taps are in the three channels, one a rail on each long edge. Each rail's tap is the end of a 20 um
+TopMetal2 stub that runs 200 um in along the rail's own channel strap (VSS on the west, VDD on the east), with
+a TopVia2 array onto the strap at every row that it crosses; the other rail's straps are cut 2.5 um clear of it.
+Between the partitions the channel straps are widened outwards from 20 to 34 um, below the 35 um at which the
+kit asks for slits. In the bands they stay at 20 um: widened there (trial 37e) they took TopMetal1 from the
+table strips' routing, and a table write enable detoured over 1.8 mm.
+
+Result
+~~~~~~
+
+Sign-off's checks on run 37 (``--only``), before the release run:
+
+::
+
+    PASS  power        5 of 5 items passed
+            note: activity is counted from 300680 to 630139 ns of the run's 940998
+            note: each cre_antenna counts with the 63.83 mW of its own run
+    PASS  ir           2 of 2 items passed
+    Worstcase IR drop: 8.42e-03 V    Percentage drop  : 0.70 %   (VDD)
+    Worstcase IR drop: 8.95e-03 V    Percentage drop  : 0.75 %   (VSS)
+
+======  =========================  =========================
+Rail    Run 36, on the pass        Run 37, on the pass
+======  =========================  =========================
+VDD     1.43% (17.1 mV)            0.70% (8.42 mV) at u_ant0
+VSS     1.40% (16.8 mV)            0.75% (8.95 mV) at u_ant3
+======  =========================  =========================
+
+The worst points are in the end partitions, which each channel feeds from one side only. The margin to 0.8% is
+0.05% on VSS. Setup is +0.693 ns and hold +0.073 ns at sign-off, and the kit's TopMetal1, TopVia2, TopMetal2
+and slit rules were run on the GDS with nothing found, ahead of the whole run.
+
+Two stubs of a channel stand 3.6 um apart, over TopMetal2's 2 um minimum. The kit recommends 5 um between lines
+wider than 5 um that run side by side for over 50 um (TM2.bR). The deck ran that rule and flagged nothing,
+presumably because the strap pieces that join each stub break its facing edge every 25 um. This is listed as a
+weakness: stubs of 18.6 um would keep the 5 um.
