@@ -113,6 +113,8 @@ Run  Commit   Level, stage reached              WNS (ns)  TNS (ns)  Hold (ns)  O
 37d  9f1c123  cre_top, grid to GDS              +0.909    0.000     +0.073     not kept  0    361,790
 37e  9f1c123  cre_top, grid to GDS              +0.927    0.000     +0.070     not kept  0    360,619
 37   75b2de5  cre_top, grid to GDS              +0.861    0.000     +0.073     441       0    357,226
+38   9dcc8c5  cre_top, grid to GDS              +0.884    0.000     +0.073     688       0    358,023
+39   bce16a9  cre_top, grid to GDS              +0.906    0.000     +0.074     688       0    359,474
 ===  =======  ================================  ========  ========  =========  ========  ===  ==========
 
 Run 11 put the partition at 50.7% utilization, below the plan's 53%, so the outline now leaves 12% for the
@@ -236,4 +238,15 @@ height took TopMetal1 from the south band's table strips, and one table write en
 broke the SRAMs' slew limit. Run 37 widens the channel straps only between the partitions: drop 0.70% (VDD)
 and 0.75% (VSS), setup +0.693 ns, hold +0.073 ns, and every electrical check passes. It is the top's layout of
 release 1.1, which ``make signoff`` rebuilt byte for byte from a clean checkout of a9956b2.
+
+The top's whole sign-off run of run 37 then failed the kit's slit rule: each widened channel strap was one
+TopMetal1 shape of 34 um, where the kit asks for slits above 30 um. Run 38 keeps the grid's 20 um strap and adds
+a 12 um side strap 2 um beside it, joined through the rail's TopMetal2 rows (cre_top_grid.rst, section Slit rule
+and side straps). Its placement is run 37's, cell for cell; the routing differs, and a table address net into
+the finger table's two SRAMs now runs 1,410 um (1,193 um in run 37). The overflow of 688 is the global router's
+final congestion total in this build; the same report of run 37, rebuilt on the replacement machine, reads 907,
+and the 441 of the table above could not be traced again. Run 38 read 0.80% of drop on VDD in sign-off and two
+table address pins 3% over their slew limit, and is not kept. Run 39 is run 38 with the top's extraction taking
+the kit's via resistances, where the flow had read a tenth of them; sign-off's electrical check passes on it,
+and it is not kept either until it has had a whole run (cre_top_grid.rst, section Slit rule and side straps).
 

@@ -222,8 +222,9 @@ Fix
 The taps are in the three channels, one a rail on each long edge. Each rail's tap is the end of a 20 um
 TopMetal2 stub that runs 200 um in along the rail's own channel strap (VSS on the west, VDD on the east), with
 a TopVia2 array onto the strap at every row that it crosses; the other rail's straps are cut 2.5 um clear of it.
-Between the partitions the channel straps are widened outwards from 20 to 34 um, below the 35 um at which the
-kit asks for slits. In the bands they stay at 20 um: widened there (trial 37e) they took TopMetal1 from the
+Between the partitions the channel straps are widened outwards from 20 to 34 um. This record first said that
+34 um is below the width at which the kit asks for slits; it is not, since the kit's slit rule starts at 30 um,
+and run 38 draws the widening as a strap of its own (section Slit rule and side straps). In the bands they stay at 20 um: widened there (trial 37e) they took TopMetal1 from the
 table strips' routing, and a table write enable detoured over 1.8 mm.
 
 Result
@@ -248,10 +249,81 @@ VSS     1.40% (16.8 mV)            0.75% (8.95 mV) at u_ant3
 ======  =========================  =========================
 
 The worst points are in the end partitions, which each channel feeds from one side only. The margin to 0.8% is
-0.05% on VSS. Setup is +0.693 ns and hold +0.073 ns at sign-off, and the kit's TopMetal1, TopVia2, TopMetal2
-and slit rules were run on the GDS with nothing found, ahead of the whole run.
+0.05% on VSS. The next step, if more is wanted, is in the partition: sign-off's analysis draws a partition's
+current at the middle of its 22 TopMetal1 straps a rail, which are 2.2 um wide. The same script on run 37's
+database, with those straps drawn 10 um wide in the session, gave 7.02 mV (0.59%) and 6.93 mV (0.58%); 20 um
+TopMetal1 straps of the top's over the partitions, between their own, gave 7.58 and 7.56 mV. Setup is +0.693
+ns and hold +0.073 ns at sign-off. This record first said that the kit's TopMetal1, TopVia2, TopMetal2 and slit
+rules had been run on the GDS ahead of the whole run with nothing found; the whole run's slit rule then flagged
+all six widened straps, so that earlier run did not hold the slit rule as the whole run does, and it is not
+counted here.
 
 Two stubs of a channel stand 3.6 um apart, over TopMetal2's 2 um minimum. The kit recommends 5 um between lines
 wider than 5 um that run side by side for over 50 um (TM2.bR). The deck ran that rule and flagged nothing,
 presumably because the strap pieces that join each stub break its facing edge every 25 um. This is listed as a
 weakness: stubs of 18.6 um would keep the 5 um.
+
+Slit rule and side straps (run 38)
+----------------------------------
+
+The top's whole sign-off run of run 37 (signoff_runs.rst, section Release 1.1) failed one rule of the kit's
+extra set:
+
+::
+
+    FAIL  drc          3 of 4 items passed, 11744 s
+            fail rule/Slt.c.TM1: 6 of 'Max. TopMetal1 width without requiring a slit = 30.00' at (3445.04,
+            954.45) in cre_top, (5165.36, 954.45) in cre_top, (5127.76, 954.45) in cre_top and 3 more
+
+The six markers are the six widened channel straps, one of each rail in each channel, half way up the
+partitions. The rule shrinks TopMetal1 by 15 um from every side and flags what is left, so no solid TopMetal1
+may be over 30 um wide; run 37 drew each widened strap as one shape of 34 um.
+
+Run 38 (commit 9dcc8c5) kept the grid's 20 um strap and drew the widening as a strap of its own, 12 um wide and
+2 um outside it (TopMetal1's minimum spacing is 1.64 um), inside the same 34 um. TopVia2 arrays, sized from the
+grid's own and cut to the side strap's width, joined each side strap to every TopMetal2 row of its rail that
+crosses it between the partitions: 39 for VDD and 42 for VSS. The layout script stopped on a side strap over 30
+um. The placement came out the same as run 37's, cell for cell (the DEF's components compared); routing and the
+change stage differ, with the flow's setup at +0.884 ns (run 37: +0.861) and hold at +0.073 ns.
+
+Sign-off's release run on run 38 (``--release``, the main rules only):
+
+::
+
+    PASS  slack        96 of 96 items passed, 451 s
+    FAIL  electrical   25 of 37 items passed, 434 s
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst u_finger_table.u_sram0.depth_256.u_macro/A_ADDR[0]
+            0.6125 ns (at most 0.5952), u_finger_table.u_sram1.depth_256.u_macro/A_ADDR[0] 0.6108 ns
+            (the same two pins in every mode and corner; at the fast corner 0.4462 ns, at most 0.38)
+    PASS  power        5 of 5 items passed, 710 s
+    FAIL  ir           1 of 2 items passed, 1258 s
+            fail drop/VDD: 0.80233 % (at most 0.8), 9.63 mV at u_ant0 (871.62, 954.459)
+    PASS  lvs          12 of 12 items passed, 1785 s
+    PASS  drc          3 of 3 items passed, 1892 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL cre_top (not signed off): 29 passed; failed: ir, electrical; not applicable: frozen, rebuilt, faults
+
+Setup is +0.833 ns and hold +0.073 ns; VSS drops 0.77% (9.28 mV at u_ant3), against 0.75% on run 37.
+
+Run 38 is not kept. The side straps met their rail only through the TopMetal2 rows, one every 100 um, so they
+carried less of the current than the merged strap of run 37, and the drop on VDD rose from 0.70% to 0.80%, at
+the same point of u_ant0. Whether the kit's slit rules pass on run 38 was not learned: they run only in the
+whole run, and a run of the kit's extra rule part that holds them, started by hand on run 38's GDS, had not
+ended when this was written.
+
+The electrical miss has a cause of its own. The routing changed in the south band, and a table address net into
+both SRAMs of the finger table (driver at (3452, 202) um, pins at (3423, 421) and (3423, 473) um) runs 1,410 um,
+where run 37's ran 1,193 um. The flow's own timing reads 0.26 ns of slew at those pins, where sign-off reads
+0.61 ns, so the change stage saw nothing to mend. The flow sources the platform's estimation script for its
+constraints, and that script sets each via layer's resistance to a tenth of what the kit's technology LEF gives
+(2 against 20 ohms a cut on Via1 to Via4, 0.4 against 4 on TopVia1, 0.22 against 2.2 on TopVia2); the extraction
+then reads those values, while sign-off's extraction uses the kit's. Run 39 (trial, not kept) took the LEF's cut
+resistances back before every extraction of the top, the change stage's and the final one: sign-off's electrical
+check (``--only electrical``) then passed, 37 of 37 items, the worst SRAM pin at 0.493 ns against 0.5952 at the
+slow corner, with the flow's setup at +0.906 ns and hold at +0.074 ns. It changes the change stage's repairs and
+the hand-off SPEF, so it needs a whole run of its own, and the partition's extraction is still the old one.
+
+The next layout joins each side strap to its channel strap by TopMetal1 bridges every few tens of um, with
+gaps between them short enough that no solid TopMetal1 is 30 um across, and extracts with the kit's cut
+resistances at both levels. The hand-off SPEF of both levels, written by the same extraction, carries the
+lower via resistances too (README, open items).

@@ -157,4 +157,6 @@ equivalent and drew another in its place, which the bench caught, so that run re
 
 The partition's whole and release runs of release 1.0 (commit 6edf773) leave 7, 18 and 28 with 101, 105 and 114,
 90% and 85%, with mutant 28 a survivor in both. The top's runs are given in runs/signoff_runs.rst, section
-Release 1.0.
+Release 1.0. The whole and release runs of candidate 1.1 (commit a9956b2), whose bench differs only in printing
+the pass's first and last times, leave the same survivors at both levels (3, 12 and 20 with 92, 102 and 104 at
+the top), 90% and 85% (runs/signoff_runs.rst, section Candidate 1.1).

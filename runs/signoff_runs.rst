@@ -565,3 +565,146 @@ What the release runs left out, in sign-off's own notes:
   covers that).
 * mutants: 111 control draws at the top and 14 and 96 at the partition set aside by rule and redrawn, each
   changing only a RAM's idle pins, unused reads, order of words or scan mode.
+
+Candidate 1.1: make signoff from a clean checkout of a9956b2
+------------------------------------------------------------
+
+Candidate 1.1 takes sign-off's power over the workload run's pass and feeds the top from taps in the channels
+(cre_top_grid.rst, section Sustained load and channel taps; design review S8). It was withdrawn: its top's whole
+run failed the kit's slit rule on the widened channel straps (below), which layout run 38 corrects.
+
+A first attempt ran ``make -j 2 signoff`` on a clean checkout of a9956b2 from 12:35:32. Its partition's whole
+run passed (drc 873 s), and so did both release runs (the partition's in 18 minutes, the top's in 28, with the
+figures given below). The top's whole run had passed lvs and all other parts but the last of the kit's extra
+rules when the machine was replaced, which ended the run; its build and logs went with the machine, and its
+verdict is not known. Everything below is of the second attempt, on the replacement machine.
+
+Commit a9956b2 was cloned again into an empty folder, with an empty build folder and an empty HOME, and ``make
+-j 2 signoff`` was run there on the machine's 15 cores, from 15:06:14. The final netlists came out with the
+sha256 recorded from the first attempt's build (bist_final.rst), and every figure of sign-off's reports below
+equals the first attempt's, so the top is layout run 37 and the partition run 13. Stage times from the build's
+stage_times.txt (wall time, four layout threads on cores 8 to 11):
+
+=====================================================  ===========
+Step                                                   Time
+=====================================================  ===========
+cre_antenna synthesis                                  2 s
+cre_antenna layout, floorplan to GDS and three views   1 min 16 s
+cre_antenna hand-off constraints, four modes           8 s
+cre_top synthesis                                      6 s
+cre_top layout, floorplan to GDS                       3 min 7 s
+Scan report, BIST and shift on the final netlists      1 min 41 s
+cre_top views and constraints of the hand-off          27 s
+cre_antenna sign-off, whole run with the extra rules   24 min 28 s
+cre_top sign-off, whole run with the extra rules       3 h 15 min 59 s
+Own checks after the top's run                         not run (make stopped)
+=====================================================  ===========
+
+The partition's whole run passed:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1179 s
+    SIGNOFF PASS cre_antenna: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures are those of run 13 with the pass's power: setup +0.520 ns, hold +0.046 ns (shift, fast corner),
+63.8 mW, 0.16% and 0.33% of static drop, coverage 98.7% of lines and 96.9% of branches, 90% of the mutants and
+85% of the control mutants caught, with survivors 7, 18 and 28 and control survivors 101, 105 and 114, as in
+release 1.0 (mutants.rst).
+
+The top's whole run failed one rule of the kit's extra set, with every other check passed:
+
+::
+
+    PASS  ir           2 of 2 items passed, 1286 s
+    PASS  mutants      2 of 2 items passed, 1362 s
+    PASS  lvs          12 of 12 items passed, 1914 s
+    FAIL  drc          3 of 4 items passed, 11744 s
+            fail rule/Slt.c.TM1: 6 of 'Max. TopMetal1 width without requiring a slit = 30.00' at (3445.04,
+            954.45) in cre_top, (5165.36, 954.45) in cre_top, (5127.76, 954.45) in cre_top and 3 more
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL cre_top (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt, faults
+
+The markers are the six channel straps widened to 34 um (cre_top_grid.rst, section Slit rule and side straps).
+The kit's extra rules ran in six parts on one core each; the slit rules are in the part that took about 10
+minutes, and the longest parts took 7,068 s (front-end rules) and 10,449 s (latch-up), against 1 h 17 min and 1
+h 53 min on the machine of release 1.0. ``make signoff`` stopped there, at 18:47 (3 h 41 min from its start), so
+its own checks did not run on this build; they were run on run 38 (below). The first attempt's top run would
+have met the same markers, since its layout was the same.
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run --release`` ran at each level on the same build, each into a folder of its own and beside the
+whole runs (the partition's with three jobs, the top's with four). They were started by hand with the same
+commands as ``make release``, whose rule would have waited for the top's whole run. The top's was first started
+at 15:14, before the partition's whole run had written its report, and its lvs, drc, power, ir and levels
+checks stopped on that (``error run: macro.report: there is no file build/signoff/cre_antenna/report.json``),
+with the record failing for the missing power figure. It was started again at 15:35, once that report was
+there. At a release the kit's extra rules are left out for a design of over 10,000 cells, so these drc runs
+hold the main rules only:
+
+::
+
+    PASS  drc          3 of 3 items passed, 497 s
+    SIGNOFF PASS cre_antenna: 30 passed; not applicable: frozen, rebuilt, levels, faults      (21 min)
+    PASS  power        5 of 5 items passed, 1020 s
+    PASS  drc          3 of 3 items passed, 1924 s
+    PASS  ir           2 of 2 items passed, 1983 s
+    PASS  lvs          12 of 12 items passed, 2407 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cre_top: 31 passed; not applicable: frozen, rebuilt, faults                  (41 min)
+
+The top's figures:
+
+============================  ===========  ===========  ===========
+Figure                        slow         typ          fast
+============================  ===========  ===========  ===========
+Setup slack, worst mode (ns)  +0.693       +2.166       +2.902
+Hold slack, worst mode (ns)   +0.239       +0.134       +0.073
+============================  ===========  ===========  ===========
+
+TNS is zero at every corner. The worst setup path runs from scan_in[15], which keeps its shift budget in func
+mode, into u_ant3; the worst inside the top is +0.836 ns in the tap update (``u_tap_update.step[2]`` to
+``u_tap_update.coef[11][9]``). The worst hold is on the TAP's done
+synchronizer. Sign-off reads 301 ps of skew over the top's registers, 2.41 ns of clock latency and 127 ps
+between the port registers. Power on the pass is 275.2 mW (the partitions' 63.8 mW each among it). The static
+drop, fed at the six taps of each rail, is 0.70% on VDD (8.42 mV, at u_ant0) and 0.75% on VSS (8.95 mV, at
+u_ant3). Coverage is 98.2% of lines and 94.3% of branches, and 90% of the mutants (85% of the control mutants)
+are caught, with survivors 3, 12 and 20 and control survivors 92, 102 and 104, as in release 1.0 (mutants.rst).
+
+What the release runs left out, in sign-off's own notes, is the list of release 1.0 above, with two changes: the
+power is now counted from 300,680 to 630,139 ns of the workload run's 940,998 ns, and the top's RTL equivalence
+was proved at every compare point, where release 1.0's netlist left one on 20,000 random cycles.
+
+Layout run 38: release run on the side straps
+---------------------------------------------
+
+Run 38 (commit 9dcc8c5, cre_top_grid.rst, section Slit rule and side straps) was built in a folder of its own
+from the candidate's build, the partition byte for byte the same, and ``signoff run --release`` ran on it at
+19:37. A first start on the same layout was stopped once its electrical check had failed. Two changes were then
+tried and dropped: eight rounds of the change stage instead of five (the rounds went on changing two cells each
+and left the failing net as it was) and a TopMetal1 obstruction over the 2 um gaps (the routing came out the
+same). The layout was then rebuilt as committed, its netlist byte for byte as at the first start.
+
+::
+
+    PASS  slack        96 of 96 items passed, 451 s
+    FAIL  electrical   25 of 37 items passed, 434 s
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst u_finger_table.u_sram0.depth_256.u_macro/A_ADDR[0]
+            0.6125 ns (at most 0.5952), u_finger_table.u_sram1.depth_256.u_macro/A_ADDR[0] 0.6108 ns
+            (the same two pins in every mode and corner; at the fast corner 0.4462 ns, at most 0.38)
+    PASS  power        5 of 5 items passed, 710 s
+    FAIL  ir           1 of 2 items passed, 1258 s
+            fail drop/VDD: 0.80233 % (at most 0.8), 9.63 mV at u_ant0 (871.62, 954.459)
+    PASS  lvs          12 of 12 items passed, 1785 s
+    PASS  drc          3 of 3 items passed, 1892 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL cre_top (not signed off): 29 passed; failed: ir, electrical; not applicable: frozen, rebuilt, faults
+
+Run 38 is not kept. The top's own checks of ``make signoff`` were run on it by hand and passed: floorplan
+(channels of 49.92 um, 16 chains through the partitions), four-state reset, latency (29 cycles), utilization and
+flat timing (setup +0.547 ns, hold +0.073 ns).
+
