@@ -5,7 +5,7 @@ Two reviews of the plan, made from the requirements and the plan alone, reported
 a concrete failing case. The first gave R1 to R12. The second gave S1 to S6, found by reading, with nothing run.
 S7 came later, from comparing the pilot pattern's columns with the published frame synchronization words, and
 S8 from the integration notes' estimate of the drop at full rate, which sign-off's power on the pass alone
-confirmed. Each finding has the fix now in the specification and the bench run (``+test=NAME``) or layout run
+confirmed, and S9 from the top's whole sign-off run. Each finding has the fix now in the specification and the bench run (``+test=NAME``) or layout run
 that shows it.
 
 .. list-table::
@@ -169,7 +169,16 @@ that shows it.
        in the channels between the partitions, at the ends of 200 um TopMetal2 stubs on the channel's
        TopMetal1 straps, which are widened to 34 um between the partitions. The top then drops 0.70% (VDD) and
        0.75% (VSS) on the pass, the partition 0.16% and 0.33%.
-     - sign-off's power and ir checks at both levels (release 1.1, layout runs 13 and 37)
+     - sign-off's power and ir checks at both levels (candidate 1.1, layout runs 13 and 37)
+   * - S9
+     - The fix of S8 drew each widened channel strap as one TopMetal1 shape of 34 um. The kit asks for slits
+       in TopMetal1 wider than 30 um (rule Slt.c.TM1), and the top's whole sign-off run flagged all six.
+     - high
+     - Open. Side straps of 12 um, 2 um beside the 20 um channel straps and joined to them only through the
+       rail's TopMetal2 rows every 100 um, cleared the width but raised the top's VDD drop to 0.80% (layout
+       run 38, not kept). The next layout bridges each side strap to its channel strap every few tens of um,
+       short enough that no solid TopMetal1 is 30 um across, and judges the drop again.
+     - the top's whole sign-off run (candidate 1.1, layout run 37), which fails on it
 
 Sign-off's bench rules allow no reference into the design, so the cycle probes of ``advance_race`` and
 ``tap_stall`` (the advance's read, the commit and the write-back, and the assertion that a cancelled write-back

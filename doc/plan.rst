@@ -391,16 +391,18 @@ is a mesh of 15 um straps at a 50 um pitch a rail over the whole die, partitions
 TopMetal1 strap that it crosses. Pairs of 20 um TopMetal1 straps stand in every channel and across both bands.
 VDDARRAY is joined to VDD.
 
-Each rail (VDD, VSS) is fed by six taps on TopMetal2, three along each long edge, one in each channel between the
-partitions. The channel's TopMetal1 pair is the way down from the taps: between the partitions its two straps are
-widened outwards to 34 um, VSS on the west and VDD on the east, and each rail's tap is the end of a 20 um
-TopMetal2 stub that runs 200 um in from the edge along the rail's own strap, with TopVia2 arrays onto it at every
-strap row that it crosses. The other rail's TopMetal2 straps are cut 2.5 um clear of a stub. With about 230 mA a
-rail on the pass, the top's own drop is 0.70% on VDD and 0.75% on VSS. Taps at one sixth, one half and five sixths
-of the length that reached the grid through one TopMetal2 strap each left 1.43% on the same load, because the
-current then spread from a point through TopMetal2 alone. Full-height TopMetal2 spines from the taps were tried
-too, but a spine of one rail cuts every strap of the other, and on one layer half of each rail's strap pieces then
-reach a spine from one end only (0.83%). The straps also run out to the west and east edges.
+Each rail (VDD, VSS) is fed by six taps on TopMetal2, three along each long edge, one in each channel between
+the partitions. The channel's TopMetal1 pair is the way down from the taps: between the partitions its two
+straps are widened outwards to 34 um, VSS on the west and VDD on the east, and each rail's tap is the end of a
+20 um TopMetal2 stub that runs 200 um in from the edge along the rail's own strap, with TopVia2 arrays onto it
+at every strap row that it crosses. The other rail's TopMetal2 straps are cut 2.5 um clear of a stub. With about
+230 mA a rail on the pass, the top's own drop is 0.70% on VDD and 0.75% on VSS. Taps at one sixth, one half and
+five sixths of the length that reached the grid through one TopMetal2 strap each left 1.43% on the same load,
+because the current then spread from a point through TopMetal2 alone. Full-height TopMetal2 spines from the taps
+were tried too, but a spine of one rail cuts every strap of the other, and on one layer half of each rail's
+strap pieces then reach a spine from one end only (0.83%). The straps also run out to the west and east edges.
+As drawn in layout run 37, each widened strap is one TopMetal1 shape of 34 um, over the kit's 30 um for
+TopMetal1 without slits (rule Slt.c.TM1); that is open (design review S9).
 
 Test
 ----
