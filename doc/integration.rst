@@ -9,7 +9,12 @@ clock, power, fill and test the block.
 
 The tables that depend on the layout are written from the routed build by ``make integration-tables`` into
 doc/generated/, and each says in its first line which script wrote it and from which file. The present tables
-come from the release build of layout run 37 (release 1.1).
+come from the release build of layout run 37 (candidate 1.1).
+
+Candidate 1.1 is not signed off. The top's six widened TopMetal1 channel straps, 34 um wide, break the kit's
+rule that TopMetal1 over 30 um needs slits (design review S9), and the hand-off SPEF of both levels, with the
+timing views made from it, carries via resistances a tenth of the kit's technology LEF (README, open items).
+Sign-off's own extraction uses the kit's values; the generated tables that read the flow's SPEF do not.
 
 Hand-off views
 --------------
@@ -138,9 +143,9 @@ the pass are left out, and with them the whole run's average came to 105.5 mW (r
 =================================  ==========  =========  ===================================================
 Level                              Power (mW)  Rail (mA)  Source
 =================================  ==========  =========  ===================================================
-cre_antenna, each                  63.8        53.2       sign-off's power check, partition, release 1.1
+cre_antenna, each                  63.8        53.2       sign-off's power check, partition, candidate 1.1
                                                           (layout run 13)
-cre_top, own cells                 19.9        16.5       sign-off's power check, top, release 1.1 (layout
+cre_top, own cells                 19.9        16.5       sign-off's power check, top, candidate 1.1 (layout
                                                           run 37)
 block                              275.2       229.3      the same run, the top's own cells and four
                                                           partitions
@@ -234,7 +239,7 @@ Scan
 Every flop on clk_core and clk_reg is a scan flop, in 16 chains from scan_in[i] to scan_out[i] on the west edge.
 Chain i runs through a first segment of the top's flops, partition i div 4 and a second segment of the top's
 flops, and starts and ends on a rising-edge clk_core flop. The chains hold 769 or 770 flops and 36 lockup latches
-in all (release 1.1, the scan chain report). The TAP's flops are not on the chains, so the TAP works in every
+in all (candidate 1.1, the scan chain report). The TAP's flops are not on the chains, so the TAP works in every
 mode.
 
 In shift and capture the tester's one clock must reach clk_core and clk_reg in phase, because the two domains
@@ -255,7 +260,7 @@ of 40 ns between the last shift edge and the capture edge is therefore ample.
 .. include:: generated/test_timing.rst
 
 The SRAMs are off in capture, so the flops behind their outputs capture unknown values. The shift check on the
-final netlist found 2,432 unknown bits at shift-out after its capture (release 1.1), and the tester must mask
+final netlist found 2,432 unknown bits at shift-out after its capture (candidate 1.1), and the tester must mask
 them.
 
 Memory BIST
@@ -296,7 +301,7 @@ A BIST run goes as follows:
    request crosses into clk_core.
 3. Wait. With no pass running, done rises within 5,320 clk_core cycles of that Update-DR (43.3 us, 866 tck
    periods at 20 MHz). The testbench's BIST run takes 5,155 cycles on the RTL and on the final netlists of
-   release 1.1.
+   candidate 1.1.
 4. Load MBIST_STAT and read its 20 bits, done first. Read again until done is 1. The fail bits are then valid.
 5. Load MBIST_CTRL and write run = 0. done falls.
 6. BIST has overwritten every macro and emptied the windows. The host rewrites the tables through the register

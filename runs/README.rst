@@ -237,7 +237,7 @@ from 200 um stubs instead, with no full-height spine (0.73% and 0.72%), but its 
 height took TopMetal1 from the south band's table strips, and one table write enable detoured to 1.8 mm and
 broke the SRAMs' slew limit. Run 37 widens the channel straps only between the partitions: drop 0.70% (VDD)
 and 0.75% (VSS), setup +0.693 ns, hold +0.073 ns, and every electrical check passes. It is the top's layout of
-release 1.1, which ``make signoff`` rebuilt byte for byte from a clean checkout of a9956b2.
+candidate 1.1, which ``make signoff`` rebuilt byte for byte from a clean checkout of a9956b2.
 
 The top's whole sign-off run of run 37 then failed the kit's slit rule: each widened channel strap was one
 TopMetal1 shape of 34 um, where the kit asks for slits above 30 um. Run 38 keeps the grid's 20 um strap and adds

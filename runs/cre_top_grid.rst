@@ -266,7 +266,7 @@ weakness: stubs of 18.6 um would keep the 5 um.
 Slit rule and side straps (run 38)
 ----------------------------------
 
-The top's whole sign-off run of run 37 (signoff_runs.rst, section Release 1.1) failed one rule of the kit's
+The top's whole sign-off run of run 37 (signoff_runs.rst, section Candidate 1.1) failed one rule of the kit's
 extra set:
 
 ::

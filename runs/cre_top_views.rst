@@ -26,7 +26,7 @@ find_timing_paths. The top was read from final.odb with the corner's SPEF, and t
 LEF and Liberty in a shell module with the top's ports. Both read views.sdc, the SDC that the model was
 written from, with its 5% derates. All values are in ns.
 
-The table below is of release 1.1, whose views ``make signoff`` built from layout run 37 on a clean checkout of
+The table below is of candidate 1.1, whose views ``make signoff`` built from layout run 37 on a clean checkout of
 commit a9956b2 (build folder rel4), and which the hand-off carries.
 
 ===================================  ========  ==========  ========  =========  ==========  ========  =========

@@ -29,7 +29,7 @@ fails the make rule, and so does a missing ``CONSTRAINTS PASS`` line in the log.
 Results
 -------
 
-Release 1.1: layout run 37 of the top and run 13 of the partition, as ``make signoff`` built them on a clean
+Candidate 1.1: layout run 37 of the top and run 13 of the partition, as ``make signoff`` built them on a clean
 checkout of commit a9956b2 (build folder rel4). The slacks come from the flow's own extraction, with both
 corners in one session, so they are not sign-off's figures (the top's setup there is +0.693 ns). They only have
 to agree between the two files.
@@ -64,7 +64,7 @@ tck       ``u_jtag.dr_shift[28]$_DFFE_PP_/CLK``
 ========  ======================================================  =====================================
 
 As a second reader, cre_top_func.sdc was given to OpenSTA 3.1.0 with the hand-off netlist, SPEF and partition
-views and the kit's Liberty files, and nothing else. On release 1.1's hand-off folder it read the file without
+views and the kit's Liberty files, and nothing else. On candidate 1.1's hand-off folder it read the file without
 an error and gave 0.8610 ns setup and 0.0726 ns hold, within 0.2 ps of the router's timer (on release 1.0's
 files 0.8697 ns and 0.0723 ns, within 0.5 ps, and on run 27's 0.7847 ns and 0.0694 ns, within 0.1 ps). The session, in ``sta -exit``, with H for BUILD/handoff and K for the
 platform's lib folder:
