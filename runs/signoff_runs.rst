@@ -570,8 +570,9 @@ Candidate 1.1: make signoff from a clean checkout of a9956b2
 ------------------------------------------------------------
 
 Candidate 1.1 takes sign-off's power over the workload run's pass and feeds the top from taps in the channels
-(cre_top_grid.rst, section Sustained load and channel taps; design review S8). It was withdrawn: its top's whole
-run failed the kit's slit rule on the widened channel straps (below), which layout run 38 corrects.
+(cre_top_grid.rst, section Sustained load and channel taps; design review S8). It is not released: its top's
+whole run failed the kit's slit rule on the widened channel straps (below), which layout run 38 tried to correct
+and did not keep.
 
 A first attempt ran ``make -j 2 signoff`` on a clean checkout of a9956b2 from 12:35:32. Its partition's whole
 run passed (drc 873 s), and so did both release runs (the partition's in 18 minutes, the top's in 28, with the
@@ -630,8 +631,10 @@ The markers are the six channel straps widened to 34 um (cre_top_grid.rst, secti
 The kit's extra rules ran in six parts on one core each; the slit rules are in the part that took about 10
 minutes, and the longest parts took 7,068 s (front-end rules) and 10,449 s (latch-up), against 1 h 17 min and 1
 h 53 min on the machine of release 1.0. ``make signoff`` stopped there, at 18:47 (3 h 41 min from its start), so
-its own checks did not run on this build; they were run on run 38 (below). The first attempt's top run would
-have met the same markers, since its layout was the same.
+its own checks did not run in it. They were run by hand on the same build at 20:15 and passed: floorplan
+(channels of 49.92 um, 16 chains of 769 to 770 flops through the partitions), four-state reset, latency (29
+cycles), utilization (52.92%) and flat timing (setup +0.547 ns, hold +0.073 ns). The first attempt's top run
+would have met the same markers, since its layout was the same.
 
 Release runs
 ~~~~~~~~~~~~
