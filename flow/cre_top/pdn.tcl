@@ -119,22 +119,49 @@ for {set i 0} {$i < [llength $block_boxes] - 1} {incr i} {
 # Widen the straps between the partitions, west one to the west and east one to the east, and put
 # the stubs on them. The bands keep their straps as they are, for the cells' routing around them.
 # A stub's gap in the other rail's straps reaches only the rows that the stub crosses.
+# TopMetal1 wider than 30 um needs slits (the kit's Slt.c.TM1), so the widening is a strap of its
+# own beside the grid's, a gap apart inside the same outline, and the rail's TopMetal2 rows join the
+# two with TopVia2 arrays. Short TopMetal1 bridges across the gap join them at a fixed pitch along
+# the strap, so that the two carry the current as one: each bridge is shorter than 30 um along the
+# strap, so no part of the joined shape is over 30 um wide both ways.
 set band_y_min [[lindex $block_boxes 0] yMin]
 set band_y_max [[lindex $block_boxes 0] yMax]
+set gap [expr {round($tm1_channel_gap * $dbu)}]
+set bridge_length [expr {round($tm1_bridge_length * $dbu)}]
+set bridge_pitch [expr {round($tm1_bridge_pitch * $dbu)}]
+if {$bridge_length >= round(30.0 * $dbu) || $bridge_length >= $bridge_pitch} {
+  error "pdn: bridges of $tm1_bridge_length um at a pitch of $tm1_bridge_pitch um would leave TopMetal1 over 30 um wide"
+}
+set bridges 0
 set feeds [dict create VDD {} VSS {}]
 set stubs [dict create VDD {} VSS {}]
+set side_straps {}
 set side -1
 foreach entry $channel_straps {
   lassign $entry - net box
   set swire [$box getSWire]
-  set x_min [$box xMin]
-  set x_max [$box xMax]
   if {$side < 0} {
-    set x_min [expr {$x_min - $widen}]
+    set side_min [expr {[$box xMin] - $widen}]
+    set side_max [expr {[$box xMin] - $gap}]
   } else {
-    set x_max [expr {$x_max + $widen}]
+    set side_min [expr {[$box xMax] + $gap}]
+    set side_max [expr {[$box xMax] + $widen}]
   }
-  odb::dbSBox_create $swire $tm1 $x_min $band_y_min $x_max $band_y_max STRIPE
+  if {$side_max - $side_min > round(30.0 * $dbu)} { error "pdn: a side strap of over 30 um needs slits" }
+  odb::dbSBox_create $swire $tm1 $side_min $band_y_min $side_max $band_y_max STRIPE
+  lappend side_straps [list $net $swire $side_min $side_max]
+  if {$side < 0} {
+    set gap_min $side_max
+    set gap_max [$box xMin]
+  } else {
+    set gap_min [$box xMax]
+    set gap_max $side_min
+  }
+  for {set y [expr {$band_y_min + ($bridge_pitch - $bridge_length) / 2}]} \
+      {$y + $bridge_length <= $band_y_max} {incr y $bridge_pitch} {
+    odb::dbSBox_create $swire $tm1 $gap_min $y $gap_max [expr {$y + $bridge_length}] STRIPE
+    incr bridges
+  }
   set side [expr {-$side}]
 
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -152,6 +179,8 @@ foreach entry $channel_straps {
     dict lappend feeds $net [list $x [expr {$edge_y + $inward * $edge_inset}]]
   }
 }
+
+puts "pdn: $bridges TopMetal1 bridges of $tm1_bridge_length um at $tm1_bridge_pitch um between the channel and side straps"
 
 # The outermost straps, whose pieces stay pins
 set outer_south [$die yMax]
@@ -270,6 +299,50 @@ foreach net {VDD VSS} other {VSS VDD} {
   }
   puts "pdn: $net, $cut straps cut around the other rail's stubs, $arrays TopVia2 arrays added on stubs"
 }
+# TopVia2 arrays join each side strap to its rail's TopMetal2 rows, sized like the grid's arrays
+# on the channel straps.
+foreach net {VDD VSS} {
+  set template ""
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} { continue }
+      set via [$box getBlockVia]
+      if {$via ne "NULL" && [$via getTopLayer] eq $tm2 && [$box dx] >= 2 * $stub_half} { set template $via; break }
+    }
+    if {$template ne ""} { break }
+  }
+  if {$template eq ""} { error "pdn: no TopVia2 array of $net to copy" }
+  set arrays 0
+  foreach side_strap $side_straps {
+    lassign $side_strap strap_net swire side_min side_max
+    if {$strap_net ne $net} { continue }
+    set params [$template getViaParams]
+    set name "side_[expr {$side_max - $side_min}]_[$params getNumCutRows]"
+    set via [$block findVia $name]
+    if {$via eq "NULL"} {
+      set pitch [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
+      set enclosure [expr {max([$params getXBottomEnclosure], [$params getXTopEnclosure])}]
+      $params setNumCutCols [expr {($side_max - $side_min - 2 * $enclosure + [$params getXCutSpacing]) / $pitch}]
+      set via [odb::dbVia_create $block $name]
+      $via setViaParams $params
+    }
+    set rows {}
+    foreach row_swire [[$block findNet $net] getSWires] {
+      foreach box [$row_swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $tm2 || [$box dy] > [$box dx]} { continue }
+        if {[$box xMin] > $side_min || [$box xMax] < $side_max} { continue }
+        if {[$box yMin] < $band_y_min || [$box yMax] > $band_y_max} { continue }
+        lappend rows [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    foreach row_y [lsort -integer -unique $rows] {
+      odb::dbSBox_create $swire $via [expr {($side_min + $side_max) / 2}] $row_y STRIPE
+      incr arrays
+    }
+  }
+  puts "pdn: $net, $arrays TopVia2 arrays on the channels' side straps"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -64,10 +64,15 @@ set tm2_strap_width 15.0
 set tm2_strap_pitch 50.0
 set tm2_strap_offset 10.0
 set grid_pin_layer TopMetal2
-# Supply taps: each channel's two TopMetal1 straps are widened outwards to this width, and each
-# rail's taps are the ends of TopMetal2 stubs this long on its own strap, one from each long edge.
-# The other rail's straps leave this much room around a stub.
+# Supply taps: each channel's two TopMetal1 straps are widened outwards to this width between the
+# partitions, by a side strap this gap apart (no TopMetal1 shape wider than 30 um, which would need
+# slits), and each rail's taps are the ends of TopMetal2 stubs this long on its own strap, one from
+# each long edge. The other rail's straps leave this much room around a stub.
 set tm1_channel_width 34.0
+set tm1_channel_gap 2.0
+# TopMetal1 bridges across that gap: length along the strap (under 30 um) and pitch
+set tm1_bridge_length 10.0
+set tm1_bridge_pitch 20.0
 set tap_width 20.0
 set tap_stub_length 200.0
 set tap_spacing 2.5
