@@ -127,6 +127,8 @@ set hold_joined_clocks {clk_reg clk_core clk_core clk_reg}
 set design_margin 15
 set eco_design_margin 35
 set eco_rounds 5
+# Extraction with the kit's per-cut via resistances (flow_kit_cut_resistances)
+set extract_kit_cut_resistance 1
 # Setup margin of the change stage's repair. Sign-off reads a 6 mm scan input path 0.32 ns
 # slower than the routed wires' extraction here (12% more capacitance at its slow corner, and a
 # later reference register), so the repair keeps that much above the 0.5 ns of setup slack that

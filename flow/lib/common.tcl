@@ -565,6 +565,7 @@ proc flow_limit_violators {} {
 # Extraction for the timer. The router's make include may name a command that hands the
 # wires to the timer at once; otherwise they go through a SPEF file.
 proc flow_extract_for_timing {} {
+  flow_kit_cut_resistances
   set rules $::kit(flow_platform)/IHP_rcx_patterns.rules
   set command [flow_env LAYOUT_EXTRACT ""]
   if {$command ne ""} {
@@ -575,4 +576,31 @@ proc flow_extract_for_timing {} {
   set spef [file join $::build_dir timing.spef]
   write_spef $spef
   read_spef $spef
+}
+
+# The platform's estimation script sets each via layer's resistance for placement, a tenth of
+# what the kit's technology LEF gives per cut (2 against 20 ohms on Via1 to Via4), and the
+# extraction reads the layers' resistance. A level that sets extract_kit_cut_resistance takes
+# the LEF's values back before it extracts, as sign-off's extraction does.
+proc flow_kit_cut_resistances {} {
+  if {![info exists ::extract_kit_cut_resistance] || !$::extract_kit_cut_resistance} { return }
+  set tech [ord::get_db_tech]
+  set layer ""
+  set cut 0
+  set in [open $::kit(tech_lef)]
+  foreach line [split [read $in] \n] {
+    set words [regexp -all -inline {[^\s;]+} $line]
+    switch -- [lindex $words 0] {
+      LAYER { set layer [lindex $words 1]; set cut 0 }
+      TYPE { set cut [expr {[lindex $words 1] eq "CUT"}] }
+      RESISTANCE {
+        if {$cut && $layer ne "" && [string is double -strict [lindex $words 1]]} {
+          set db_layer [$tech findLayer $layer]
+          if {$db_layer ne "NULL"} { $db_layer setResistance [lindex $words 1] }
+        }
+      }
+      END { if {[lindex $words 1] eq $layer} { set layer "" } }
+    }
+  }
+  close $in
 }

@@ -15,6 +15,7 @@ write_sdc [file join $build_dir final.sdc]
 
 # The kit's rules hold one model, so each corner's SPEF carries the same wires; the
 # corners differ in their libraries.
+flow_kit_cut_resistances
 extract_parasitics -ext_model_file $kit(flow_platform)/IHP_rcx_patterns.rules
 foreach corner {slow typ fast} {
   write_spef [file join $build_dir final_$corner.spef]
