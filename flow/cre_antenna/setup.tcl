@@ -95,5 +95,5 @@ set antenna_margin 30
 set route_time_limit 3600
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_design_margin 20
-# Extraction with the kit's per-cut via resistances (flow_kit_cut_resistances)
-set extract_kit_cut_resistance 1
+# The partition's extraction keeps the platform's via resistances (flow_kit_cut_resistances): its
+# timing views, against which the top is synthesized, come from it, and the top is closed on those.
