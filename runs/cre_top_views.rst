@@ -26,46 +26,47 @@ find_timing_paths. The top was read from final.odb with the corner's SPEF, and t
 LEF and Liberty in a shell module with the top's ports. Both read views.sdc, the SDC that the model was
 written from, with its 5% derates. All values are in ns.
 
-The table below is of candidate 1.1, whose views ``make signoff`` built from layout run 37 on a clean checkout of
-commit a9956b2 (build folder rel4), and which the hand-off carries.
+The table below is of release 1.2, whose views ``make signoff`` built from layout run 40 on a clean checkout of
+commit ac24510 (build folder rel6), and which the hand-off carries. The top's final SPEF now holds the kit's
+via resistances (runs/README.rst, run 39); the partition's views, read in both, do not.
 
 ===================================  ========  ==========  ========  =========  ==========  ========  =========
 Arc                                  Clock     Model slow  Top slow  Diff slow  Model fast  Top fast  Diff fast
 ===================================  ========  ==========  ========  =========  ==========  ========  =========
-reg_req setup                        clk_reg   1.394       1.394     +0.000     0.522       0.522     +0.000
-reg_req hold                         clk_reg   0.462       0.462     +0.000     0.267       0.267     +0.000
-reg_addr[0] setup                    clk_reg   -0.434      -0.434    +0.000     -0.229      -0.229    +0.000
-reg_addr[0] hold                     clk_reg   0.924       0.924     +0.000     0.433       0.433     +0.000
-reg_ack clock to output, late        clk_reg   4.955       4.951     +0.004     2.100       2.100     +0.000
-reg_ack clock to output, early       clk_reg   4.385       4.385     +0.000     1.863       1.863     +0.000
-reg_rdata[0] clock to output, late   clk_reg   3.668       3.668     +0.000     1.599       1.599     +0.000
-reg_rdata[0] clock to output, early  clk_reg   3.214       3.215     -0.001     1.400       1.401     -0.001
-res0_valid setup                     clk_core  -0.319      -0.319    +0.000     -0.226      -0.226    +0.000
-res0_valid hold                      clk_core  1.167       1.167     +0.000     0.583       0.583     +0.000
-res0_data[0] setup                   clk_core  -1.196      -1.196    +0.000     -0.584      -0.584    +0.000
-res0_data[0] hold                    clk_core  1.551       1.551     +0.000     0.735       0.735     +0.000
-res0_ready clock to output, late     clk_core  3.593       3.593     +0.000     1.566       1.566     +0.000
-res0_ready clock to output, early    clk_core  3.169       3.170     -0.001     1.383       1.384     -0.001
-tap_ready setup                      clk_core  0.948       0.948     +0.000     0.306       0.306     +0.000
-tap_ready hold                       clk_core  1.503       1.503     +0.000     0.707       0.707     +0.000
-tap_valid clock to output, late      clk_core  3.270       3.270     +0.000     1.440       1.439     +0.001
-tap_valid clock to output, early     clk_core  2.908       2.908     +0.000     1.278       1.278     +0.000
-tap_data[0] clock to output, late    clk_core  3.558       3.558     +0.000     1.543       1.543     +0.000
-tap_data[0] clock to output, early   clk_core  3.119       3.120     -0.001     1.354       1.354     +0.000
-tms setup                            tck       1.688       1.688     +0.000     0.663       0.663     +0.000
-tms hold                             tck       -0.438      -0.438    +0.000     -0.150      -0.150    +0.000
-tdo clock to output, late            tck       3.072       3.072     +0.000     1.286       1.286     +0.000
-tdo clock to output, early           tck       2.696       2.698     -0.002     1.130       1.131     -0.001
+reg_req setup                        clk_reg   0.358       0.357     +0.001     0.104       0.103     +0.001
+reg_req hold                         clk_reg   1.301       1.301     +0.000     0.606       0.606     +0.000
+reg_addr[0] setup                    clk_reg   -0.787      -0.787    +0.000     -0.399      -0.399    +0.000
+reg_addr[0] hold                     clk_reg   1.238       1.238     +0.000     0.590       0.590     +0.000
+reg_ack clock to output, late        clk_reg   5.044       5.040     +0.004     2.169       2.169     +0.000
+reg_ack clock to output, early       clk_reg   4.461       4.462     -0.001     1.923       1.924     -0.001
+reg_rdata[0] clock to output, late   clk_reg   3.947       3.947     +0.000     1.752       1.751     +0.001
+reg_rdata[0] clock to output, early  clk_reg   3.451       3.451     +0.000     1.532       1.532     +0.000
+res0_valid setup                     clk_core  -0.356      -0.356    +0.000     -0.304      -0.304    +0.000
+res0_valid hold                      clk_core  1.208       1.208     +0.000     0.669       0.669     +0.000
+res0_data[0] setup                   clk_core  -1.130      -1.130    +0.000     -0.619      -0.619    +0.000
+res0_data[0] hold                    clk_core  1.500       1.500     +0.000     0.783       0.783     +0.000
+res0_ready clock to output, late     clk_core  3.639       3.638     +0.001     1.655       1.655     +0.000
+res0_ready clock to output, early    clk_core  3.209       3.211     -0.002     1.463       1.464     -0.001
+tap_ready setup                      clk_core  0.851       0.851     +0.000     0.179       0.179     +0.000
+tap_ready hold                       clk_core  1.259       1.259     +0.000     0.730       0.730     +0.000
+tap_valid clock to output, late      clk_core  3.189       3.186     +0.003     1.512       1.511     +0.001
+tap_valid clock to output, early     clk_core  2.828       2.829     -0.001     1.343       1.344     -0.001
+tap_data[0] clock to output, late    clk_core  3.387       3.387     +0.000     1.576       1.576     +0.000
+tap_data[0] clock to output, early   clk_core  2.976       2.976     +0.000     1.389       1.389     +0.000
+tms setup                            tck       1.917       1.917     +0.000     0.721       0.721     +0.000
+tms hold                             tck       -0.727      -0.727    +0.000     -0.216      -0.216    +0.000
+tdo clock to output, late            tck       3.148       3.147     +0.001     1.370       1.370     +0.000
+tdo clock to output, early           tck       2.768       2.769     -0.001     1.205       1.206     -0.001
 ===================================  ========  ==========  ========  =========  ==========  ========  =========
 
 The model follows the top within 4 ps at the slow corner, and the same 24 arcs agree within 2 ps at the typical
-corner and 1 ps at the fast one. The fast view holds the fast delays (reg_ack late 2.100 ns against 4.955 ns at
+corner and 1 ps at the fast one. The fast view holds the fast delays (reg_ack late 2.169 ns against 5.044 ns at
 slow), so the corners did not mix; the partition's views, written the same way, give its first clock-to-output
-arc 0.789 ns at the fast corner against 1.878 ns at the slow one. The views of release 1.0 (layout run 36), of
-layout run 27 and of run 32 (the withdrawn candidate 6a504d8) had been compared in the same way and agreed within
-5, 2 and 1 ps, within 5, 2 and 1 ps and within 4, 3 and 1 ps. The port arcs moved between the layouts with the
-port registers' placement (tms setup 0.978 ns in run 27, 2.710 ns in run 36 and 1.688 ns in run 37), and the
-model follows the layout in each.
+arc 0.789 ns at the fast corner against 1.878 ns at the slow one. The views of candidate 1.1 (layout run 37), of
+release 1.0 (layout run 36), of layout run 27 and of run 32 (the withdrawn candidate 6a504d8) had been compared
+in the same way and agreed within 4, 2 and 1 ps, within 5, 2 and 1 ps, within 5, 2 and 1 ps and within 4, 3 and
+1 ps. The port arcs moved between the layouts with the port registers' placement (tms setup 0.978 ns in run 27,
+2.710 ns in run 36, 1.688 ns in run 37 and 1.917 ns in run 40), and the model follows the layout in each.
 
 On run 27, at the slow corner, the setup and hold arcs came out the same with the shell's derates set to 1.0,
 because the timer does not derate a check and the model's check values already hold the derated paths. The
@@ -77,13 +78,13 @@ How it was made
 ---------------
 
 The views come from ``make handoff`` (rule of ``$(TOP_VIEWS)`` in the Makefile), which ``make signoff`` runs. Run
-27's were made in a build folder of their own (h_handoff), run 32's in rel2, release 1.0's in rel3 and release
-1.1's in rel4. The comparison used the three small scripts below, saved in /tmp and run from the root of the
+27's were made in a build folder of their own (h_handoff), run 32's in rel2, release 1.0's in rel3, candidate
+1.1's in rel4 and release 1.2's in rel6. The comparison used the three small scripts below, saved in /tmp and run from the root of the
 release's checkout in the router's shell (``ROUTER``, the command of LAYOUT_TOOL in tools/layout.mk), once a corner:
 
 ::
 
-    B=/var/cache/rohtang-build/rel4
+    B=/var/cache/rohtang-build/rel6
     for corner in slow typ fast; do
       export LEVEL=cre_top BUILD_DIR=$B/cre_top BLOCK_BUILD_DIR=$B/cre_antenna VIEW_CORNER=$corner ARCS=/tmp/arcs.tcl
       $ROUTER -exit /tmp/top.tcl > /tmp/top_$corner.log

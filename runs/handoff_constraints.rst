@@ -29,18 +29,17 @@ fails the make rule, and so does a missing ``CONSTRAINTS PASS`` line in the log.
 Results
 -------
 
-Candidate 1.1: layout run 37 of the top and run 13 of the partition, as ``make signoff`` built them on a clean
-checkout of commit a9956b2 (build folder rel4). The slacks come from the flow's own extraction, with both
-corners in one session, so they are not sign-off's figures (the top's setup there is +0.693 ns). They only have
-to agree between the two files.
+Release 1.2: layout run 40 of the top and run 13 of the partition, as ``make signoff`` built them on a clean
+checkout of commit ac24510 (build folder rel6). The slacks come from the flow's own extraction, with both
+corners in one session, so they are not sign-off's figures. They only have to agree between the two files.
 
 ===========  =======  =================  =================  =================  =================
 Level        Mode     Setup slow (ns)    Hold slow (ns)     Setup fast (ns)    Hold fast (ns)
 ===========  =======  =================  =================  =================  =================
-cre_top      func     0.8608 / 0.8608    0.2390 / 0.2390    2.8604 / 2.8604    0.0726 / 0.0726
-cre_top      bist     0.8608 / 0.8608    0.2390 / 0.2390    2.8604 / 2.8604    0.0726 / 0.0726
-cre_top      shift    7.0449 / 7.0449    0.2390 / 0.2390    7.6195 / 7.6195    0.0726 / 0.0726
-cre_top      capture  7.0448 / 7.0448    0.2390 / 0.2390    7.6195 / 7.6195    0.0726 / 0.0726
+cre_top      func     0.9057 / 0.9057    0.2414 / 0.2414    2.9263 / 2.9263    0.0738 / 0.0739
+cre_top      bist     0.9057 / 0.9057    0.2414 / 0.2414    2.9263 / 2.9263    0.0738 / 0.0739
+cre_top      shift    7.0908 / 7.0908    0.2414 / 0.2414    7.6349 / 7.6349    0.0738 / 0.0739
+cre_top      capture  7.0908 / 7.0908    0.2414 / 0.2414    7.6349 / 7.6349    0.0738 / 0.0739
 cre_antenna  func     0.5466 / 0.5466    0.1667 / 0.1667    2.1697 / 2.1697    0.0854 / 0.0854
 cre_antenna  bist     0.5466 / 0.5466    0.1667 / 0.1667    2.1697 / 2.1697    0.0854 / 0.0854
 cre_antenna  shift    20.1219 / 20.1219  0.2043 / 0.2043    22.2500 / 22.2500  0.0517 / 0.0517
@@ -48,25 +47,28 @@ cre_antenna  capture  20.1219 / 20.1219  0.2043 / 0.2043    22.2500 / 22.2500  0
 ===========  =======  =================  =================  =================  =================
 
 Each cell gives the level's own SDC first and the written file second, from the check's log
-(BUILD/LEVEL/constraints_MODE_check.log). All 32 pairs agree to the fourth decimal. func and bist give
+(BUILD/LEVEL/constraints_MODE_check.log). 28 of the 32 pairs agree to the fourth decimal; the top's fast hold
+reads 0.0738 and 0.0739 ns, inside the check's 0.1 ps (the log prints rounded values). func and bist give
 byte-identical files, because the SDC sets the two modes alike. shift and capture differ only in the case value
-of scan_en. The files written on layout runs 27, 32 and 36 (release 1.0) agreed in the same way.
+of scan_en. The files written on layout runs 27, 32, 36 (release 1.0) and 37 (candidate 1.1) agreed in the
+same way.
 
 Every budget of a clock counts from one register's clock pin, the one nearest that clock's mean arrival at both
-corners:
+corners (release 1.2):
 
 ========  ======================================================  =====================================
 Clock     Reference pin in cre_top                                Reference pin in cre_antenna
 ========  ======================================================  =====================================
-clk_core  ``u_tap_update.coef[7][2]$_DFFE_PP_/CLK``               ``u_accumulate.pair[12]$_DFF_P_/CLK``
-clk_reg   ``u_registers.host_wdata[28]$_DFFE_PP_/CLK``
-tck       ``u_jtag.dr_shift[28]$_DFFE_PP_/CLK``
+clk_core  ``u_tap_update.loop_sum[11]$_DFFE_PP_/CLK``             ``u_accumulate.pair[12]$_DFF_P_/CLK``
+clk_reg   ``u_registers.host_wdata[14]$_DFFE_PP_/CLK``
+tck       ``u_jtag.ir_shift[2]$_DFFE_PP_/CLK``
 ========  ======================================================  =====================================
 
 As a second reader, cre_top_func.sdc was given to OpenSTA 3.1.0 with the hand-off netlist, SPEF and partition
-views and the kit's Liberty files, and nothing else. On candidate 1.1's hand-off folder it read the file without
-an error and gave 0.8610 ns setup and 0.0726 ns hold, within 0.2 ps of the router's timer (on release 1.0's
-files 0.8697 ns and 0.0723 ns, within 0.5 ps, and on run 27's 0.7847 ns and 0.0694 ns, within 0.1 ps). The session, in ``sta -exit``, with H for BUILD/handoff and K for the
+views and the kit's Liberty files, and nothing else. On release 1.2's hand-off folder it read the file without
+an error or warning and gave 0.9054 ns setup and 0.0738 ns hold, within 0.3 ps of the router's timer (on
+candidate 1.1's files 0.8610 ns and 0.0726 ns, within 0.2 ps, on release 1.0's 0.8697 ns and 0.0723 ns, within
+0.5 ps, and on run 27's 0.7847 ns and 0.0694 ns, within 0.1 ps). The session, in ``sta -exit``, with H for BUILD/handoff and K for the
 platform's lib folder:
 
 ::
