@@ -393,16 +393,18 @@ VDDARRAY is joined to VDD.
 
 Each rail (VDD, VSS) is fed by six taps on TopMetal2, three along each long edge, one in each channel between
 the partitions. The channel's TopMetal1 pair is the way down from the taps: between the partitions its two
-straps are widened outwards to 34 um, VSS on the west and VDD on the east, and each rail's tap is the end of a
+straps are widened outwards to 34 um, VSS on the west and VDD on the east, each by a 12 um side strap 2 um
+beside the 20 um grid strap, joined to it by TopMetal1 bridges 10 um long every 20 um and by TopVia2 arrays to
+the rail's TopMetal2 rows, so that no TopMetal1 is over 30 um wide both ways (the kit's Slt.c.TM1 asks for
+slits beyond that; design review S9). Each rail's tap is the end of a
 20 um TopMetal2 stub that runs 200 um in from the edge along the rail's own strap, with TopVia2 arrays onto it
 at every strap row that it crosses. The other rail's TopMetal2 straps are cut 2.5 um clear of a stub. With about
-230 mA a rail on the pass, the top's own drop is 0.70% on VDD and 0.75% on VSS. Taps at one sixth, one half and
+230 mA a rail on the pass, the top's own drop is 0.763% on VDD and 0.762% on VSS (layout run 40; one solid 34 um
+strap gave 0.70% and 0.75%). Taps at one sixth, one half and
 five sixths of the length that reached the grid through one TopMetal2 strap each left 1.43% on the same load,
 because the current then spread from a point through TopMetal2 alone. Full-height TopMetal2 spines from the taps
 were tried too, but a spine of one rail cuts every strap of the other, and on one layer half of each rail's
 strap pieces then reach a spine from one end only (0.83%). The straps also run out to the west and east edges.
-As drawn in layout run 37, each widened strap is one TopMetal1 shape of 34 um, over the kit's 30 um for
-TopMetal1 without slits (rule Slt.c.TM1); that is open (design review S9).
 
 Test
 ----

@@ -115,6 +115,8 @@ Run  Commit   Level, stage reached              WNS (ns)  TNS (ns)  Hold (ns)  O
 37   75b2de5  cre_top, grid to GDS              +0.861    0.000     +0.073     441       0    357,226
 38   9dcc8c5  cre_top, grid to GDS              +0.884    0.000     +0.073     688       0    358,023
 39   bce16a9  cre_top, grid to GDS              +0.906    0.000     +0.074     688       0    359,474
+40a  402a712  cre_top, synthesis to GDS         +0.932    0.000     +0.071     706       0    362,247
+40   ac24510  cre_top, grid to GDS              +0.906    0.000     +0.074     688       0    359,474
 ===  =======  ================================  ========  ========  =========  ========  ===  ==========
 
 Run 11 put the partition at 50.7% utilization, below the plan's 53%, so the outline now leaves 12% for the
@@ -249,4 +251,12 @@ and the 441 of the table above could not be traced again. Run 38 read 0.80% of d
 table address pins 3% over their slew limit, and is not kept. Run 39 is run 38 with the top's extraction taking
 the kit's via resistances, where the flow had read a tenth of them; sign-off's electrical check passes on it,
 and it is not kept either until it has had a whole run (cre_top_grid.rst, section Slit rule and side straps).
+
+Run 40 joins each side strap to its channel strap by TopMetal1 bridges of 10 um every 20 um, so that no part
+of TopMetal1 is 30 um wide both ways, and keeps run 39's extraction at the top: its cells and signal routing
+are run 39's, and sign-off reads 0.763% and 0.762% of drop with its clocks, electrical and slack checks passed
+(cre_top_grid.rst, section Bridged side straps). Trial 40a took the kit's via resistances into the partition's
+extraction as well; the partition's layout stayed the same, but its timing views moved, the top synthesized
+against them came out another netlist, and one of its clock leaf nets broke sign-off's clock slew limit at the
+typical corner (172 ps against 150). Run 40 is the top of release 1.2 (signoff_runs.rst).
 

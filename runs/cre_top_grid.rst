@@ -323,7 +323,60 @@ check (``--only electrical``) then passed, 37 of 37 items, the worst SRAM pin at
 slow corner, with the flow's setup at +0.906 ns and hold at +0.074 ns. It changes the change stage's repairs and
 the hand-off SPEF, so it needs a whole run of its own, and the partition's extraction is still the old one.
 
-The next layout joins each side strap to its channel strap by TopMetal1 bridges every few tens of um, with
-gaps between them short enough that no solid TopMetal1 is 30 um across, and extracts with the kit's cut
+The next layout was to join each side strap to its channel strap by TopMetal1 bridges every few tens of um,
+with gaps between them short enough that no solid TopMetal1 is 30 um across, and to extract with the kit's cut
 resistances at both levels. The hand-off SPEF of both levels, written by the same extraction, carries the
-lower via resistances too (README, open items).
+lower via resistances too (README, open items). Run 40 below did the first, and the second at the top only.
+
+Bridged side straps (run 40)
+----------------------------
+
+Run 40 keeps run 38's side straps and their TopVia2 arrays, and joins each side strap to its channel strap
+across the 2 um gap by TopMetal1 bridges of 10 um along the channel at a 20 um pitch, 34 a strap and 204 in all
+(``tm1_bridge_length`` and ``tm1_bridge_pitch`` in flow/cre_top/setup.tcl). The rule Slt.c.TM1 shrinks
+TopMetal1 by 15 um from every side (3 um and then 12 um in the kit's deck) and flags what is left. Where a
+bridge joins the two straps the metal is 34 um across but only 10 um along the channel, so the shrink removes
+it; elsewhere the straps are 20 um and 12 um wide. No part of the joined shape therefore holds a 30 um square,
+and the layout script stops on a bridge of 30 um or more, or one as long as its pitch. The gaps between the
+bridges are 2 um by 10 um openings; TopMetal1's minimum space and notch is 1.64 um (TM1.b), and the kit's main
+and extra rule lists hold no minimum enclosed area for TopMetal1.
+
+The top's extraction takes the kit's per-cut via resistances (run 39), and so does nothing else: with the
+partition's extraction changed the same way (trial 40a, commit 402a712), the partition's routed DEF came out
+byte for byte the same, but its timing views moved (setup 5 ps and hold 3 ps less at the route stage), the top
+synthesized against them came out another netlist, and its clock tree left one leaf net of 788 um, from a
+clock buffer at y = 597 um to four BIST capture flops at y = 450 um and four correlator flops at 600 um.
+Sign-off's clocks check then failed at the typical corner:
+
+::
+
+    FAIL  clocks       40 of 44 items passed, 460 s
+            fail slew/func/typ_1p20V_25C: 171.94 ps (at most 150), u_mbist_top.u_finger_march.captured[30]$_DFF_P_/CLK; 3 of 3065 pins over
+
+Run 40 (commit ac24510) leaves the partition's extraction as it was. Its cells and signal routing equal run
+39's (the DEF's COMPONENTS and NETS sections compared), so only the supply straps differ, and the flow reads
+setup +0.906 ns and hold +0.074 ns. Sign-off's checks on it (``--only ir,electrical,slack,clocks,corners,parasitics``,
+with the partition's report of candidate 1.1, whose GDS is the same file):
+
+::
+
+    PASS  parasitics   3 of 3 items passed, 158 s
+    PASS  electrical   37 of 37 items passed, 159 s
+    PASS  slack        96 of 96 items passed, 161 s
+    PASS  corners      18 of 18 items passed, 163 s
+    PASS  clocks       44 of 44 items passed, 323 s
+    PASS  ir           2 of 2 items passed, 344 s
+    figures: period_ns=8.138 setup_slack_ns=0.7342 hold_slack_ns=0.07344
+
+======  =========================  =========================  =========================
+Rail    Run 37, one 34 um strap    Run 38, side straps        Run 40, bridged side straps
+======  =========================  =========================  =========================
+VDD     0.70% (8.42 mV) at u_ant0  0.80% (9.63 mV) at u_ant0  0.763% (9.16 mV) at u_ant0
+VSS     0.75% (8.95 mV) at u_ant3  0.77% (9.28 mV) at u_ant3  0.762% (9.14 mV) at u_ant3
+======  =========================  =========================  =========================
+
+The bridges win back most of what run 38 lost on VDD, but not all of run 37's margin; where the remaining 0.06%
+goes was not analysed. Both rails stand 0.04% under their 0.8%. The clock slew at the typical corner is 128 ps
+against the limit of 150 (run 37: 63 ps), and the clock skew 377 ps (run 37: 301); the tree of run 40 is not
+run 37's, and why it came out with longer leaf nets was not traced. Its whole run is recorded in
+signoff_runs.rst, section Release 1.2.
