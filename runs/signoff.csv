@@ -20,16 +20,16 @@ cre_top,bench_bist_cycles,5155
 cre_top,bench_pass_cycles,40484
 cre_top,bench_pass_end_ns,630139
 cre_top,bench_pass_start_ns,300680
-cre_top,cell_area_um2,357226
+cre_top,cell_area_um2,359474
 cre_top,core_area_um2,9.19347e+06
 cre_top,die_area_um2,9.3926e+06
 cre_top,excepted_endpoints,556
 cre_top,exceptions,12
-cre_top,hold_slack_ns,0.072561
+cre_top,hold_slack_ns,0.07344
 cre_top,max_delays_ns,8
 cre_top,period_ns,8.138
-cre_top,power_mw,275.198
-cre_top,setup_slack_ns,0.692564
+cre_top,power_mw,275.828
+cre_top,setup_slack_ns,0.7342
 cre_top,synth_cells,15418
 cre_top,timed_endpoints,31384
-cre_top,wire_length_um,2.54799e+06
+cre_top,wire_length_um,2.55243e+06
