@@ -160,3 +160,7 @@ The partition's whole and release runs of release 1.0 (commit 6edf773) leave 7, 
 Release 1.0. The whole and release runs of candidate 1.1 (commit a9956b2), whose bench differs only in printing
 the pass's first and last times, leave the same survivors at both levels (3, 12 and 20 with 92, 102 and 104 at
 the top), 90% and 85% (runs/signoff_runs.rst, section Candidate 1.1).
+
+The partition's whole and release runs of release 1.2 (commit ac24510) and the top's release run leave the
+same survivors again, 90% and 85% at each level (runs/signoff_runs.rst, section Release 1.2); the top's whole
+run is given there too.
