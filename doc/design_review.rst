@@ -168,17 +168,21 @@ that shows it.
      - Sign-off counts the workload run's pass alone, between the times that the bench prints. The taps are
        in the channels between the partitions, at the ends of 200 um TopMetal2 stubs on the channel's
        TopMetal1 straps, which are widened to 34 um between the partitions. The top then drops 0.70% (VDD) and
-       0.75% (VSS) on the pass, the partition 0.16% and 0.33%.
-     - sign-off's power and ir checks at both levels (candidate 1.1, layout runs 13 and 37)
+       0.75% (VSS) on the pass with solid straps (layout run 37), and 0.763% and 0.762% with the bridged straps
+       of S9 (layout run 40); the partition drops 0.16% and 0.33%.
+     - sign-off's power and ir checks at both levels (candidate 1.1, layout runs 13 and 37; release 1.2,
+       layout runs 13 and 40)
    * - S9
      - The fix of S8 drew each widened channel strap as one TopMetal1 shape of 34 um. The kit asks for slits
        in TopMetal1 wider than 30 um (rule Slt.c.TM1), and the top's whole sign-off run flagged all six.
      - high
-     - Open. Side straps of 12 um, 2 um beside the 20 um channel straps and joined to them only through the
-       rail's TopMetal2 rows every 100 um, cleared the width but raised the top's VDD drop to 0.80% (layout
-       run 38, not kept). The next layout bridges each side strap to its channel strap every few tens of um,
-       short enough that no solid TopMetal1 is 30 um across, and judges the drop again.
-     - the top's whole sign-off run (candidate 1.1, layout run 37), which fails on it
+     - Each widening is a 12 um side strap 2 um beside the 20 um channel strap, joined to it by TopMetal1
+       bridges 10 um long every 20 um and to the rail's TopMetal2 rows by TopVia2 arrays, so that no part of
+       TopMetal1 is 30 um wide both ways. Side straps joined only through the TopMetal2 rows had raised the
+       top's VDD drop to 0.80% (layout run 38, not kept); with the bridges the top drops 0.763% and 0.762%.
+     - the top's whole sign-off run, which flagged all six straps on candidate 1.1 (layout run 37) and none on
+       release 1.2 (layout run 40), where the part of the kit's extra rules that holds the slit rules found
+       no marker
 
 Sign-off's bench rules allow no reference into the design, so the cycle probes of ``advance_race`` and
 ``tap_stall`` (the advance's read, the commit and the write-back, and the assertion that a cancelled write-back

@@ -383,7 +383,7 @@ top and 1.0% to the partition. Drop scales with current, so each level's limit a
 0.8%. The workload is the sustained one: sign-off counts the activity of the workload run's pass alone, from
 its first residual word to its last tap, where the banks read in 93% of the cycles. Averaged over the whole
 run, with the bring-up and the table loading around the pass, the power came out at 105.5 mW against the
-pass's 275.2 mW.
+pass's 275.8 mW (release 1.2; 275.2 mW on layout run 37).
 
 The partition's grid has Metal5 straps, which also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps,
 which are its supply pins. The top's grid uses TopMetal1 and TopMetal2, and TopMetal2 carries no signals, so it
