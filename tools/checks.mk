@@ -99,3 +99,17 @@ $(CHECKS)/final/shift_%.log: $(FINAL_NETLISTS) tests/shift/shift_tb.sv scripts/c
 	cp $(CHECKS)/shift_$*.f $(@D)/shift_$*.f
 	cp $(CHECKS)/shift_$*.args $(@D)/shift_$*.args
 	cp $(CHECKS)/shift_$*.log $@
+
+# Leaf nets of the top's clock trees at each corner, by the router's extraction of the final wires, and
+# each against the longest wire that its driver may drive within 80% of sign-off's clock slew limit
+CLOCK_LEAF_CORNERS ?= slow typ fast
+CLOCK_LEAF_LIB = $(firstword $(sort $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1)_1p*V_*C.lib)))
+.PHONY: check-clock-leaves
+check-clock-leaves:
+	@mkdir -p $(CHECKS)
+	$(foreach corner,$(CLOCK_LEAF_CORNERS),env STAGE_DIR=$(abspath $(BUILD)/cre_top) BLOCK_DIR=$(abspath $(BUILD)/cre_antenna) \
+	  CORNER=$(corner) LEVEL=cre_top OUT=$(abspath $(CHECKS))/clock_leaves_$(corner).txt \
+	  taskset -c $(LAYOUT_CPUS) $(LAYOUT_TOOL) -exit scripts/clock_leaves.tcl > $(CHECKS)/clock_leaves_$(corner).log 2>&1 || \
+	  { tail -n 20 $(CHECKS)/clock_leaves_$(corner).log; exit 1; }; grep '^clock_leaves:' $(CHECKS)/clock_leaves_$(corner).log && )true
+	$(foreach corner,$(CLOCK_LEAF_CORNERS),$(PYTHON) scripts/clock_leaf_check.py --leaves $(CHECKS)/clock_leaves_$(corner).txt \
+	  --liberty $(call CLOCK_LEAF_LIB,$(corner)) --rc $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl && )true
