@@ -254,13 +254,11 @@ ci-place: $(BUILD)/cre_antenna/global_place.odb
 
 picture: doc/images/cre_antenna_final.png doc/images/cre_top_final.png
 
-doc/images/cre_top_final.png: $(BUILD)/cre_top/final.def scripts/layout_picture.tcl
-	PICTURE_DEF=$(BUILD)/cre_top/final.def PICTURE_PNG=$@ PICTURE_WIDTH=1800 QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash scripts/layout_picture.tcl
+doc/images/cre_top_final.png: $(BUILD)/cre_top/final.gds scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py --gds $< --top cre_top --out $@ --width 2400
 
-doc/images/cre_antenna_final.png: $(BUILD)/cre_antenna/final.def scripts/layout_picture.tcl
-	PICTURE_DEF=$(BUILD)/cre_antenna/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash scripts/layout_picture.tcl
+doc/images/cre_antenna_final.png: $(BUILD)/cre_antenna/final.gds scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py --gds $< --top cre_antenna --out $@ --width 1600
 
 vectors:
 	$(PYTHON) model/gen_cases.py
@@ -313,6 +311,7 @@ signoff: $(BUILD)/signoff/cre_top.done handoff scan-report
 	$(call timed,own check latency,$(MAKE) check-latency)
 	$(call timed,own check utilization,$(MAKE) check-util LEVEL=cre_antenna STAGE=final STRICT=1)
 	$(call timed,own check flat timing,$(MAKE) check-flat STAGE=final)
+	$(call timed,own check clock leaves,$(MAKE) check-clock-leaves)
 
 # make release: after make signoff, sign-off's release bars at both levels on the same build, each into a
 # folder of its own, side by side
