@@ -16,8 +16,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch \
-  -offset [expr {$tm1_strap_pitch / 4}] -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+  -offset [expr {$tm1_strap_centre - $tm1_strap_width / 2}] -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $tm1_via_columns
 
 # The SRAMs' supply pins run upright on Metal4: Metal5 straps cross them.
 # Metal5 straps over the band left the rails unconnected (PDN-0179), so they stay over the strips.

@@ -49,8 +49,14 @@ set rail_width 0.44
 set m5_strap_width 2.0
 set m5_strap_pitch 30.24
 set m5_strap_offset 8.45
-set tm1_strap_width 2.2
+# TopMetal1 straps of 10 um (2.2 um to layout run 40): the top's drop analysis draws each
+# partition's current through them, and the narrow straps cost the top's worst drop about 1.4 mV.
+# Their centres stay where the 2.2 um straps had them, and the rails' stacks up to them stay five
+# cuts wide, as under the narrow straps, so that Metal2 to Metal5 keep their room under them.
+set tm1_strap_width 10.0
 set tm1_strap_pitch 75.6
+set tm1_strap_centre [expr {$tm1_strap_pitch / 4 + 1.1}]
+set tm1_via_columns 5
 set grid_pin_layer TopMetal1
 
 # Scan
@@ -83,7 +89,10 @@ set threads [flow_env LAYOUT_THREADS 4]
 set cts_cluster_size 8
 set clock_fanout_limit 8
 set cts_max_skew 0.15
-set macro_clock_lead 0.0
+# Bank clock pins later than the registers' mean less this lead go up the tree. The banks' read
+# paths into u_read bind (0.46 ns at sign-off with no lead, layout run 41), and the writes into
+# the banks have 2.6 ns and more to spare, so the banks are clocked ahead of their capture flops.
+set macro_clock_lead 0.2
 set setup_margin 0.05
 set hold_margin 0.05
 set macro_hold_margin 0.1
@@ -95,5 +104,6 @@ set antenna_margin 30
 set route_time_limit 3600
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_design_margin 20
-# The partition's extraction keeps the platform's via resistances (flow_kit_cut_resistances): its
-# timing views, against which the top is synthesized, come from it, and the top is closed on those.
+# Extraction with the kit's per-cut via resistances (flow_kit_cut_resistances), as sign-off's
+# extraction reads them; the timing views and the hand-off SPEF come from it.
+set extract_kit_cut_resistance 1
