@@ -7,7 +7,8 @@ set_routing_layers -signal [join $signal_layers -]
 # Tree
 # The partitions' timing views give the insertion delay behind their clock pins, which the
 # tree balances against the top's own registers, the port registers among them.
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr none
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -max_slew $cts_max_slew -max_skew $cts_max_skew -apply_ndr none
 flow_read_constraints_after_tree
 estimate_parasitics -placement
 report_clock_skew -digits 3

@@ -112,6 +112,11 @@ set threads [flow_env LAYOUT_THREADS 4]
 set cts_cluster_size 8
 set clock_fanout_limit 8
 set cts_max_skew 0.2
+# The tree's slew aim and the span of a sink cluster. Left unset, the aim was the libraries' own
+# limit of 2.5 ns and clusters were filled by count alone, so that leaf nets spanned up to 240 um
+# of sinks, across the table strips, and routed up to 1,036 um (runs/clock_tree.rst).
+set cts_max_slew 0.1
+set cts_cluster_diameter 60.0
 # Table clock pins later than the registers' mean at the clock step go up the tree. A lead
 # of 0.15 ns took them up to 0.48 ns ahead, which the write paths into the tables could
 # not afford.
