@@ -21,12 +21,12 @@ gds = "$build/cre_top/final.gds"
 from_ns = "pass_start_ns"
 to_ns = "pass_end_ns"
 sources.VDD = [
-  ["TopMetal2", 1717.72, 1.00], ["TopMetal2", 3438.04, 1.00], ["TopMetal2", 5158.36, 1.00],
-  ["TopMetal2", 1717.72, 1369.59], ["TopMetal2", 3438.04, 1369.59], ["TopMetal2", 5158.36, 1369.59]
+  ["TopMetal2", 1718.07, 1.00], ["TopMetal2", 3438.39, 1.00], ["TopMetal2", 5158.71, 1.00],
+  ["TopMetal2", 1718.07, 1369.59], ["TopMetal2", 3438.39, 1369.59], ["TopMetal2", 5158.71, 1369.59]
 ]
 sources.VSS = [
-  ["TopMetal2", 1694.12, 1.00], ["TopMetal2", 3414.44, 1.00], ["TopMetal2", 5134.76, 1.00],
-  ["TopMetal2", 1694.12, 1369.59], ["TopMetal2", 3414.44, 1369.59], ["TopMetal2", 5134.76, 1369.59]
+  ["TopMetal2", 1693.77, 1.00], ["TopMetal2", 3414.09, 1.00], ["TopMetal2", 5134.41, 1.00],
+  ["TopMetal2", 1693.77, 1369.59], ["TopMetal2", 3414.09, 1369.59], ["TopMetal2", 5134.41, 1369.59]
 ]
 
 # Modes: one constraints file, which reads SIGNOFF_MODE

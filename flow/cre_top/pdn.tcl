@@ -137,9 +137,13 @@ set feeds [dict create VDD {} VSS {}]
 set stubs [dict create VDD {} VSS {}]
 set side_straps {}
 set side -1
+# A stub is narrower by this much on the side that faces the channel's other strap.
+set stub_inset [expr {max(0, round(($tap_stub_spacing - $tm1_strap_spacing) * $dbu / 2.0))}]
 foreach entry $channel_straps {
   lassign $entry - net box
   set swire [$box getSWire]
+  # The channel's west strap faces east, and the east one west.
+  set facing_east [expr {$side < 0}]
   if {$side < 0} {
     set side_min [expr {[$box xMin] - $widen}]
     set side_max [expr {[$box xMin] - $gap}]
@@ -165,20 +169,35 @@ foreach entry $channel_straps {
   set side [expr {-$side}]
 
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set stub_min [expr {$x - $stub_half + ($facing_east ? 0 : $stub_inset)}]
+  set stub_max [expr {$x + $stub_half - ($facing_east ? $stub_inset : 0)}]
+  set x [expr {($stub_min + $stub_max) / 2}]
   foreach edge_y [list [$die yMin] [$die yMax]] inward {1 -1} {
     set far [expr {$edge_y + $inward * $stub_length}]
-    odb::dbSBox_create $swire $tm2 [expr {$x - $stub_half}] [expr {min($edge_y, $far)}] \
-      [expr {$x + $stub_half}] [expr {max($edge_y, $far)}] STRIPE
-    dict lappend stubs $net [list [expr {$x - $stub_half}] [expr {$x + $stub_half}] \
+    odb::dbSBox_create $swire $tm2 $stub_min [expr {min($edge_y, $far)}] \
+      $stub_max [expr {max($edge_y, $far)}] STRIPE
+    dict lappend stubs $net [list $stub_min $stub_max \
       [expr {min($edge_y, $far)}] [expr {max($edge_y, $far)}] $swire]
     set pin [odb::dbBPin_create [$block findBTerm $net]]
     set pin_y [expr {$edge_y + $inward * $pin_depth}]
-    odb::dbBox_create $pin $tm2 [expr {$x - $stub_half}] [expr {min($edge_y, $pin_y)}] \
-      [expr {$x + $stub_half}] [expr {max($edge_y, $pin_y)}]
+    odb::dbBox_create $pin $tm2 $stub_min [expr {min($edge_y, $pin_y)}] \
+      $stub_max [expr {max($edge_y, $pin_y)}]
     $pin setPlacementStatus FIRM
     dict lappend feeds $net [list $x [expr {$edge_y + $inward * $edge_inset}]]
   }
 }
+
+# The stubs of each channel, side by side, stand at least tap_stub_spacing apart.
+foreach vdd [dict get $stubs VDD] {
+  foreach vss [dict get $stubs VSS] {
+    if {[lindex $vdd 2] != [lindex $vss 2]} { continue }
+    set apart [expr {max([lindex $vdd 0] - [lindex $vss 1], [lindex $vss 0] - [lindex $vdd 1])}]
+    if {$apart < round($tap_stub_spacing * $dbu) && $apart < round(50.0 * $dbu)} {
+      error "pdn: two stubs stand [flow_um $apart] um apart, under $tap_stub_spacing um"
+    }
+  }
+}
+puts "pdn: stubs [flow_um [expr {2 * $stub_half - $stub_inset}]] um wide, narrowed by [flow_um $stub_inset] um on the side that faces the other rail's"
 
 puts "pdn: $bridges TopMetal1 bridges of $tm1_bridge_length um at $tm1_bridge_pitch um between the channel and side straps"
 
@@ -342,6 +361,57 @@ foreach net {VDD VSS} {
   }
   puts "pdn: $net, $arrays TopVia2 arrays on the channels' side straps"
 }
+
+# Rail stacks in the channels
+# The channel's rails between the partitions reach their strap through one narrow stack a row, and its
+# cuts (20 ohms each on Via1 to Via4) set the drop of a busy cell there: 3.4 mV at 81 uA in layout
+# run 41. Each such row takes copies of its stack along the strap, their TopMetal1 landings cut down
+# to the array so that they stay inside the strap.
+set stacks 0
+foreach entry $channel_straps {
+  lassign $entry - net box
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set copies {}
+  foreach net_swire [[$block findNet $net] getSWires] { foreach shape [$net_swire getWires] {
+    set swire $net_swire
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] via_x via_y
+      set via [$shape getBlockVia]
+      if {$via eq "NULL" || $via_x != $x || $via_y <= $band_y_min || $via_y >= $band_y_max} { continue }
+      if {[$via getBottomLayer] eq $tm1 || [$via getTopLayer] eq [$tech findLayer TopMetal2]} { continue }
+      lappend copies [list via $via $via_y $swire]
+    } elseif {[$shape getWireShapeType] eq "DRCFILL"} {
+      set centre [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      if {$centre != $x || [$shape yMin] <= $band_y_min || [$shape yMax] >= $band_y_max} { continue }
+      lappend copies [list fill [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $swire]
+    }
+  } }
+  foreach offset $channel_stack_offsets {
+    set shift [expr {round($offset * $dbu)}]
+    foreach copy $copies {
+      if {[lindex $copy 0] eq "fill"} {
+        lassign $copy - layer x_min y_min x_max y_max swire
+        odb::dbSBox_create $swire $layer [expr {$x_min + $shift}] $y_min [expr {$x_max + $shift}] $y_max DRCFILL
+        continue
+      }
+      lassign $copy - via via_y swire
+      if {[$via getTopLayer] eq $tm1} {
+        set name "[$via getName]_landing"
+        set landing [$block findVia $name]
+        if {$landing eq "NULL"} {
+          set params [$via getViaParams]
+          $params setXTopEnclosure [$params getYTopEnclosure]
+          set landing [odb::dbVia_create $block $name]
+          $landing setViaParams $params
+        }
+        set via $landing
+        incr stacks
+      }
+      odb::dbSBox_create $swire $via [expr {$x + $shift}] $via_y STRIPE
+    }
+  }
+}
+puts "pdn: $stacks more rail stacks on the channel straps between the partitions"
 
 check_power_grid -net VDD
 check_power_grid -net VSS

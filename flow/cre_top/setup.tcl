@@ -60,6 +60,9 @@ set tm1_strap_width 20.0
 set tm1_strap_spacing 3.6
 set tm1_straps_per_step 16
 set tm1_via_columns 2
+# Along each channel strap, between the partitions, each rail row gets two more stacks this far from
+# the strap's centre line (um)
+set channel_stack_offsets {-6.5 6.5}
 set tm2_strap_width 15.0
 set tm2_strap_pitch 50.0
 set tm2_strap_offset 10.0
@@ -76,6 +79,10 @@ set tm1_bridge_pitch 20.0
 set tap_width 20.0
 set tap_stub_length 200.0
 set tap_spacing 2.5
+# The two stubs of a channel run side by side over their whole length: each is drawn narrower on
+# the side that faces the other, so that they stand at least this far apart (the kit's
+# recommendation for wide TopMetal2 lines side by side, TM2.bR).
+set tap_stub_spacing 5.0
 set tap_pin_depth 2.0
 set feed_edge_inset 1.0
 
