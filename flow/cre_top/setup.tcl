@@ -131,6 +131,15 @@ set macro_clock_lead 0.0
 set setup_margin 0.05
 set hold_margin 0.05
 set macro_hold_margin 0.1
+# Registers behind the data inputs are repaired to a wider hold margin. The port budgets count from
+# the mean clock arrival, which the flat timing of the whole block, with every partition register in
+# it, puts 0.04 ns or so from the mean that this level's own timing reads, and a reset input left
+# +0.009 ns of removal flat in layout run 41. The scan enable reaches every scan flop and is left out.
+set port_hold_margin 0.12
+set port_hold_skip {scan_en scan_mode}
+# Resets with their clocks, whose removal the scan modes check and the flow's own mode does not: the
+# hold repair times them as those modes do, so that the reset synchronizers keep the port margin too.
+set hold_timed_resets {rst_core_n clk_core rst_reg_n clk_reg}
 set clock_delay_cell sg13g2_dlygate4sd3_1
 # Clock pairs, as {from to}, whose crossings are held in the scan modes
 set hold_joined_clocks {clk_reg clk_core clk_core clk_reg}

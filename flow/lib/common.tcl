@@ -378,14 +378,58 @@ proc flow_repair_hold {pins} {
   if {[llength $pins]} {
     set_clock_uncertainty -hold [expr {0.05 + $::macro_hold_margin - $::hold_margin}] [get_pins $pins]
   }
+  # A level that sets port_hold_margin repairs the registers that its data inputs reach to that margin
+  set port_pins [flow_port_register_clock_pins]
+  if {[llength $port_pins]} {
+    puts "hold: [llength $port_pins] registers behind the data inputs repaired to $::port_hold_margin ns"
+    set_clock_uncertainty -hold [expr {0.05 + $::port_hold_margin - $::hold_margin}] $port_pins
+    foreach pin $port_pins { lappend pins [get_full_name $pin] }
+  }
   if {[info exists ::hold_joined_clocks]} {
     foreach {from to} $::hold_joined_clocks {
       unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
     }
   }
+  # Resets that the scan modes time like data get their removal check for the repair, as those modes set it
+  if {[info exists ::hold_timed_resets]} {
+    foreach {port clock} $::hold_timed_resets {
+      unset_path_exceptions -hold -from [get_ports $port]
+      set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports $port]
+    }
+  }
   repair_timing -hold -hold_margin $::hold_margin
   if {[llength $pins]} { unset_clock_uncertainty -hold [get_pins $pins] }
-  if {[info exists ::hold_joined_clocks]} { read_sdc $::sdc_file }
+  if {[info exists ::hold_joined_clocks] || [info exists ::hold_timed_resets]} { read_sdc $::sdc_file }
+}
+
+# Clock pins of the standard-cell registers that the data inputs reach, clocks and the inputs named in
+# port_hold_skip aside; none where the level sets no port_hold_margin
+proc flow_port_register_clock_pins {} {
+  if {![info exists ::port_hold_margin]} { return {} }
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} { continue }
+    set skip 0
+    foreach pattern $::port_hold_skip { if {[string match $pattern $name]} { set skip 1 } }
+    if {!$skip} { lappend inputs $port }
+  }
+  set clock_pin [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set clock_pin [get_full_name [$pin instance]] $pin
+  }
+  set found [dict create]
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    set inst [$pin instance]
+    if {[get_property $inst is_macro]} { continue }
+    set name [get_full_name $inst]
+    if {[dict exists $clock_pin $name]} { dict set found $name [dict get $clock_pin $name] }
+  }
+  return [dict values $found]
 }
 
 # Standard cells without fill and decap
