@@ -117,6 +117,13 @@ Run  Commit   Level, stage reached              WNS (ns)  TNS (ns)  Hold (ns)  O
 39   bce16a9  cre_top, grid to GDS              +0.906    0.000     +0.074     688       0    359,474
 40a  402a712  cre_top, synthesis to GDS         +0.932    0.000     +0.071     706       0    362,247
 40   ac24510  cre_top, grid to GDS              +0.906    0.000     +0.074     688       0    359,474
+41a  5aa2639  cre_antenna, grid to views        +0.485    0.000     +0.071     734       0    259,069
+41a  5aa2639  cre_top, synthesis to GDS         +0.823    0.000     +0.074     not kept  0    358,010
+41   38ced87  cre_antenna, grid to views        +0.662    0.000     +0.053     734       0    258,057
+41b  38ced87  cre_top, synthesis to GDS         +0.867    0.000     +0.072     2,069     0    362,281
+41c  38ced87  cre_top, grid to GDS              +0.881    0.000     +0.072     708       0    357,270
+41d  38ced87  cre_top, clock to GDS             +0.877    0.000     +0.109     not kept  0    357,765
+41   6bfedfc  cre_top, clock to GDS             +0.883    0.000     +0.108     752       0    357,103
 ===  =======  ================================  ========  ========  =========  ========  ===  ==========
 
 Run 11 put the partition at 50.7% utilization, below the plan's 53%, so the outline now leaves 12% for the
@@ -259,4 +266,29 @@ are run 39's, and sign-off reads 0.763% and 0.762% of drop with its clocks, elec
 extraction as well; the partition's layout stayed the same, but its timing views moved, the top synthesized
 against them came out another netlist, and one of its clock leaf nets broke sign-off's clock slew limit at the
 typical corner (172 ps against 150). Run 40 is the top of release 1.2 (signoff_runs.rst).
+
+Run 41 is the layout of release 1.3. Its partition extracts with the kit's via resistances, as the top did from run
+40, has TopMetal1 straps of 10 um for 2.2, and clocks its banks 0.2 ns ahead of the registers' mean. With the
+partition's layout unchanged, the kit's via resistances alone (a build of its own) move the views' clock
+insertion by +33 ps and the clock-to-output arcs by up to +49 ps at the slow and fast corners; the old views were
+that much optimistic. Trial 41a had the wider straps and no bank lead, and sign-off read its setup at +0.458 ns
+on a bank read path into u_read, below the 0.5 ns that release 1.2 kept; with the lead the partition's whole run
+reads +0.638 ns (signoff_runs.rst, section Release 1.3). Its routing overflow stays at 734 and its wire length
+falls by 0.4%.
+
+The top of run 41 is synthesized against the new views (15,371 cells). Its clock tree aims at 0.1 ns of slew with
+clusters of at most 60 um (clock_tree.rst). Run 41b read 0.716% of drop on VDD at a row of channel cells behind a
+single rail stack, and run 41c gives each channel row three stacks (cre_top_grid.rst, section Where the drop
+accumulates). Its global routing overflow of 2,069 came mostly from Metal3 at the middle channel's foot, and run
+41c, placed anew, read 708; detailed routing ended without a violation in both. The two TopMetal2 stubs of each
+channel stand 5 um apart from run 41 (cre_top_grid.rst, section Stub spacing). Run 41c's flat timing check read
++0.009 ns of hold, a removal check of the reset synchronizer in the scan modes: the flow times the func mode,
+where the reset has no removal check, and sign-off reads the same path at the top through the views with a
+mean arrival 0.04 ns or so apart. Run 41d repairs the registers behind the data inputs to 0.12 ns of hold, which
+left that path as it was (+0.007 ns) because the flow still did not time it, and run 41 times the resets'
+removal in the hold repair as the scan modes do.
+Sign-off's checks on run 41 (``--only slack,clocks,electrical,corners,parasitics,power,ir,routing``, with the
+partition's whole run) passed, with setup +0.686 ns and hold +0.107 ns, 70 ps of clock slew and 0.60% of drop on
+both rails, and the flat timing check read +0.662 ns and +0.098 ns. Release 1.3 rebuilt it from a clean checkout
+(signoff_runs.rst).
 

@@ -380,3 +380,93 @@ goes was not analysed. Both rails stand 0.04% under their 0.8%. The clock slew a
 against the limit of 150 (run 37: 63 ps), and the clock skew 377 ps (run 37: 301); the tree of run 40 is not
 run 37's, and why it came out with longer leaf nets was not traced. Its whole run is recorded in
 signoff_runs.rst, section Release 1.2.
+
+Where the drop accumulates (run 41)
+-----------------------------------
+
+scripts/drop_map.py reads sign-off's per-instance voltages (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``) and
+gives the worst drop of the top's cells up each channel in 50 um bands, each partition's point, and a map.
+Sign-off draws a partition's current at its point half way up the partition row, so the path from a tap to it
+runs along the tap's stub, up the channel strap to the middle of the row, and across the mesh and the
+partition's own straps. For release 1.2 (sign-off's whole run of layout run 40), VDD:
+
+::
+
+    VDD: worst 9.16 mV (0.763%) at (871.6, 954.5)
+      channel 0 (x 1712 to 1752): 1.4 1.6 1.7 1.9 2.2 2.3 2.5 3.4 2.9 3.0 3.3 3.7 5.6 6.2 6.6 7.0 7.2 7.4 7.4 7.3
+                                  6.8 6.4 5.3 4.2 3.0 2.0 0.8 0.6
+      u_ant0 (9.16 mV) from its nearest channel: 0.79 mV (9%) at the row's nearer edge, 7.39 mV (81%) half way
+      up the row beside it, 1.76 mV (19%) from there into the partition
+
+The taps themselves cost little (0.6 to 1.4 mV at the die edge). Most of the drop, 81%, builds up along the
+channel straps inside the partition row: from 3.7 mV at its south edge and 0.8 mV at its north edge, where the
+northern stubs reach into the row, to 7.4 mV half way up. The remaining 19% is the way from the channel into
+the partition. VSS at u_ant3 splits alike (76% and 24%). The 0.06% that run 40 lost against run 37's solid
+straps fits this: its channel straps are 32 um of metal across instead of 34 (6% less), joined by bridges,
+and the channel carries 81% of the drop. No trial measured that part on its own.
+
+Two changes follow from the map. The channel straps cannot widen (the slit rule and the bands' routing bound
+them), but the partitions' own TopMetal1 straps run up the same row beside them, 22 a rail in each partition.
+At 2.2 um they added 48 um of TopMetal1 a rail to each partition's width; at 10 um they add 220 um, and they
+carry part of the current up the row and spread the partition's own current from the middle. That is run 41's
+partition (flow/cre_antenna/setup.tcl, ``tm1_strap_width``). Its whole sign-off passes, with 0.16% and 0.24%
+of its own drop (0.16% and 0.33% before), the same routing overflow (734) and a 0.4% shorter wire length.
+
+The top built on it (run 41b) read 7.17 mV at u_ant0, but its worst point moved to a row of the top's cells in
+the middle channel, at 8.59 mV (0.716%), 0.004% inside 90% of the limit:
+
+::
+
+    VDD: worst 8.59 mV (0.716%) at (3406.6, 688.0)
+      channel 1 (x 3428 to 3468): ... 5.2 8.6 6.2 ...
+
+The whole rail row there was at 8.59 mV, with a level-2 clock buffer and flops on it, while the channel strap
+above it read about 5.5 mV. A channel row's rail reaches its strap through one stack, two cuts wide on Via1 to
+Via4 (``tm1_via_columns``, which keeps Metal2 to Metal5 open under the wide straps), 42 ohms from the rail to
+TopMetal1 at the kit's 20 ohms a cut. The row drew 81 uA through it (sign-off's current file), 3.4 mV. Run 41c
+gives every rail row of a channel strap between the partitions two more stacks of the same kind, 6.5 um either
+side of the first (``channel_stack_offsets``, 1,080 stacks, their TopMetal1 landings cut to the array so that
+they stay inside the strap). The bands keep one stack a row.
+
+======  =========================  =========================  ===============================
+Rail    Run 40 (release 1.2)       Run 41b, 10 um partition   Run 41c, and three stacks a
+                                   straps                     channel row
+======  =========================  =========================  ===============================
+VDD     0.763% (9.16 mV) u_ant0    0.716% (8.59 mV) channel   0.605% (7.26 mV) u_ant0
+VSS     0.762% (9.14 mV) u_ant3    0.682% (8.18 mV) channel   0.598% (7.18 mV) u_ant3
+======  =========================  =========================  ===============================
+
+The figures are sign-off's ir check (``--only``, with the partition's whole run of run 41). Run 41, whose hold
+repair differs from run 41c's (runs/README.rst), reads the same drops. Its map splits as before, with less in
+each part:
+
+::
+
+    VDD: worst 7.26 mV (0.605%) at (867.7, 954.5)
+      u_ant0 (7.26 mV) from its nearest channel: 1.19 mV (16%) at the row's nearer edge, 6.45 mV (89%) half way
+      up the row beside it, 0.81 mV (11%) from there into the partition
+    VSS: worst 7.18 mV (0.598%) at (5990.9, 954.4)
+
+Both rails keep 24% of the 0.8% limit in hand, and the partition's own drop is 0.16% and 0.24%. The channel straps
+still carry most of the drop. A next step would be a second TopMetal2 stub a rail in each channel, reaching
+further into the partition row, which was not tried. The maps below are drawn by scripts/drop_map.py from the two
+sign-off runs' VDD files, both on one scale (red at 9.2 mV); the partitions are grey with their points as
+squares.
+
+.. image:: images/cre_top_drop_vdd_run40.png
+   :width: 685
+   :alt: VDD drop of release 1.2, red along the channels at mid-height and at u_ant0
+
+.. image:: images/cre_top_drop_vdd_run41.png
+   :width: 685
+   :alt: VDD drop of run 41, on the same scale, lighter along the channels
+
+Stub spacing (run 41)
+---------------------
+
+The two TopMetal2 stubs of a channel run side by side for 200 um from each long edge. They stood 3.6 um apart,
+the spacing of their TopMetal1 straps, where the kit recommends 5 um between lines wider than 5 um that run side
+by side for over 50 um (TM2.bR). From run 41 each stub is 0.7 um narrower on the side that faces the other rail's
+(19.3 um, ``tap_stub_spacing`` in flow/cre_top/setup.tcl), so the two stand 5.0 um apart, and the layout script
+stops if any two stubs of a channel stand closer. The feed points move to the stubs' new centres (0.35 um), and
+the sign-off configuration lists them there.

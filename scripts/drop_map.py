@@ -9,7 +9,7 @@ ir folder: instance, terminal, layer, x, y, voltage) and prints, for the rail:
   * the share of the worst partition's drop reached at its channel's foot, half way up the
     partition row, and at the partition itself,
 and, with --png, draws the map: each bin of --bin um takes the worst drop of the cells in it,
-from white (no drop) through yellow to red (the worst), and each partition's point as a square.
+from white (no drop) through yellow to red (the worst, or --full-mv), and each partition's point as a square.
 
 It stops with exit 2 where the file can't be read, a line can't be parsed, or no partition
 matches; it judges nothing itself.
@@ -61,6 +61,7 @@ def main():
     ap.add_argument("--channel-margin", type=float, default=5.0)
     ap.add_argument("--png")
     ap.add_argument("--bin", type=float, default=10.0)
+    ap.add_argument("--full-mv", type=float, help="drop drawn in full red (default: the worst)")
     args = ap.parse_args()
 
     cells = []
@@ -141,7 +142,7 @@ def main():
             i, j = int(y // args.bin), int(x // args.bin)
             if grid[i][j] is None or d > grid[i][j]:
                 grid[i][j] = d
-        top = worst[2]
+        top = args.full_mv / mv if args.full_mv else worst[2]
         pixels = []
         for i in reversed(range(ny)):
             row = []
