@@ -9,13 +9,11 @@ clock, power, fill and test the block.
 
 The tables that depend on the layout are written from the routed build by ``make integration-tables`` into
 doc/generated/, and each says in its first line which script wrote it and from which file. The present tables
-come from the build of release 1.2 (commit ac24510; layout run 40 of the top, run 13 of the partition).
+come from the build of release 1.3 (commit 6bfedfc; layout run 41 of both levels).
 
-Release 1.2 is signed off: ``make signoff`` on a clean checkout gave SIGNOFF PASS at both levels, the kit's
-extra DRC rules included, and so did the release runs (README, Sign-off state). The top's hand-off SPEF, and
-its timing views, carry the kit's via resistances. The partition's SPEF and views carry via resistances a tenth
-of the kit's technology LEF (README, open items); sign-off's own extraction uses the kit's values at both
-levels, and the generated tables that read the partition's SPEF do not.
+Release 1.3 is signed off: ``make signoff`` on a clean checkout gave SIGNOFF PASS at both levels, the kit's
+extra DRC rules included, and so did the release runs (README, Release 1.3). The hand-off SPEF and the timing
+views of both levels carry the kit's per-cut via resistances, as sign-off's own extraction does.
 
 Hand-off views
 --------------
@@ -85,8 +83,8 @@ The figures come from the routed databases with their SPEF, one session of the l
 (scripts/clock_insertion.tcl). The top's own registers are measured on the top. The partitions' registers are
 the arrival at each partition's clk_core pin, where the top sees the partition through its abstract, plus the
 partition's own insertion, so those rows and the clk_core totals are estimates. On the release build the flat
-timing check, which links the partitions' netlists into the top, reads clk_core at 1.95 to 2.30 ns (mean 2.14 ns)
-at the slow corner and 0.93 to 1.15 ns (mean 1.02 ns) at the fast corner, within 10 ps of the table. SRAMs and clock
+timing check, which links the partitions' netlists into the top, reads clk_core at 2.18 to 2.68 ns (mean 2.33 ns)
+at the slow corner and 1.02 to 1.27 ns (mean 1.09 ns) at the fast corner, within 30 ps of the table. SRAMs and clock
 gates are not counted as registers.
 
 Port budgets
@@ -96,7 +94,7 @@ Every port delay counts from the clock edge as the block's own registers see it.
 of the top that is nearest the mean arrival of the top's own registers, which is the ``cre_top, own`` row of the
 clock table for clk_core and the clk_reg and tck rows for the others. The budgets therefore hold as written when
 the neighbours' flops are clocked at that mean insertion. For example, at the slow corner a residual word must
-reach res0_data within 2.13 + 3.3 = 5.43 ns of the clk_core edge at the block's pin, and tap_data is
+reach res0_data within 2.54 + 3.3 = 5.84 ns of the clk_core edge at the block's pin, and tap_data is
 stable from 3.7 ns before the next edge at the block's registers.
 
 The table gives the share outside the block and the share left inside, in ns, as constraints/cre_top.sdc sets
@@ -144,11 +142,11 @@ the pass are left out, and with them the whole run's average came to 105.5 mW (r
 =================================  ==========  =========  ===================================================
 Level                              Power (mW)  Rail (mA)  Source
 =================================  ==========  =========  ===================================================
-cre_antenna, each                  63.8        53.2       sign-off's power check, partition, release 1.2
-                                                          (layout run 13)
-cre_top, own cells                 20.5        17.1       sign-off's power check, top, release 1.2 (layout
-                                                          run 40)
-block                              275.8       229.9      the same run, the top's own cells and four
+cre_antenna, each                  63.3        52.8       sign-off's power check, partition, release 1.3
+                                                          (layout run 41)
+cre_top, own cells                 19.0        15.8       sign-off's power check, top, release 1.3 (layout
+                                                          run 41)
+block                              272.2       226.9      the same run, the top's own cells and four
                                                           partitions
 =================================  ==========  =========  ===================================================
 
@@ -183,23 +181,23 @@ checks at each level. Sign-off feeds each rail from ideal sources at the feed po
 =====  ===============  ===============  =================  ===================
 Rail   cre_antenna      cre_top          Sum, at workload   Sum, at 1.25 times
 =====  ===============  ===============  =================  ===================
-VDD    0.16% (1.97 mV)  0.76% (9.16 mV)  0.92%              1.15% of 2%
-VSS    0.33% (4.01 mV)  0.76% (9.14 mV)  1.09%              1.37% of 2%
+VDD    0.16% (1.87 mV)  0.60% (7.26 mV)  0.76%              0.95% of 2%
+VSS    0.24% (2.89 mV)  0.60% (7.18 mV)  0.84%              1.05% of 2%
 =====  ===============  ===============  =================  ===================
 
-Both levels' figures come from the ir checks of the release runs (layout runs 13 and 40), at the pass's power
+Both levels' figures come from the ir checks of the release runs (layout run 41), at the pass's power
 and with the top fed at its six taps a rail. They rest on the power above, so they are estimates as well. The
 worst point of both rails at the top is in an end partition (u_ant0 or u_ant3), which is fed from one channel
 only. The 2% belongs to the block. The chip's own drop from its supply to the taps comes on top and must be
-budgeted by the chip. Scaled by current, BIST takes the top to about 0.67% and the partition to about 0.27%,
+budgeted by the chip. Scaled by current, BIST takes the top to about 0.53% and the partition to about 0.19%,
 below the pass's figures.
 
 The supply straps are horizontal TopMetal2 straps, 15 um wide, alternating VSS and VDD with centres 25 um apart,
 that run the whole length of the die. TopMetal2 is the kit's top metal and the abstract blocks it everywhere but
 at the pins, so the chip joins the block at its edges. Each rail has six taps, one on each long edge in each of
-the three channels between the partitions. A tap is the end of a 20 um TopMetal2 stub that runs 200 um in from
-the edge along the rail's own TopMetal1 strap in the channel (VSS on the west, VDD on the east, 23.6 um apart
-centre to centre), and is a pin 2 um deep at the edge. The chip must join all six taps of each rail, for example
+the three channels between the partitions. A tap is the end of a 19.3 um TopMetal2 stub that runs 200 um in from
+the edge along the rail's own TopMetal1 strap in the channel (VSS on the west, VDD on the east, 24.3 um apart
+centre to centre and 5 um apart edge to edge), and is a pin 2 um deep at the edge. The chip must join all six taps of each rail, for example
 with a TopMetal2 stub from each to a supply ring or strap along the long edges. Sign-off feeds each rail at
 exactly these six points, 1 um inside the edge (the pin table lists them), and the drop above holds for that
 feed. The abstract's supply pins are these taps and the pieces of the outermost strap of each long edge. The
@@ -240,28 +238,28 @@ Scan
 Every flop on clk_core and clk_reg is a scan flop, in 16 chains from scan_in[i] to scan_out[i] on the west edge.
 Chain i runs through a first segment of the top's flops, partition i div 4 and a second segment of the top's
 flops, and starts and ends on a rising-edge clk_core flop. The chains hold 769 or 770 flops and 36 lockup latches
-in all (release 1.2, the scan chain report). The TAP's flops are not on the chains, so the TAP works in every
+in all (release 1.3, the scan chain report). The TAP's flops are not on the chains, so the TAP works in every
 mode.
 
 In shift and capture the tester's one clock must reach clk_core and clk_reg in phase, because the two domains
 are timed as one synchronous pair. The chains cross between them through lockup latches, which hold by about half
 a tester period (20.1 ns at the fast corner). In capture the functional paths between the domains are live, and
-they hold by 0.17 ns from clk_reg to clk_core and by 0.19 ns the other way at the fast corner, so the skew between
-the two pins must stay well inside 0.17 ns. tck may keep running. The table below gives these figures at both
+they hold by 0.19 ns from clk_reg to clk_core and by 0.20 ns the other way at the fast corner, so the skew between
+the two pins must stay well inside 0.19 ns. tck may keep running. The table below gives these figures at both
 corners, from the release build.
 
 scan_mode is static. It passes rst_core_n and rst_reg_n straight through their synchronizers, so the tester
 controls the resets directly, and it turns the SRAMs off (both enables low, A_BIST_EN low). scan_en is 1 while
 shifting and 0 for the capture cycle, and the clock gates are open while it is 1. The constraints hold scan_en
 constant within each mode, so its switching is not covered by sign-off. At the slow corner it reaches the
-top's last scan enable 7.6 ns after it changes at the pin, and a partition's about 12.4 ns after (an estimate:
-6.7 ns to the partition's pin in the top, 5.7 ns inside it from the partition's own database). One tester period
+top's last scan enable 6.8 ns after it changes at the pin, and a partition's about 11.8 ns after (an estimate:
+6.3 ns to the partition's pin in the top, 5.5 ns inside it from the partition's own database). One tester period
 of 40 ns between the last shift edge and the capture edge is therefore ample.
 
 .. include:: generated/test_timing.rst
 
 The SRAMs are off in capture, so the flops behind their outputs capture unknown values. The shift check on the
-final netlist found 2,432 unknown bits at shift-out after its capture (release 1.2), and the tester must mask
+final netlist found 2,304 unknown bits at shift-out after its capture (release 1.3), and the tester must mask
 them.
 
 Memory BIST
@@ -302,7 +300,7 @@ A BIST run goes as follows:
    request crosses into clk_core.
 3. Wait. With no pass running, done rises within 5,320 clk_core cycles of that Update-DR (43.3 us, 866 tck
    periods at 20 MHz). The testbench's BIST run takes 5,155 cycles on the RTL and on the final netlists of
-   release 1.2.
+   release 1.3.
 4. Load MBIST_STAT and read its 20 bits, done first. Read again until done is 1. The fail bits are then valid.
 5. Load MBIST_CTRL and write run = 0. done falls.
 6. BIST has overwritten every macro and emptied the windows. The host rewrites the tables through the register

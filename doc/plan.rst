@@ -385,8 +385,9 @@ its first residual word to its last tap, where the banks read in 93% of the cycl
 run, with the bring-up and the table loading around the pass, the power came out at 105.5 mW against the
 pass's 275.8 mW (release 1.2; 275.2 mW on layout run 37).
 
-The partition's grid has Metal5 straps, which also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps,
-which are its supply pins. The top's grid uses TopMetal1 and TopMetal2, and TopMetal2 carries no signals, so it
+The partition's grid has Metal5 straps, which also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps of
+10 um at a 75.6 um pitch a rail, which are its supply pins. They run up the partition row beside the channels'
+straps and so carry part of the top's current too. The top's grid uses TopMetal1 and TopMetal2, and TopMetal2 carries no signals, so it
 is a mesh of 15 um straps at a 50 um pitch a rail over the whole die, partitions included, tied to every
 TopMetal1 strap that it crosses. Pairs of 20 um TopMetal1 straps stand in every channel and across both bands.
 VDDARRAY is joined to VDD.
@@ -397,10 +398,13 @@ straps are widened outwards to 34 um, VSS on the west and VDD on the east, each 
 beside the 20 um grid strap, joined to it by TopMetal1 bridges 10 um long every 20 um and by TopVia2 arrays to
 the rail's TopMetal2 rows, so that no TopMetal1 is over 30 um wide both ways (the kit's Slt.c.TM1 asks for
 slits beyond that; design review S9). Each rail's tap is the end of a
-20 um TopMetal2 stub that runs 200 um in from the edge along the rail's own strap, with TopVia2 arrays onto it
-at every strap row that it crosses. The other rail's TopMetal2 straps are cut 2.5 um clear of a stub. With about
-230 mA a rail on the pass, the top's own drop is 0.763% on VDD and 0.762% on VSS (layout run 40; one solid 34 um
-strap gave 0.70% and 0.75%). Taps at one sixth, one half and
+19.3 um TopMetal2 stub that runs 200 um in from the edge along the rail's own strap, with TopVia2 arrays onto it
+at every strap row that it crosses. A channel's two stubs stand 5 um apart (the kit's TM2.bR), and the other
+rail's TopMetal2 straps are cut 2.5 um clear of a stub. Between the partitions each rail row of a channel strap
+reaches it through three stacks, 6.5 um apart, since one stack of two cuts a via layer left a busy row of channel
+cells 3.4 mV below its strap. With about 230 mA a rail on the pass, the top's own drop is 0.60% on both rails
+(layout run 41). Most of it builds up along the channel straps inside the partition row; with 2.2 um straps in
+the partitions it was 0.763% and 0.762% (layout run 40). Taps at one sixth, one half and
 five sixths of the length that reached the grid through one TopMetal2 strap each left 1.43% on the same load,
 because the current then spread from a point through TopMetal2 alone. Full-height TopMetal2 spines from the taps
 were tried too, but a spine of one rail cuts every strap of the other, and on one layer half of each rail's

@@ -26,47 +26,48 @@ find_timing_paths. The top was read from final.odb with the corner's SPEF, and t
 LEF and Liberty in a shell module with the top's ports. Both read views.sdc, the SDC that the model was
 written from, with its 5% derates. All values are in ns.
 
-The table below is of release 1.2, whose views ``make signoff`` built from layout run 40 on a clean checkout of
-commit ac24510 (build folder rel6), and which the hand-off carries. The top's final SPEF now holds the kit's
-via resistances (runs/README.rst, run 39); the partition's views, read in both, do not.
+The table below is of release 1.3, whose views ``make signoff`` built from layout run 41 on a clean checkout of
+commit 6bfedfc (build folder rel7), and which the hand-off carries. Both levels' SPEF and views now carry the
+kit's via resistances for each cut, the top's from run 39 and the partition's from run 41 (runs/README.rst).
 
 ===================================  ========  ==========  ========  =========  ==========  ========  =========
 Arc                                  Clock     Model slow  Top slow  Diff slow  Model fast  Top fast  Diff fast
 ===================================  ========  ==========  ========  =========  ==========  ========  =========
-reg_req setup                        clk_reg   0.358       0.357     +0.001     0.104       0.103     +0.001
-reg_req hold                         clk_reg   1.301       1.301     +0.000     0.606       0.606     +0.000
-reg_addr[0] setup                    clk_reg   -0.787      -0.787    +0.000     -0.399      -0.399    +0.000
-reg_addr[0] hold                     clk_reg   1.238       1.238     +0.000     0.590       0.590     +0.000
-reg_ack clock to output, late        clk_reg   5.044       5.040     +0.004     2.169       2.169     +0.000
-reg_ack clock to output, early       clk_reg   4.461       4.462     -0.001     1.923       1.924     -0.001
-reg_rdata[0] clock to output, late   clk_reg   3.947       3.947     +0.000     1.752       1.751     +0.001
-reg_rdata[0] clock to output, early  clk_reg   3.451       3.451     +0.000     1.532       1.532     +0.000
-res0_valid setup                     clk_core  -0.356      -0.356    +0.000     -0.304      -0.304    +0.000
-res0_valid hold                      clk_core  1.208       1.208     +0.000     0.669       0.669     +0.000
-res0_data[0] setup                   clk_core  -1.130      -1.130    +0.000     -0.619      -0.619    +0.000
-res0_data[0] hold                    clk_core  1.500       1.500     +0.000     0.783       0.783     +0.000
-res0_ready clock to output, late     clk_core  3.639       3.638     +0.001     1.655       1.655     +0.000
-res0_ready clock to output, early    clk_core  3.209       3.211     -0.002     1.463       1.464     -0.001
-tap_ready setup                      clk_core  0.851       0.851     +0.000     0.179       0.179     +0.000
-tap_ready hold                       clk_core  1.259       1.259     +0.000     0.730       0.730     +0.000
-tap_valid clock to output, late      clk_core  3.189       3.186     +0.003     1.512       1.511     +0.001
-tap_valid clock to output, early     clk_core  2.828       2.829     -0.001     1.343       1.344     -0.001
-tap_data[0] clock to output, late    clk_core  3.387       3.387     +0.000     1.576       1.576     +0.000
-tap_data[0] clock to output, early   clk_core  2.976       2.976     +0.000     1.389       1.389     +0.000
-tms setup                            tck       1.917       1.917     +0.000     0.721       0.721     +0.000
-tms hold                             tck       -0.727      -0.727    +0.000     -0.216      -0.216    +0.000
-tdo clock to output, late            tck       3.148       3.147     +0.001     1.370       1.370     +0.000
-tdo clock to output, early           tck       2.768       2.769     -0.001     1.205       1.206     -0.001
+reg_req setup                        clk_reg   0.794       0.794     +0.000     0.270       0.269     +0.001
+reg_req hold                         clk_reg   1.703       1.703     +0.000     0.786       0.786     +0.000
+reg_addr[0] setup                    clk_reg   -0.497      -0.497    +0.000     -0.308      -0.308    +0.000
+reg_addr[0] hold                     clk_reg   1.141       1.141     +0.000     0.579       0.579     +0.000
+reg_ack clock to output, late        clk_reg   5.632       5.628     +0.004     2.422       2.422     +0.000
+reg_ack clock to output, early       clk_reg   4.996       4.996     +0.000     2.151       2.151     +0.000
+reg_rdata[0] clock to output, late   clk_reg   4.795       4.790     +0.005     2.094       2.094     +0.000
+reg_rdata[0] clock to output, early  clk_reg   4.322       4.323     -0.001     1.892       1.893     -0.001
+res0_valid setup                     clk_core  -0.624      -0.624    +0.000     -0.420      -0.420    +0.000
+res0_valid hold                      clk_core  1.428       1.428     +0.000     0.768       0.768     +0.000
+res0_data[0] setup                   clk_core  -1.246      -1.246    +0.000     -0.673      -0.673    +0.000
+res0_data[0] hold                    clk_core  1.636       1.636     +0.000     0.846       0.846     +0.000
+res0_ready clock to output, late     clk_core  3.852       3.850     +0.002     1.760       1.760     +0.000
+res0_ready clock to output, early    clk_core  3.391       3.394     -0.003     1.554       1.555     -0.001
+tap_ready setup                      clk_core  0.476       0.476     +0.000     0.058       0.058     +0.000
+tap_ready hold                       clk_core  1.598       1.598     +0.000     0.803       0.803     +0.000
+tap_valid clock to output, late      clk_core  3.810       3.809     +0.001     1.708       1.708     +0.000
+tap_valid clock to output, early     clk_core  3.373       3.375     -0.002     1.513       1.514     -0.001
+tap_data[0] clock to output, late    clk_core  3.873       3.871     +0.002     1.726       1.725     +0.001
+tap_data[0] clock to output, early   clk_core  3.407       3.408     -0.001     1.521       1.521     +0.000
+tms setup                            tck       1.830       1.830     +0.000     0.681       0.681     +0.000
+tms hold                             tck       -0.533      -0.533    +0.000     -0.136      -0.136    +0.000
+tdo clock to output, late            tck       2.898       2.898     +0.000     1.287       1.287     +0.000
+tdo clock to output, early           tck       2.543       2.545     -0.002     1.131       1.132     -0.001
 ===================================  ========  ==========  ========  =========  ==========  ========  =========
 
-The model follows the top within 4 ps at the slow corner, and the same 24 arcs agree within 2 ps at the typical
-corner and 1 ps at the fast one. The fast view holds the fast delays (reg_ack late 2.169 ns against 5.044 ns at
-slow), so the corners did not mix; the partition's views, written the same way, give its first clock-to-output
-arc 0.789 ns at the fast corner against 1.878 ns at the slow one. The views of candidate 1.1 (layout run 37), of
-release 1.0 (layout run 36), of layout run 27 and of run 32 (the withdrawn candidate 6a504d8) had been compared
-in the same way and agreed within 4, 2 and 1 ps, within 5, 2 and 1 ps, within 5, 2 and 1 ps and within 4, 3 and
-1 ps. The port arcs moved between the layouts with the port registers' placement (tms setup 0.978 ns in run 27,
-2.710 ns in run 36, 1.688 ns in run 37 and 1.917 ns in run 40), and the model follows the layout in each.
+The model follows the top within 5 ps at the slow corner (reg_rdata[0] late), and the same 24 arcs agree within
+2 ps at the typical corner and 1 ps at the fast one. The fast view holds the fast delays (reg_ack late 2.422 ns
+against 5.632 ns at slow), so the corners did not mix. The partition's views, written the same way, give its
+first clock-to-output arc 0.811 ns at the fast corner against 1.880 ns at the slow one. The views of release 1.2
+(layout run 40), of candidate 1.1 (layout run 37), of release 1.0 (layout run 36), of layout run 27 and of run 32
+(the withdrawn candidate 6a504d8) had been compared in the same way and agreed within 4, 2 and 1 ps, within 4, 2
+and 1 ps, within 5, 2 and 1 ps, within 5, 2 and 1 ps and within 4, 3 and 1 ps. The port arcs moved between the
+layouts with the port registers' placement (tms setup 0.978 ns in run 27, 2.710 ns in run 36, 1.688 ns in run 37,
+1.917 ns in run 40 and 1.830 ns in run 41), and the model follows the layout in each.
 
 On run 27, at the slow corner, the setup and hold arcs came out the same with the shell's derates set to 1.0,
 because the timer does not derate a check and the model's check values already hold the derated paths. The
@@ -79,12 +80,13 @@ How it was made
 
 The views come from ``make handoff`` (rule of ``$(TOP_VIEWS)`` in the Makefile), which ``make signoff`` runs. Run
 27's were made in a build folder of their own (h_handoff), run 32's in rel2, release 1.0's in rel3, candidate
-1.1's in rel4 and release 1.2's in rel6. The comparison used the three small scripts below, saved in /tmp and run from the root of the
-release's checkout in the router's shell (``ROUTER``, the command of LAYOUT_TOOL in tools/layout.mk), once a corner:
+1.1's in rel4, release 1.2's in rel6 and release 1.3's in rel7. The comparison used the three small scripts
+below, saved in /tmp and run from the root of the release's checkout in the router's shell (``ROUTER``, the
+command of LAYOUT_TOOL in tools/layout.mk), once a corner:
 
 ::
 
-    B=/var/cache/rohtang-build/rel6
+    B=/var/cache/rohtang-build/rel7
     for corner in slow typ fast; do
       export LEVEL=cre_top BUILD_DIR=$B/cre_top BLOCK_BUILD_DIR=$B/cre_antenna VIEW_CORNER=$corner ARCS=/tmp/arcs.tcl
       $ROUTER -exit /tmp/top.tcl > /tmp/top_$corner.log

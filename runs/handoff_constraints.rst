@@ -29,47 +29,51 @@ fails the make rule, and so does a missing ``CONSTRAINTS PASS`` line in the log.
 Results
 -------
 
-Release 1.2: layout run 40 of the top and run 13 of the partition, as ``make signoff`` built them on a clean
-checkout of commit ac24510 (build folder rel6). The slacks come from the flow's own extraction, with both
-corners in one session, so they are not sign-off's figures. They only have to agree between the two files.
+Release 1.3: layout run 41 of the top and of the partition, as ``make signoff`` built them on a clean checkout
+of commit 6bfedfc (build folder rel7). The slacks come from the flow's own extraction, with both corners in one
+session, so they are not sign-off's figures. They only have to agree between the two files.
 
 ===========  =======  =================  =================  =================  =================
 Level        Mode     Setup slow (ns)    Hold slow (ns)     Setup fast (ns)    Hold fast (ns)
 ===========  =======  =================  =================  =================  =================
-cre_top      func     0.9057 / 0.9057    0.2414 / 0.2414    2.9263 / 2.9263    0.0738 / 0.0739
-cre_top      bist     0.9057 / 0.9057    0.2414 / 0.2414    2.9263 / 2.9263    0.0738 / 0.0739
-cre_top      shift    7.0908 / 7.0908    0.2414 / 0.2414    7.6349 / 7.6349    0.0738 / 0.0739
-cre_top      capture  7.0908 / 7.0908    0.2414 / 0.2414    7.6349 / 7.6349    0.0738 / 0.0739
-cre_antenna  func     0.5466 / 0.5466    0.1667 / 0.1667    2.1697 / 2.1697    0.0854 / 0.0854
-cre_antenna  bist     0.5466 / 0.5466    0.1667 / 0.1667    2.1697 / 2.1697    0.0854 / 0.0854
-cre_antenna  shift    20.1219 / 20.1219  0.2043 / 0.2043    22.2500 / 22.2500  0.0517 / 0.0517
-cre_antenna  capture  20.1219 / 20.1219  0.2043 / 0.2043    22.2500 / 22.2500  0.0517 / 0.0517
+cre_top      func     0.8732 / 0.8732    0.3381 / 0.3381    2.8901 / 2.8901    0.1081 / 0.1081
+cre_top      bist     0.8732 / 0.8732    0.3381 / 0.3381    2.8901 / 2.8901    0.1081 / 0.1081
+cre_top      shift    7.0683 / 7.0683    0.3381 / 0.3381    7.6288 / 7.6288    0.1081 / 0.1081
+cre_top      capture  7.0683 / 7.0683    0.3381 / 0.3381    7.6288 / 7.6288    0.1081 / 0.1081
+cre_antenna  func     0.6618 / 0.6618    0.2236 / 0.2236    2.1669 / 2.1669    0.0689 / 0.0689
+cre_antenna  bist     0.6618 / 0.6618    0.2236 / 0.2236    2.1669 / 2.1669    0.0689 / 0.0689
+cre_antenna  shift    20.1373 / 20.1373  0.1801 / 0.1801    22.2552 / 22.2552  0.0387 / 0.0387
+cre_antenna  capture  20.1373 / 20.1373  0.1801 / 0.1801    22.2552 / 22.2552  0.0387 / 0.0387
 ===========  =======  =================  =================  =================  =================
 
 Each cell gives the level's own SDC first and the written file second, from the check's log
-(BUILD/LEVEL/constraints_MODE_check.log). 28 of the 32 pairs agree to the fourth decimal; the top's fast hold
-reads 0.0738 and 0.0739 ns, inside the check's 0.1 ps (the log prints rounded values). func and bist give
+(BUILD/LEVEL/constraints_MODE_check.log). All 32 pairs agree to the fourth decimal. func and bist give
 byte-identical files, because the SDC sets the two modes alike. shift and capture differ only in the case value
-of scan_en. The files written on layout runs 27, 32, 36 (release 1.0) and 37 (candidate 1.1) agreed in the
-same way.
+of scan_en. The files written on layout runs 27, 32, 36 (release 1.0), 37 (candidate 1.1) and 40 (release 1.2)
+agreed in the same way. On run 40, 28 of the 32 pairs agreed to the fourth decimal, and the top's fast hold read
+0.0738 and 0.0739 ns in every mode, inside the check's 0.1 ps (the log prints rounded values).
 
 Every budget of a clock counts from one register's clock pin, the one nearest that clock's mean arrival at both
-corners (release 1.2):
+corners (release 1.3):
 
-========  ======================================================  =====================================
-Clock     Reference pin in cre_top                                Reference pin in cre_antenna
-========  ======================================================  =====================================
-clk_core  ``u_tap_update.loop_sum[11]$_DFFE_PP_/CLK``             ``u_accumulate.pair[12]$_DFF_P_/CLK``
-clk_reg   ``u_registers.host_wdata[14]$_DFFE_PP_/CLK``
-tck       ``u_jtag.ir_shift[2]$_DFFE_PP_/CLK``
-========  ======================================================  =====================================
+========  ========================================================  =====================================
+Clock     Reference pin in cre_top                                  Reference pin in cre_antenna
+========  ========================================================  =====================================
+clk_core  ``u_mbist_top.u_finger_march.captured[72]$_DFF_P_/CLK``   ``u_read.row_data[175]$_DFF_P_/CLK``
+clk_reg   ``u_registers.host_wdata[0]$_DFFE_PP_/CLK``
+tck       ``u_jtag.dr_shift[8]$_DFFE_PP_/CLK``
+========  ========================================================  =====================================
 
 As a second reader, cre_top_func.sdc was given to OpenSTA 3.1.0 with the hand-off netlist, SPEF and partition
-views and the kit's Liberty files, and nothing else. On release 1.2's hand-off folder it read the file without
-an error or warning and gave 0.9054 ns setup and 0.0738 ns hold, within 0.3 ps of the router's timer (on
-candidate 1.1's files 0.8610 ns and 0.0726 ns, within 0.2 ps, on release 1.0's 0.8697 ns and 0.0723 ns, within
-0.5 ps, and on run 27's 0.7847 ns and 0.0694 ns, within 0.1 ps). The session, in ``sta -exit``, with H for BUILD/handoff and K for the
-platform's lib folder:
+views and the kit's Liberty files, and nothing else. On release 1.3's hand-off folder it read the file without
+an error or warning and gave 0.8641 ns setup and 0.1078 ns hold. The hold is 0.3 ps from the router's timer,
+but the setup is 9.1 ps under the router's 0.8732 ns. Both timers report the same worst path, from scan_in[15]
+through a mux2_2 into scan_in[3] of the partition u_ant3. OpenSTA gives the mux's output a slew of 0.096 ns
+where the router gives 0.081 ns, and so takes 0.112 ns of setup at the partition's pin where the router takes
+0.104 ns. On earlier files the two agreed more closely (on release 1.2's 0.9054 ns and 0.0738 ns, within
+0.3 ps, on candidate 1.1's 0.8610 ns and 0.0726 ns, within 0.2 ps, on release 1.0's 0.8697 ns and 0.0723 ns,
+within 0.5 ps, and on run 27's 0.7847 ns and 0.0694 ns, within 0.1 ps). The session, in ``sta -exit``, with H
+for BUILD/handoff and K for the platform's lib folder:
 
 ::
 
@@ -112,3 +116,4 @@ Not covered
   corner's session, so a sign-off run on these files may move a port budget by the spread between the two
   registers' arrivals.
 * Only the top's func file was read outside the router.
+* Why the two timers give the mux on run 41's worst setup path different output slews was not traced.
