@@ -3,33 +3,33 @@ cre_antenna,bench_bist_cycles,5155
 cre_antenna,bench_pass_cycles,40484
 cre_antenna,bench_pass_end_ns,630139
 cre_antenna,bench_pass_start_ns,300680
-cre_antenna,cell_area_um2,259642
+cre_antenna,cell_area_um2,258057
 cre_antenna,core_area_um2,1.091e+06
 cre_antenna,die_area_um2,1.14285e+06
 cre_antenna,excepted_endpoints,12
 cre_antenna,exceptions,4
-cre_antenna,hold_slack_ns,0.045892
+cre_antenna,hold_slack_ns,0.044011
 cre_antenna,max_delays_ns,8
 cre_antenna,period_ns,8.138
-cre_antenna,power_mw,63.8332
-cre_antenna,setup_slack_ns,0.520036
+cre_antenna,power_mw,63.3202
+cre_antenna,setup_slack_ns,0.637852
 cre_antenna,synth_cells,10918
 cre_antenna,timed_endpoints,20678
-cre_antenna,wire_length_um,1.21193e+06
+cre_antenna,wire_length_um,1.21153e+06
 cre_top,bench_bist_cycles,5155
 cre_top,bench_pass_cycles,40484
 cre_top,bench_pass_end_ns,630139
 cre_top,bench_pass_start_ns,300680
-cre_top,cell_area_um2,359474
+cre_top,cell_area_um2,357103
 cre_top,core_area_um2,9.19347e+06
 cre_top,die_area_um2,9.3926e+06
 cre_top,excepted_endpoints,556
 cre_top,exceptions,12
-cre_top,hold_slack_ns,0.07344
+cre_top,hold_slack_ns,0.106505
 cre_top,max_delays_ns,8
 cre_top,period_ns,8.138
-cre_top,power_mw,275.828
-cre_top,setup_slack_ns,0.7342
-cre_top,synth_cells,15418
+cre_top,power_mw,272.247
+cre_top,setup_slack_ns,0.685846
+cre_top,synth_cells,15606
 cre_top,timed_endpoints,31384
-cre_top,wire_length_um,2.55243e+06
+cre_top,wire_length_um,2.52026e+06
