@@ -271,7 +271,22 @@ Run 41 is the layout of release 1.3. Its partition extracts with the kit's via r
 40, has TopMetal1 straps of 10 um for 2.2, and clocks its banks 0.2 ns ahead of the registers' mean. With the
 partition's layout unchanged, the kit's via resistances alone (a build of its own) move the views' clock
 insertion by +33 ps and the clock-to-output arcs by up to +49 ps at the slow and fast corners; the old views were
-that much optimistic. Trial 41a had the wider straps and no bank lead, and sign-off read its setup at +0.458 ns
+that much optimistic. A few of the partition's boundary arcs (first table entry, rising, ns), from release 1.2's views, the
+kit's via resistances alone on release 1.2's layout, and release 1.3 (scripts/view_arcs.py):
+
+=================================  ==========  ==========  ==========  ==========  ==========  ==========
+Arc                                1.2 slow    Via R slow  1.3 slow    1.2 fast    Via R fast  1.3 fast
+=================================  ==========  ==========  ==========  ==========  ==========  ==========
+clk_core max_clock_tree_path       1.270       1.302       1.339       0.540       0.578       0.587
+clk_core min_clock_tree_path       1.140       1.164       0.930       0.482       0.509       0.410
+res_valid setup                    0.118       0.103       0.081       0.027       0.007       -0.007
+res_valid hold                     0.499       0.516       0.502       0.230       0.254       0.254
+corr_valid clock to output         1.878       1.907       1.881       0.789       0.822       0.812
+=================================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The minimum clock tree path of release 1.3 is the banks', which the lead pulls up the tree. On the new views the
+top reads setup +0.686 ns and hold +0.107 ns at sign-off, and the flat timing check, which reads the partitions'
+netlists and SPEF, +0.662 ns and +0.098 ns. Trial 41a had the wider straps and no bank lead, and sign-off read its setup at +0.458 ns
 on a bank read path into u_read, below the 0.5 ns that release 1.2 kept; with the lead the partition's whole run
 reads +0.638 ns (signoff_runs.rst, section Release 1.3). Its routing overflow stays at 734 and its wire length
 falls by 0.4%.
