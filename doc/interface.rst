@@ -120,7 +120,9 @@ read as zero and ignore writes.
 Address  Name            Type  Contents
 =======  ==============  ====  ==================================================
 0x000    ID              RO    0x43524501
-0x004    CONTROL         RW    bit 0 run: the scheduler may start passes
+0x004    CONTROL         RW    bit 0 run: the scheduler may start passes;
+                               bits 7:4 antenna_off from release 1.4 (section
+                               Antenna take-out)
 0x008    STATUS          RW    see below
 0x010    STAGE0          RW    staging bits 31:0
 0x014    STAGE1          RW    staging bits 63:32
@@ -227,6 +229,138 @@ BIST requested during a pass                   The scheduler issues no further f
 Tap port stalled                               The scheduler issues a finger only when the output
                                                queue will have room when its result returns, so
                                                nothing is lost; the pass takes longer.
+=============================================  =====================================================
+
+Antenna take-out
+----------------
+
+From release 1.4 (release 1.3 with ECO 1) the host can take antennas out of the
+sector, so that a sector keeps running when one receive path fails and the same
+block serves two-antenna sectors. Release 1.3 reads bits 7:4 of CONTROL as zero
+and behaves as if all four were always in. Partitions, their ports and their
+power do not change: an antenna that is out keeps correlating in lockstep with
+the others, and partition 0's ``corr_valid`` still times every return.
+
+CONTROL bits 7:4 are ``antenna_off[3:0]``, read-write, cleared by core reset.
+Bit 4+a set takes antenna a out. A write of 0x1 (run only) keeps all four in,
+so host software written for release 1.3 sees no change.
+
+Each antenna is in one of three states, all cleared to *in* by core reset.
+
+=========  =================================================================
+State      Meaning
+=========  =================================================================
+in         The antenna takes part in passes. Its port behaves as in release
+           1.3, apart from the two closed cycles after it comes in.
+out        ``antenna_off[a]`` is set. The port drains.
+waiting    ``antenna_off[a]`` is clear, but the antenna has not come back in
+           yet. The port drains.
+=========  =================================================================
+
+A draining port holds ``res<a>_ready`` high from a top register and passes no
+valid to the partition, so every word offered is accepted and discarded. This
+holds during BIST too. A canceller that writes the four streams in step is
+therefore never held up by an antenna that is out.
+
+Timing, in clk_core edges. A CONTROL write takes effect at edge W (the edge
+after which CONTROL reads the new value). When it sets ``antenna_off[a]``,
+antenna a leaves the *in* state at edge W+1. Words accepted up to edge W+2 go
+to the partition as before, and from edge W+3 on they are drained. When it
+clears ``antenna_off[a]``, the antenna becomes *waiting* at edge W+1 and keeps
+draining.
+
+A waiting antenna comes back in at edge J, the first of these that follows:
+
+=========================================  ===================================
+Event                                      Window of antenna a
+=========================================  ===================================
+the edge that issues a pass's release      released with the other three
+(``bc_release`` of all four, after the
+pass's last reads)
+an edge with the scheduler idle, no BIST   released at this edge by its own
+pending and no antenna in                  ``bc_release[a]``
+the end of BIST                            already cleared by BIST
+=========================================  ===================================
+
+``antenna_off[a]`` must be clear in the cycle before J. From J the antenna is
+in. ``res<a>_ready`` is high in the cycle before edge J+1 (still draining) and
+low in the two cycles before edges J+2 and J+3, and from edge J+3 it follows the
+partition's ready again, so the first word that reaches the partition is
+accepted at edge J+4 or later. The partition drops a first word that arrives in
+the cycle in which its release lands (edge J+2), and the two closed cycles keep
+every word away from it until the release has landed. A waiting antenna does
+not come back at an idle edge while another antenna is in, because its first
+window would then start part way through the others' window: with a canceller
+that writes the streams in step, the others would fill and wait for a pass that
+needs the waiting antenna's window, which could never fill.
+
+Pass start. A pass starts when ``run`` is set, STATUS.invalid is clear, no BIST
+is pending, at least one antenna is in, every antenna in has its window full,
+and their tags are equal. The antennas in at the starting edge form the pass's
+*set*, which holds until the scheduler returns to idle (after the pass's last
+tap, when BIST abandons the pass, or at core reset), where it is cleared.
+
+* The pass's tag (its slot, y state, pilot bits, user advance and tap-word bits
+  126:122) is taken from the lowest-numbered antenna in the set.
+* The tag rule of section Requests that meet applies among the antennas in
+  only: when every antenna in holds a full window and their tags differ, the
+  windows of antennas in whose tag is older than the newest among them are
+  released and reported in STATUS. Where no tag is newer than all others, the
+  lowest-numbered antenna in gives the default, as antenna 0 did before.
+* No antenna in means no pass, and STATUS.busy stays low.
+
+Taps. For a refreshed finger, the early and late powers PE and PL of the
+early-late error are summed over the antennas in the set only, so the delay, the
+loop integrator and lock rest on them. The taps of antennas outside the set are
+sent as zero in the tap word and written back as zero. A finger skipped for its
+span is sent with its stored values on every antenna, as before.
+
+Release. A pass still releases all four windows after its last reads, whatever
+its set.
+
+Assertion. The RTL of release 1.4 checks that no word reaches a partition in
+a cycle in which a release for it is on its way (issued by the scheduler or in
+the top's broadcast register).
+
+Requests that meet, antenna take-out:
+
+=============================================  =====================================================
+Case                                           Outcome
+=============================================  =====================================================
+Take-out mid-window                            Drained from W+3. The partial window stays in the
+                                               partition until the next release. Passes start on
+                                               the antennas in.
+Put-back mid-window, another antenna in        Waiting until the next pass's release on the other
+                                               antennas, then in at that edge, open from J+3 with
+                                               the others. Its first window is the next one, and no
+                                               window is abandoned when the streams run in step.
+Put-back with no antenna in                    Its window is released at the first idle edge (J),
+                                               and a pass starts on it once its window is full.
+Take-out mid-pass                              The set does not change: the antenna's tap is still
+                                               refined from its window in this pass. It drains from
+                                               W+3, and its window is released with the others.
+Put-back mid-pass (before the release edge)    Outside the running pass's set, so its taps in this
+                                               pass are zero. It comes in at the pass's release
+                                               edge and opens at J+3 with the others.
+Put-back between a pass's release and its      The release edge has passed, so the antenna waits for
+last tap, or at the release edge               the next pass's release. ``antenna_off[a]`` must be
+                                               clear in the cycle before the release edge to come in
+                                               at it.
+Take-out between a pass's release and its      The remaining taps of the pass keep the set. The
+last tap                                       antenna drains from W+3.
+Take-out or put-back during BIST               Out and waiting antennas drain through BIST. At the
+                                               end of BIST every antenna not out is in, and opens
+                                               three edges later.
+BIST requested during a pass with an antenna   The pass is abandoned as before, its set is cleared,
+waiting                                        and the waiting antenna comes in at the end of BIST.
+Put-back with a stale full window              The window is released when the antenna comes in, and
+                                               no pass reads it.
+All four out                                   No pass starts, the four ports drain, STATUS.busy is
+                                               low. The first antenna put back comes in at the next
+                                               idle edge.
+Access right after core reset                  CONTROL reads 0: all four in, none draining. Ports
+                                               stay low until two edges after the reset's release,
+                                               as before.
 =============================================  =====================================================
 
 Resets

@@ -454,6 +454,83 @@ rounded up to whole sites.
 The top's south band takes what the 5:1 outline leaves below the partitions and the 60 um north band, about
 600 um.
 
+Change after release 1.3: antenna take-out (ECO 1)
+--------------------------------------------------
+
+A sector must keep running when one receive path fails, and the same block must serve two-antenna sectors. In
+release 1.3 a pass starts only when all four windows are full with one tag, so a single silent antenna stops
+every finger of the sector. ECO 1 lets the host take antennas out through CONTROL bits 7:4. What the host and the
+canceller see is given in Interfaces of rohtang-cre, section Antenna take-out. Release 1.4 is release 1.3 with
+ECO 1, made as a functional change on release 1.3's routed top (layout run 41). The partitions, their GDS and
+their views do not change, so an antenna that is out keeps correlating and keeps drawing its power. Saving that
+power needs a change in the return timing and is not part of ECO 1.
+
+What changes
+~~~~~~~~~~~~
+
+=================  ==========================================================================================
+Unit               Change
+=================  ==========================================================================================
+u_registers        ``antenna_off[3:0]`` in CONTROL bits 7:4, cleared by core reset, read back with run.
+u_scheduler        A register ``in[3:0]`` of the antennas in the sector, set by core reset. It clears one edge
+                   after ``antenna_off`` sets, and a waiting antenna comes back in at a pass's release, at the
+                   end of BIST, or at once with its own release when no antenna is in and the scheduler is
+                   idle. The pass start, the tag rule and its defaults read ``in``, the pass's tag comes from the
+                   lowest-numbered antenna in, and ``pass_set[3:0]`` holds ``in`` from the pass start until the
+                   scheduler is idle again.
+cre_top            One port gate per antenna: ready = (partition ready AND open) OR drain, and the partition's
+                   valid = res<a>_valid AND open. ``drain`` is a register that follows NOT ``in``, and ``open``
+                   is a register that rises three edges after ``in`` rises and falls one edge after it falls.
+                   The near stage of the correlation transport takes zero for an antenna outside the set.
+u_tap_update       The restore factor of an antenna outside the set is zero.
+=================  ==========================================================================================
+
+Zeroing the correlation and the restore factor of an antenna outside the set zeroes all six of its lanes: the
+early and late arms restore to 0, and the on-time arm's rounding constant of 128 shifts out. Its powers are then
+zero, so PE and PL are summed over the set only, and its taps leave as zero and are written back as zero. The
+restore products are worked out while the finger's correlation is outstanding, inside the pass, so the set is
+stable whenever the factor is formed.
+
+The port gate adds one AND-OR gate between the partition's registered ready and res<a>_ready, which has about
+0.7 ns of its budget left after the partition's clock-to-output, and one AND gate before the partition's
+registered valid, which has about 5.2 ns. The gates are placed in the north band beside the res pins. With valid
+gated by the same register as ready, the port and the partition count the same transfers.
+
+Review of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The change was reviewed against the built scheduler, port and partition before its RTL was written (design
+review of the plan, rows E1 to E6). E6 changed the put-back rule. A put-back antenna that opened at once while
+the others were part way through a window would miss that window's first word. With a canceller that writes the
+four streams in step the others then fill, and wait for a pass that needs the put-back antenna's window, which
+can never fill. A put-back antenna therefore keeps draining until the next pass's release, where all four
+windows are released together, and comes back at once only when no antenna is in.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+rtl/, tb/, model/ and the flow of release 1.3 stay as they are, so that make still rebuilds release 1.3. The
+change is a set of patches in eco/eco1/ to copies of the RTL, the reference model and the testbench, which make
+applies in the build folder. The level ``cre_top_eco1`` is the ECO's top, with its own design description and
+sign-off configuration.
+
+1. The patched RTL is synthesized with the top's synthesis settings.
+2. The change list is every compare point that differs between release 1.3's routed netlist and the patched
+   netlist: registers' next states and resets, top outputs, and the input pins of the partitions and the SRAMs.
+   The port gates end on no register, so only a list that holds outputs and partition pins finds them.
+3. For each point that differs, its fan-in cone in the patched netlist is copied into release 1.3's routed
+   database, down to nets that the routed database already has with the same function. Cells left without a
+   load are removed. Equivalence of the edited database with the patched RTL is proved before any routing.
+4. New cells are placed in free sites beside the cells they connect to, with every other cell locked. New flops
+   become scan flops and join the nearest chain of their clock domain, so that the 16 chains stay within 2%
+   of each other and the top's segments still end on rising-edge flops. Their clock pins join the nearest leaf
+   of their clock's tree.
+5. Only the nets whose pins changed are routed again. Extraction, the GDS and the timing views follow as for
+   the release.
+
+The frozen table of ``cre_top_eco1`` keeps release 1.3's ports, pins, pin order, outline, placement and clock
+tree, with each exception named there with its reason.
+
 Open points
 -----------
 
