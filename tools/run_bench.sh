@@ -1,5 +1,6 @@
 #!/bin/bash
-# Testbench runs of cre_top in poppy; usage: tools/run_bench.sh [RUN...], RUN as in +test=RUN
+# Testbench runs of cre_top in poppy; usage: tools/run_bench.sh [RUN...], RUN as in +test=RUN. BENCH_DESIGN
+# names another design description of the same top (designs/cre_top_eco1.json for ECO 1).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -10,7 +11,7 @@ OUT=${BENCH_OUT:-build/sim}
 mkdir -p "$OUT"
 
 # Sources, runs and clock period as the design description gives them
-design=designs/cre_top.json
+design=${BENCH_DESIGN:-designs/cre_top.json}
 mapfile -t sources < <($PYTHON -c '
 import json, sys
 d = json.load(open(sys.argv[1]))
