@@ -38,6 +38,33 @@ BLOCK_VIEWS := $(BUILD)/cre_antenna/abstract/cre_antenna.lef $(BLOCK_LIBS) $(BUI
 VIEWS_cre_top := $(BLOCK_VIEWS)
 GDS_BLOCKS_cre_top := $(BUILD)/cre_antenna/final.gds
 
+
+# ECO 1 (antenna take-out): the patches in eco/eco1/ applied to copies of the RTL, the testbench and the
+# reference model of release 1.3, so that rtl/, tb/ and model/ stay as released. The ECO level's design
+# description names the copies under build/, so this level is built with BUILD = build (a link will do).
+ECO1 := $(BUILD)/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+
+.PHONY: eco1-sources vectors-eco1
+eco1-sources: $(ECO1_SRC)/applied
+
+$(ECO1)/sources.sum: FORCE
+	$(call content_sum,$(ECO1_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py)))
+
+$(ECO1_SRC)/applied: $(ECO1)/sources.sum
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb model $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(addprefix $(ECO1_SRC)/,$(wildcard rtl/*.sv tb/*.sv model/*.py)): $(ECO1_SRC)/applied ;
+
+# The ECO's own bench inputs, from the patched model
+vectors-eco1: $(ECO1_SRC)/applied
+	$(PYTHON) $(ECO1_SRC)/model/gen_cases.py --eco1-only --out tests/cases
+
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) check-$(1) early-$(1) clock-$(1) groute-$(1) \
   route-$(1) eco-$(1) finish-$(1) gds-$(1) signoff-$(1)

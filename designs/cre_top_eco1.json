@@ -1,0 +1,112 @@
+{
+  "top": "cre_top",
+  "files": [
+    "build/eco1/src/rtl/cre_accumulate.sv",
+    "build/eco1/src/rtl/cre_align.sv",
+    "build/eco1/src/rtl/cre_clock_gate.sv",
+    "build/eco1/src/rtl/cre_despread.sv",
+    "build/eco1/src/rtl/cre_march.sv",
+    "build/eco1/src/rtl/cre_mbist.sv",
+    "build/eco1/src/rtl/cre_read.sv",
+    "build/eco1/src/rtl/cre_reset_sync.sv",
+    "build/eco1/src/rtl/cre_sram.sv",
+    "build/eco1/src/rtl/cre_write.sv",
+    "build/eco1/src/rtl/cre_antenna.sv",
+    "build/eco1/src/rtl/cre_finger_table.sv",
+    "build/eco1/src/rtl/cre_sync.sv",
+    "build/eco1/src/rtl/cre_jtag.sv",
+    "build/eco1/src/rtl/cre_long_code.sv",
+    "build/eco1/src/rtl/cre_mbist_top.sv",
+    "build/eco1/src/rtl/cre_registers.sv",
+    "build/eco1/src/rtl/cre_sched_engine.sv",
+    "build/eco1/src/rtl/cre_table_access.sv",
+    "build/eco1/src/rtl/cre_scheduler.sv",
+    "build/eco1/src/rtl/cre_tap_error.sv",
+    "build/eco1/src/rtl/cre_tap_power.sv",
+    "build/eco1/src/rtl/cre_tap_update.sv",
+    "build/eco1/src/rtl/cre_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 32.552,
+      "target_ns": 32.552
+    },
+    {
+      "port": "tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cre_tb",
+    "files": [
+      "build/eco1/src/tb/cre_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=bist",
+      "+test=bist_midpass",
+      "+test=resets",
+      "+test=stall_early",
+      "+test=fractional",
+      "+test=slots",
+      "+test=tap_stall",
+      "+test=host_writes",
+      "+test=edges",
+      "+test=tap_reset",
+      "+test=advance_race"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco1/src/model/cre_model.py",
+  "platform": "ihp-sg13g2",
+  "macros": [
+    "cre_antenna",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "flow": {
+    "config": "tools/synth.mk",
+    "sdc": [
+      "constraints/cre_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
