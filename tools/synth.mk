@@ -78,3 +78,27 @@ build/cre_antenna/eqcheck_placed/passed: build/cre_antenna/global_place.odb tool
 
 .PHONY: equivalence-placed
 equivalence-placed: build/cre_antenna/eqcheck_placed/passed
+
+# ECO 1: the patched RTL of the top, synthesized with the top's settings into its own folder, and its
+# equivalence with the patched RTL
+ECO1_NETLIST = build/cre_top_eco1/synth/cre_top.v
+
+.PHONY: synth-eco1 eqcheck-eco1
+synth-eco1: $(ECO1_NETLIST)
+eqcheck-eco1: build/cre_top_eco1/eqcheck/passed
+
+$(ECO1_NETLIST): designs/cre_top_eco1.json constraints/cre_top.sdc tools/synth.tcl $(call design_files,cre_top_eco1) $(antenna_lib)
+	mkdir -p $(@D)
+	start=$$(date +%s); $(GATESYN) tools/synth.tcl cre_top $(@D) $(antenna_lib) $(call design_files,cre_top_eco1) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }; \
+	  echo "cre_top_eco1 synthesis: $$(( $$(date +%s) - start )) s" >> build/stage_times.txt
+	grep -E 'FLOW-04[0-6]' $(@D)/synth.log
+
+build/cre_top_eco1/eqcheck/passed: $(ECO1_NETLIST) $(antenna_lib) tools/eqcheck/cre_top.yaml
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	cp $(ECO1_NETLIST) build/cre_top_eco1/synth/reference.v build/cre_top_eco1/synth/reference.v.boxes $(@D)/in/
+	cp -r build/cre_top_eco1/synth/stages $(@D)/in/stages
+	sed -e 's|@KIT_REF@|$(KIT_REF)|g' -e 's|@ANTENNA_LIB@|$(realpath $(antenna_lib))|g' tools/eqcheck/cre_top.yaml > $(@D)/job.yaml
+	cd "$$(realpath $(@D))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -20 eqcheck.out; exit 1; }
+	tail -3 $(@D)/eqcheck.out
+	touch $@
