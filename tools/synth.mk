@@ -102,3 +102,19 @@ build/cre_top_eco1/eqcheck/passed: $(ECO1_NETLIST) $(antenna_lib) tools/eqcheck/
 	cd "$$(realpath $(@D))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -20 eqcheck.out; exit 1; }
 	tail -3 $(@D)/eqcheck.out
 	touch $@
+
+# Equivalence of the ECO's edited top, before any routing, with the patched RTL. The chains are stitched, so
+# the scan outputs come off the reference and off a copy of the netlist, and scan_en is held at 0.
+build/cre_top_eco1/eqcheck_placed/passed: build/cre_top_eco1/eco1_placed.v $(call design_files,cre_top_eco1) $(antenna_lib) tools/eqcheck/cre_top_eco1.yaml
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(GATESYN) ref --top cre_top --ignore-assertions --remove-port scan_out \
+	  --lib $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --lib $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+	  --lib $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib --lib $(antenna_lib) \
+	  -o $(@D)/in/reference.v $(call design_files,cre_top_eco1) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+	$(PYTHON) scripts/drop_port.py scan_out < build/cre_top_eco1/eco1_placed.v > $(@D)/in/cre_top.v
+	sed -e 's|@KIT_REF@|$(KIT_REF)|g' -e 's|@ANTENNA_LIB@|$(realpath $(antenna_lib))|g' tools/eqcheck/cre_top_eco1.yaml > $(@D)/job.yaml
+	cd "$$(realpath $(@D))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -20 eqcheck.out; exit 1; }
+	tail -3 $(@D)/eqcheck.out
+	touch $@
