@@ -153,6 +153,63 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+
+# ECO 1 on release 1.3's routed top: the change list between the routed netlist and the patched one, the
+# edits with placement and scan, equivalence before routing, the routing of the touched nets, then the
+# final stage, GDS and timing views as for the release
+ECO1_DIR := $(BUILD)/cre_top_eco1
+ECO1_STD_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ECO1_MACRO_LIBS := $(foreach macro,$(GDS_MACROS_cre_top),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib) \
+  $(BUILD)/cre_antenna/abstract/cre_antenna_typ.lib
+GDS_BLOCKS_cre_top_eco1 := $(GDS_BLOCKS_cre_top)
+
+.PHONY: eco1-changes eco1-edit eco1-route finish-cre_top_eco1 gds-cre_top_eco1
+eco1-changes: $(ECO1_DIR)/eco1_edits.tcl
+eco1-edit: $(ECO1_DIR)/eco1_placed.odb
+eco1-route: $(ECO1_DIR)/eco1_route.odb
+finish-cre_top_eco1: $(ECO1_DIR)/final.odb
+gds-cre_top_eco1: $(ECO1_DIR)/final.gds
+
+$(ECO1_DIR)/changes.sum: $(BUILD)/cre_top_eco1/synth/cre_top.v $(BUILD)/cre_top/final.v $(BUILD)/cre_top/final.def \
+  $(ECO1_MACRO_LIBS) FORCE
+	$(call content_sum,$(filter-out FORCE,$^) scripts/eco_change.py)
+
+$(ECO1_DIR)/eco1_edits.tcl: $(ECO1_DIR)/changes.sum
+	$(call timed,cre_top_eco1 change list,$(PYTHON) scripts/eco_change.py --old $(BUILD)/cre_top/final.v \
+	  --old-def $(BUILD)/cre_top/final.def --new $(BUILD)/cre_top_eco1/synth/cre_top.v --liberty $(ECO1_STD_LIB) \
+	  $(addprefix --liberty ,$(ECO1_MACRO_LIBS)) --hold scan_en=0 --hold scan_mode=0 --prefix eco1_ \
+	  --report $(ECO1_DIR)/change_list.rst --tcl $@ --netlist $(ECO1_DIR)/eco1_edited.v > $(ECO1_DIR)/changes.log 2>&1 || \
+	  { tail -n 20 $(ECO1_DIR)/changes.log; exit 1; })
+
+$(ECO1_DIR)/eco1_placed.sum: $(ECO1_DIR)/eco1_edits.tcl $(BUILD)/cre_top/final.odb $(BLOCK_VIEWS) FORCE
+	$(call content_sum,$(filter-out FORCE,$^) constraints/cre_top.sdc $(FLOW_LIB) $(SCAN_SCRIPTS) flow/cre_top/setup.tcl \
+	  flow/cre_top_eco1/setup.tcl flow/cre_top_eco1/edit.tcl)
+
+$(ECO1_DIR)/eco1_placed.odb: $(ECO1_DIR)/eco1_placed.sum
+	$(call layout,cre_top_eco1,flow/cre_top_eco1/edit.tcl,eco1_edit)
+
+$(ECO1_DIR)/eco1_placed.v: $(ECO1_DIR)/eco1_placed.odb ;
+
+# Routing starts only once the edited netlist is proved equal to the patched RTL.
+$(ECO1_DIR)/eco1_route.sum: $(ECO1_DIR)/eco1_placed.odb $(ECO1_DIR)/eqcheck_placed/passed FORCE
+	$(call content_sum,$(ECO1_DIR)/eco1_placed.odb $(ECO1_DIR)/eco1_nets.txt constraints/cre_top.sdc $(FLOW_LIB) \
+	  flow/cre_top/setup.tcl flow/cre_top_eco1/setup.tcl flow/cre_top_eco1/route.tcl)
+
+$(ECO1_DIR)/eco1_route.odb: $(ECO1_DIR)/eco1_route.sum
+	$(call layout,cre_top_eco1,flow/cre_top_eco1/route.tcl,eco1_route)
+
+$(ECO1_DIR)/final.sum: $(ECO1_DIR)/eco1_route.odb FORCE
+	$(call content_sum,$(filter-out FORCE,$^) constraints/cre_top.sdc $(FLOW_LIB) flow/cre_top/setup.tcl \
+	  flow/cre_top_eco1/setup.tcl)
+
+$(ECO1_DIR)/final.odb: $(ECO1_DIR)/final.sum
+	$(call layout,cre_top_eco1,flow/lib/finish.tcl,finish,FINISH_FROM=eco1_route)
+
+$(ECO1_DIR)/final.def $(ECO1_DIR)/final.v: $(ECO1_DIR)/final.odb ;
+
+$(ECO1_DIR)/final.gds: $(ECO1_DIR)/final.def scripts/def2gds.py $(GDS_BLOCKS_cre_top_eco1)
+	$(call timed,cre_top_eco1 GDS merge,$(call stream,cre_top_eco1))
+
 # Views of the routed partition for the top, one corner a session
 $(BUILD)/cre_antenna/views.sum: $(BUILD)/cre_antenna/final.odb FORCE
 	$(call content_sum,$(filter-out FORCE,$^) $(wildcard $(BUILD)/cre_antenna/final_*.spef) $(FLOW_LIB) \
