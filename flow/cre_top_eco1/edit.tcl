@@ -280,6 +280,19 @@ foreach inst $new_registers {
 }
 puts "eco: new flops per chain: $chain_taken"
 
+# The chain report of release 1.3, with the new flops counted in
+set file [open [file join [file dirname $start] scan_chains.rpt]]
+set lines [split [string trim [read $file]] \n]
+close $file
+set file [open [file join $build_dir scan_chains.rpt] w]
+foreach line $lines {
+  if {[regexp {^chain ([0-9]+) length ([0-9]+) (.*)$} $line -> index length rest]} {
+    set line "chain $index length [expr {$length + [lindex $chain_taken $index]}] $rest"
+  }
+  puts $file $line
+}
+close $file
+
 # The list of nets whose pins changed, for the routing stage
 set file [open [file join $build_dir eco1_nets.txt] w]
 foreach name [lsort [dict keys $touched_nets]] {
