@@ -171,10 +171,11 @@ check_placement -verbose
 # within 2% of each other, and a top segment still ends on the flop that ended it.
 proc eco_chain_step {net} {
   # The chain's next element from a net: a scan flop's scan input, a lockup latch, a block's scan selection or
-  # scan input, or a scan output port, looked for through the buffers and delay cells on the way. Scan inputs
+  # scan input, or a scan output port, looked for through the buffers, inverters and delay cells on the way. Scan inputs
   # serve the chain alone, so the first one found is the chain's.
   set nets [list $net]
-  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+  set port ""
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
     set further {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
@@ -184,18 +185,20 @@ proc eco_chain_step {net} {
         set master [[$inst getMaster] getName]
         if {$pin eq "SCD"} { return [list flop $inst] }
         if {$master eq $::lockup_master && $pin eq "D"} { return [list latch $inst] }
-        if {$master eq $::scan_select_master && $pin eq "A1"} { return [list select $inst] }
+        if {[string match [string range $::scan_select_master 0 end-1]* $master] && $pin eq "A1"} { return [list select $inst] }
         if {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} { return [list block $iterm] }
-        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_dlygate* $master]} {
           lappend further [eco_output_net $inst]
         }
       }
       foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} { return [list port $bterm] }
+        if {[$bterm getIoType] eq "OUTPUT" && $port eq ""} { set port $bterm }
       }
     }
     set nets $further
   }
+  # A scan output port ends the chain only where no scan input follows, since a flop may drive a port too.
+  if {$port ne ""} { return [list port $port] }
   return {}
 }
 
@@ -221,7 +224,9 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     switch $kind {
       flop {
         incr length
-        if {$previous ne "" && [scan_clock_root [$previous findITerm CLK]] eq [scan_clock_root [$item findITerm CLK]]} {
+        # A synchronizer's first stage must feed its second stage alone, so no flop joins next to one.
+        if {$previous ne "" && [scan_clock_root [$previous findITerm CLK]] eq [scan_clock_root [$item findITerm CLK]] &&
+            ![scan_matches [$previous getName] $scan_pair_patterns] && ![scan_matches [$item getName] $scan_pair_patterns]} {
           lappend links [list $index $previous $item]
         }
         set previous $item
@@ -269,7 +274,12 @@ foreach inst $new_registers {
   set chain_net [$scan_input getNet]
   $scan_input disconnect
   [$inst findITerm SCD] connect $chain_net
-  $scan_input connect [scan_q_net $inst]
+  set q_net [[$inst findITerm Q] getNet]
+  if {$q_net eq "NULL"} {
+    set q_net [scan_new_net "[$inst getName]__scan_q"]
+    [$inst findITerm Q] connect $q_net
+  }
+  $scan_input connect $q_net
   [$inst findITerm SCE] connect [[$to findITerm SCE] getNet]
   foreach net [list $chain_net [[$inst findITerm Q] getNet] [[$to findITerm SCE] getNet]] { eco_touch $net }
   lset chain_taken $index [expr {[lindex $chain_taken $index] + 1}]
