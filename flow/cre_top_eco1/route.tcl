@@ -74,14 +74,23 @@ detailed_route -output_drc [file join $build_dir eco1_route.drc.rpt] \
   -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]
 check_antennas -report_file [file join $build_dir eco1_route.antenna.rpt]
 
-# Repair rounds as in the release's change stage, with every cell of release 1.3 kept as it is: only new
-# buffers and the new cells may change.
+# Repair rounds as in the release's change stage, held to the ECO: every cell of release 1.3 and every net
+# that the edits left alone is kept as it is, so the repair can only resize the new cells and buffer the
+# touched nets. Release 1.3's own nets were signed off as they stand.
 set kept {}
 foreach inst [$block getInsts] {
   if {![string match eco1_* [$inst getName]] && [[$inst getMaster] isCore]} {
     $inst setDoNotTouch 1
     lappend kept $inst
   }
+}
+set touched [dict create]
+foreach name $names { dict set touched $name 1 }
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND}} { continue }
+  $net setDoNotTouch 1
+  lappend kept_nets $net
 }
 set setup_margin $eco_setup_margin
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -93,6 +102,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 
 foreach inst $kept { $inst setDoNotTouch 0 }
+foreach net $kept_nets { $net setDoNotTouch 0 }
 
 # Saved ahead of the extraction, which drops the router's patches
 flow_save_stage eco1_route
