@@ -221,20 +221,29 @@ $(BUILD)/cre_antenna/abstract/cre_antenna.lef: $(BUILD)/cre_antenna/views.sum
 $(BLOCK_LIBS): $(BUILD)/cre_antenna/abstract/cre_antenna.lef ;
 $(BUILD)/cre_antenna/scan_chains.rpt: $(BUILD)/cre_antenna/place.odb ;
 
-# Timing views of the routed top, one corner a session. The script also writes an abstract at the
-# slow corner, so it runs on links in a folder of its own: the top's abstract is the final stage's.
-TOP_VIEWS := $(BUILD)/cre_top/views
-TOP_LIBS := $(foreach corner,slow fast typ,$(TOP_VIEWS)/abstract/cre_top_$(corner).lib)
+# Timing views of a routed top (release 1.3's or the ECO's), one corner a session. The script also writes an
+# abstract at the slow corner, so it runs on links in a folder of its own: the top's abstract is the final
+# stage's. $(1): the top's build folder
+define top_views_rules
+TOP_VIEWS_$(1) := $(BUILD)/$(1)/views
+TOP_LIBS_$(1) := $$(foreach corner,slow fast typ,$(BUILD)/$(1)/views/abstract/cre_top_$$(corner).lib)
 
-$(TOP_VIEWS)/views.sum: $(BUILD)/cre_top/final.odb $(BLOCK_LIBS) FORCE
-	$(call content_sum,$(filter-out FORCE,$^) $(wildcard $(BUILD)/cre_top/final_*.spef) $(FLOW_LIB) \
-	  flow/cre_top/setup.tcl constraints/cre_top.sdc)
+$(BUILD)/$(1)/views/views.sum: $(BUILD)/$(1)/final.odb $(BLOCK_LIBS) FORCE
+	$$(call content_sum,$$(filter-out FORCE,$$^) $$(wildcard $(BUILD)/$(1)/final_*.spef) $$(FLOW_LIB) \
+	  flow/cre_top/setup.tcl flow/$(1)/setup.tcl constraints/cre_top.sdc)
 
-$(firstword $(TOP_LIBS)): $(TOP_VIEWS)/views.sum
-	$(foreach file,final.odb final_slow.spef final_fast.spef final_typ.spef,ln -sfn ../$(file) $(TOP_VIEWS)/$(file) && ) true
-	$(foreach corner,slow fast typ,$(call layout,cre_top,flow/lib/views.tcl,views_$(corner),VIEW_CORNER=$(corner) VIEW_STAGE=final BUILD_DIR=$(abspath $(TOP_VIEWS))) && ) true
+$(BUILD)/$(1)/views/abstract/cre_top_slow.lib: $(BUILD)/$(1)/views/views.sum
+	$$(foreach file,final.odb final_slow.spef final_fast.spef final_typ.spef,ln -sfn ../$$(file) $(BUILD)/$(1)/views/$$(file) && ) true
+	$$(foreach corner,slow fast typ,$$(call layout,$(1),flow/lib/views.tcl,views_$$(corner),VIEW_CORNER=$$(corner) VIEW_STAGE=final BUILD_DIR=$$(abspath $(BUILD)/$(1)/views)) && ) true
 
-$(wordlist 2,3,$(TOP_LIBS)): $(firstword $(TOP_LIBS)) ;
+$(BUILD)/$(1)/views/abstract/cre_top_fast.lib $(BUILD)/$(1)/views/abstract/cre_top_typ.lib: $(BUILD)/$(1)/views/abstract/cre_top_slow.lib ;
+
+$(BUILD)/$(1)/abstract/cre_top.lef: $(BUILD)/$(1)/final.odb ;
+endef
+
+$(foreach dir,cre_top cre_top_eco1,$(eval $(call top_views_rules,$(dir))))
+TOP_VIEWS := $(TOP_VIEWS_cre_top)
+TOP_LIBS := $(TOP_LIBS_cre_top)
 
 # Scan chains and lockup latches of both levels, from the final netlists
 scan-report: $(BUILD)/scan_report.rst
@@ -243,56 +252,77 @@ $(BUILD)/scan_report.rst: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v) s
 	$(call timed,scan report,$(PYTHON) scripts/scan_report.py --partition $(BUILD)/cre_antenna/final.v \
 	  --top $(BUILD)/cre_top/final.v -o $@)
 
-# Hand-off views of both levels, the test records of the final netlists, and an index
+# Hand-off views of both levels, the test records of the final netlists, and an index. From release 1.4 the
+# top handed off is the ECO's, with release 1.3's partition; HANDOFF_TOP_DIR=cre_top makes release 1.3's.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func bist shift capture
+HANDOFF_TOP_DIR ?= cre_top_eco1
+HANDOFF_DIR_cre_antenna := cre_antenna
+HANDOFF_DIR_cre_top := $(HANDOFF_TOP_DIR)
 HANDOFF_RECORDS := $(addprefix $(HANDOFF)/,scan_report.rst bist_final.rst shift_cre_top.rst shift_cre_antenna.rst)
 handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/done) $(HANDOFF_RECORDS) $(HANDOFF)/README
 
 HANDOFF_LIBS_cre_antenna := $(BLOCK_LIBS)
-HANDOFF_LIBS_cre_top := $(TOP_LIBS)
-HANDOFF_BLOCKS_cre_top := $(BUILD)/cre_antenna/abstract/cre_antenna.lef $(BLOCK_LIBS)
+HANDOFF_LIBS_cre_top := $(TOP_LIBS_$(HANDOFF_TOP_DIR))
+HANDOFF_BLOCKS := $(BUILD)/cre_antenna/abstract/cre_antenna.lef $(BLOCK_LIBS)
+
+# Each mode's constraints written from a routed database, then read back alone on its netlist.
+# $(1): the design, $(2): its build folder
+define constraints_rules
+$(BUILD)/$(2)/constraints/inputs.sum: $(BUILD)/$(2)/final.odb $(BUILD)/$(2)/final.v $$(if $$(filter cre_top,$(1)),$$(HANDOFF_BLOCKS)) FORCE
+	$$(call content_sum,$$(filter-out FORCE,$$^) $(BUILD)/$(2)/final_slow.spef $(BUILD)/$(2)/final_fast.spef $$(FLOW_LIB) \
+	  flow/$(1)/setup.tcl flow/$(2)/setup.tcl constraints/$(1).sdc flow/handoff/write_constraints.tcl flow/handoff/check_constraints.tcl)
+
+$(BUILD)/$(2)/constraints/$(1)_%.sdc: $(BUILD)/$(2)/constraints/inputs.sum
+	$$(call layout,$(2),flow/handoff/write_constraints.tcl,constraints_$$*,SIGNOFF_MODE=$$*)
+	$$(call layout,$(2),flow/handoff/check_constraints.tcl,constraints_$$*_check,HANDOFF_MODE=$$*)
+	@grep 'CONSTRAINTS PASS' $(BUILD)/$(2)/constraints_$$*_check.log
+endef
+
+$(eval $(call constraints_rules,cre_antenna,cre_antenna))
+$(eval $(call constraints_rules,cre_top,cre_top))
+$(eval $(call constraints_rules,cre_top,cre_top_eco1))
 
 # $(1): the level
 define handoff_rules
-# Each mode's constraints written from the routed database, then read back alone on the netlist
-$(BUILD)/$(1)/constraints/inputs.sum: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.v $$(HANDOFF_BLOCKS_$(1)) FORCE
-	$$(call content_sum,$$(filter-out FORCE,$$^) $(BUILD)/$(1)/final_slow.spef $(BUILD)/$(1)/final_fast.spef $$(FLOW_LIB) \
-	  flow/$(1)/setup.tcl constraints/$(1).sdc flow/handoff/write_constraints.tcl flow/handoff/check_constraints.tcl)
-
-$(BUILD)/$(1)/constraints/$(1)_%.sdc: $(BUILD)/$(1)/constraints/inputs.sum
-	$$(call layout,$(1),flow/handoff/write_constraints.tcl,constraints_$$*,SIGNOFF_MODE=$$*)
-	$$(call layout,$(1),flow/handoff/check_constraints.tcl,constraints_$$*_check,HANDOFF_MODE=$$*)
-	@grep 'CONSTRAINTS PASS' $(BUILD)/$(1)/constraints_$$*_check.log
-
-$(HANDOFF)/$(1)/done: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/abstract/$(1).lef \
-  $$(HANDOFF_LIBS_$(1)) $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/constraints/$(1)_$(mode).sdc) constraints/$(1).sdc
+$(HANDOFF)/$(1)/done: $(BUILD)/$(HANDOFF_DIR_$(1))/final.gds $(BUILD)/$(HANDOFF_DIR_$(1))/final.v \
+  $(BUILD)/$(HANDOFF_DIR_$(1))/abstract/$(1).lef $$(HANDOFF_LIBS_$(1)) \
+  $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(HANDOFF_DIR_$(1))/constraints/$(1)_$(mode).sdc) constraints/$(1).sdc
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/final.gds $$(@D)/$(1).gds
-	cp $(BUILD)/$(1)/final.v $$(@D)/$(1).v
-	cp $(BUILD)/$(1)/abstract/$(1).lef $$(@D)/$(1).lef
-	$$(foreach corner,slow typ fast,cp $(BUILD)/$(1)/final_$$(corner).spef $$(@D)/$(1)_$$(corner).spef && ) true
+	echo "$(1) from $(HANDOFF_DIR_$(1))" > $$(@D)/source
+	cp $(BUILD)/$(HANDOFF_DIR_$(1))/final.gds $$(@D)/$(1).gds
+	cp $(BUILD)/$(HANDOFF_DIR_$(1))/final.v $$(@D)/$(1).v
+	cp $(BUILD)/$(HANDOFF_DIR_$(1))/abstract/$(1).lef $$(@D)/$(1).lef
+	$$(foreach corner,slow typ fast,cp $(BUILD)/$(HANDOFF_DIR_$(1))/final_$$(corner).spef $$(@D)/$(1)_$$(corner).spef && ) true
 	$$(foreach lib,$$(HANDOFF_LIBS_$(1)),cp $$(lib) $$(@D)/ && ) true
 	cp constraints/$(1).sdc $$(@D)/$(1).sdc
-	$$(foreach mode,$(HANDOFF_MODES),cp $(BUILD)/$(1)/constraints/$(1)_$$(mode).sdc $$(@D)/ && ) true
+	$$(foreach mode,$(HANDOFF_MODES),cp $(BUILD)/$(HANDOFF_DIR_$(1))/constraints/$(1)_$$(mode).sdc $$(@D)/ && ) true
 	touch $$@
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
-# Records of the final netlists: the scan report as written, and the BIST and shift runs from their logs
-$(HANDOFF)/scan_report.rst: $(BUILD)/scan_report.rst
+# Records of the final netlists: the scan report as written, and the BIST and shift runs from their logs.
+# The partition's shift run is release 1.3's; the top's records come from the top handed off.
+HANDOFF_TOP_CHECKS := $(if $(filter cre_top_eco1,$(HANDOFF_TOP_DIR)),$(ECO1_CHECKS),$(CHECKS))
+HANDOFF_SCAN_REPORT := $(if $(filter cre_top_eco1,$(HANDOFF_TOP_DIR)),$(BUILD)/cre_top_eco1/scan_report.rst,$(BUILD)/scan_report.rst)
+
+$(HANDOFF)/scan_report.rst: $(HANDOFF_SCAN_REPORT)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/bist_final.rst: $(CHECKS)/final/bist.log scripts/handoff_records.py
+$(HANDOFF)/bist_final.rst: $(HANDOFF_TOP_CHECKS)/final/bist.log scripts/handoff_records.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/handoff_records.py bist $< -o $@
 
-$(foreach level,$(LEVELS),$(HANDOFF)/shift_$(level).rst): $(HANDOFF)/shift_%.rst: $(CHECKS)/final/shift_%.log scripts/handoff_records.py
+$(HANDOFF)/shift_cre_top.rst: $(HANDOFF_TOP_CHECKS)/final/shift_cre_top.log scripts/handoff_records.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/handoff_records.py shift --level $* $< -o $@
+	$(PYTHON) scripts/handoff_records.py shift --level cre_top $< -o $@
+
+$(HANDOFF)/shift_cre_antenna.rst: $(CHECKS)/final/shift_cre_antenna.log scripts/handoff_records.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_records.py shift --level cre_antenna $< -o $@
 
 # The index, with the checksum of every file beside it
 $(HANDOFF)/README: doc/handoff_index.rst $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/done) $(HANDOFF_RECORDS)
@@ -300,7 +330,6 @@ $(HANDOFF)/README: doc/handoff_index.rst $(foreach level,$(LEVELS),$(HANDOFF)/$(
 	cd $(@D) && find . -type f ! -name README ! -name done | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum | \
 	  sed 's/^/    /' >> $(abspath $@)
 
-$(BUILD)/cre_top/abstract/cre_top.lef: $(BUILD)/cre_top/final.odb ;
 
 # Tables of the integration notes, written from the routed build into doc/generated/. The clock and power
 # tables have their rules in the layout include. The tables are committed, so they are written again on every call.
@@ -358,14 +387,16 @@ clean:
 clean-all: clean
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth)
 
-# make signoff: both levels from the RTL to GDS and their hand-off views (whose records hold the BIST run and
-# the shift through every chain on the final netlists), the whole sign-off run of each, then the project's
-# other own checks on the final netlists and layouts. With -j 2 the partition's run goes on beside the
-# top's layout; the top's run waits for it, since its levels check reads the partition's report. Each step's
-# wall time goes to $(STAGE_TIMES). Its failures are the next work.
+# make signoff: both levels of release 1.3 from the RTL to GDS, then ECO 1 on release 1.3's routed top, the
+# hand-off views (the ECO's top with release 1.3's partition, whose records hold the BIST run and the shift
+# through every chain on the final netlists), the whole sign-off run of the partition, the top and the ECO's
+# top, then the project's other own checks on both tops. With -j 3 the partition's run goes on beside the
+# tops' layouts; the tops' runs wait for it, since their levels check reads the partition's report. Each
+# step's wall time goes to $(STAGE_TIMES). Its failures are the next work.
 STAGE_TIMES := $(BUILD)/stage_times.txt
 SIGNOFF_JOBS_cre_antenna ?= 4
-SIGNOFF_JOBS_cre_top ?= 8
+SIGNOFF_JOBS_cre_top ?= 6
+SIGNOFF_JOBS_cre_top_eco1 ?= 6
 SIGNOFF_OPTIONS ?=
 
 # $(call timed,NAME,COMMAND)
@@ -382,6 +413,12 @@ $(BUILD)/signoff/cre_top.done: $(BUILD)/signoff/cre_antenna.done $(BUILD)/cre_to
 	  -j $(SIGNOFF_JOBS_cre_top) --out $(BUILD)/signoff/cre_top $(SIGNOFF_OPTIONS))
 	touch $@
 
+# The ECO's top is signed off beside release 1.3's top; both read the partition's report.
+$(BUILD)/signoff/cre_top_eco1.done: $(BUILD)/signoff/cre_antenna.done $(BUILD)/cre_top_eco1/final.gds $(BUILD)/eco1/src/applied
+	$(call timed,cre_top_eco1 sign-off,signoff run signoff/cre_top_eco1.toml -D build=$(BUILD) \
+	  -j $(SIGNOFF_JOBS_cre_top_eco1) --out $(BUILD)/signoff/cre_top_eco1 $(SIGNOFF_OPTIONS))
+	touch $@
+
 $(BUILD)/cre_antenna/final.gds: | $(STAGE_TIMES).start
 $(STAGE_TIMES).start:
 	@mkdir -p $(BUILD)
@@ -389,21 +426,25 @@ $(STAGE_TIMES).start:
 	@touch $@
 
 .PHONY: signoff
-signoff: $(BUILD)/signoff/cre_top.done handoff scan-report
+signoff: $(BUILD)/signoff/cre_top.done $(BUILD)/signoff/cre_top_eco1.done handoff scan-report
 	$(call timed,floorplan check cre_top,$(PYTHON) scripts/check_floorplan.py cre_top $(BUILD)/cre_top/place.def)
 	$(call timed,own check xreset,$(MAKE) check-xreset STAGE=final)
 	$(call timed,own check latency,$(MAKE) check-latency)
 	$(call timed,own check utilization,$(MAKE) check-util LEVEL=cre_antenna STAGE=final STRICT=1)
 	$(call timed,own check flat timing,$(MAKE) check-flat STAGE=final)
 	$(call timed,own check clock leaves,$(MAKE) check-clock-leaves)
+	$(MAKE) --no-print-directory check-eco1
 
-# make release: after make signoff, sign-off's release bars at both levels on the same build, each into a
-# folder of its own, side by side
+# make release: after make signoff, sign-off's release bars at the three levels on the same build, each into
+# a folder of its own, side by side
 .PHONY: release
 release: signoff
 	$(call timed,release runs,signoff run signoff/cre_antenna.toml -D build=$(BUILD) --release \
 	  -j $(SIGNOFF_JOBS_cre_antenna) --out $(BUILD)/signoff/cre_antenna_release > $(BUILD)/signoff/cre_antenna_release.log 2>&1 & \
-	  partition=$$!; signoff run signoff/cre_top.toml -D build=$(BUILD) --release -j $(SIGNOFF_JOBS_cre_top) \
+	  partition=$$!; signoff run signoff/cre_top_eco1.toml -D build=$(BUILD) --release -j $(SIGNOFF_JOBS_cre_top_eco1) \
+	  --out $(BUILD)/signoff/cre_top_eco1_release > $(BUILD)/signoff/cre_top_eco1_release.log 2>&1 & \
+	  eco=$$!; signoff run signoff/cre_top.toml -D build=$(BUILD) --release -j $(SIGNOFF_JOBS_cre_top) \
 	  --out $(BUILD)/signoff/cre_top_release > $(BUILD)/signoff/cre_top_release.log 2>&1; top=$$?; \
-	  wait $$partition; partition=$$?; tail -n 1 $(BUILD)/signoff/cre_antenna_release.log $(BUILD)/signoff/cre_top_release.log; \
-	  [ $$partition -eq 0 ] && [ $$top -eq 0 ])
+	  wait $$partition; partition=$$?; wait $$eco; eco=$$?; \
+	  tail -n 1 $(BUILD)/signoff/cre_antenna_release.log $(BUILD)/signoff/cre_top_release.log $(BUILD)/signoff/cre_top_eco1_release.log; \
+	  [ $$partition -eq 0 ] && [ $$top -eq 0 ] && [ $$eco -eq 0 ])
