@@ -137,11 +137,9 @@ check-eco1-xreset: $(BUILD)/eco1/src/applied
 check-eco1-latency: $(BUILD)/eco1/src/applied
 	$(call timed,own check latency cre_top_eco1,$(MAKE) --no-print-directory check-latency $(ECO1_CHECK_VARS))
 
-check-eco1-bist: $(BUILD)/eco1/src/applied
-	$(call timed,BIST on the final netlist of cre_top_eco1,$(MAKE) --no-print-directory check-bist-netlist STAGE=final $(ECO1_CHECK_VARS))
+check-eco1-bist: $(ECO1_CHECKS)/final/bist.log
 
-check-eco1-shift:
-	$(call timed,shift on the final netlist of cre_top_eco1,$(MAKE) --no-print-directory check-shift LEVEL=cre_top STAGE=final $(ECO1_CHECK_VARS))
+check-eco1-shift: $(ECO1_CHECKS)/final/shift_cre_top.log
 
 check-eco1-flat:
 	@mkdir -p $(ECO1_CHECKS)
@@ -153,6 +151,22 @@ check-eco1-flat:
 check-eco1-clock-leaves:
 	$(call timed,own check clock leaves cre_top_eco1,$(MAKE) --no-print-directory check-clock-leaves $(ECO1_CHECK_VARS))
 
-check-eco1-scan-report: $(BUILD)/cre_top_eco1/final.v $(BUILD)/cre_antenna/final.v scripts/scan_report.py
+check-eco1-scan-report: $(BUILD)/cre_top_eco1/scan_report.rst
+
+$(BUILD)/cre_top_eco1/scan_report.rst: $(BUILD)/cre_top_eco1/final.v $(BUILD)/cre_antenna/final.v scripts/scan_report.py
 	$(call timed,scan report cre_top_eco1,$(PYTHON) scripts/scan_report.py --partition $(BUILD)/cre_antenna/final.v \
-	  --top $(BUILD)/cre_top_eco1/final.v -o $(BUILD)/cre_top_eco1/scan_report.rst)
+	  --top $(BUILD)/cre_top_eco1/final.v -o $@)
+
+# Final-netlist runs of the ECO's top for the hand-off records
+$(ECO1_CHECKS)/final/bist.log: $(BUILD)/cre_top_eco1/final.v $(BUILD)/cre_antenna/final.v $(BUILD)/eco1/src/applied scripts/checks/sim_files.py
+	$(call timed,BIST on the final netlists of cre_top_eco1,$(MAKE) --no-print-directory check-bist-netlist STAGE=final $(ECO1_CHECK_VARS))
+	@mkdir -p $(@D)
+	cp $(ECO1_CHECKS)/bist_final.f $(@D)/bist.f
+	cp $(ECO1_CHECKS)/bist_final.log $@
+
+$(ECO1_CHECKS)/final/shift_cre_top.log: $(BUILD)/cre_top_eco1/final.v $(BUILD)/cre_antenna/final.v tests/shift/shift_tb.sv scripts/checks/scan_chains.py scripts/checks/sim_files.py
+	$(call timed,shift on the final netlist of cre_top_eco1,$(MAKE) --no-print-directory check-shift LEVEL=cre_top STAGE=final $(ECO1_CHECK_VARS))
+	@mkdir -p $(@D)
+	cp $(ECO1_CHECKS)/shift_cre_top.f $(@D)/shift_cre_top.f
+	cp $(ECO1_CHECKS)/shift_cre_top.args $(@D)/shift_cre_top.args
+	cp $(ECO1_CHECKS)/shift_cre_top.log $@
