@@ -184,6 +184,77 @@ that shows it.
        release 1.2 (layout run 40), where the part of the kit's extra rules that holds the slit rules found
        no marker
 
+Review of ECO 1
+---------------
+
+The plan's section on ECO 1 (antenna take-out) was reviewed in the same way, against the scheduler, the port
+and the partition as built, and gave E1 to E5. E6 came from working the put-back of the reviewed plan through
+the partition's port while its specification was written. The ECO's runs combine a release test and an ECO
+test in one simulation (``+test=NAME +eco1=NAME``), since the bench has twelve runs at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The scheduler takes the pass's tag from antenna 0. After a core reset every window tag is 0; antenna 0
+       is taken out and antennas 1 to 3 fill windows of tag 9 (slot 4). The pass runs with slot 0's pilot and
+       y state, every user is advanced round to slot 0 and written back, and all 192 correlations use the
+       wrong code, in every later pass too. The tag rule's defaults fall back to antenna 0 as well.
+     - high
+     - The pass's tag, and the tag rule's defaults, come from the lowest-numbered antenna in the set.
+     - ``eco1=tag_wrap``: antenna 0 out over a slot and a frame boundary, against the model
+   * - E2
+     - Closing an antenna that is out (ready low) parks the canceller on that stream without limit. A canceller
+       that writes the four streams together then never completes the others' windows, so no pass starts. One
+       that runs the streams apart delivers a stale first word at put-back whose tag ranks newest, and the good
+       antennas' windows are abandoned for about 14 windows.
+     - high
+     - An antenna that is out drains: ready held high by a top register, no valid to the partition. At
+       put-back its window is released before the port opens.
+     - ``eco1=in_step``: one antenna out for 16 windows with an in-step canceller, then put back, with no
+       window abandoned
+   * - E3
+     - The release reaches the partition two registers after the scheduler. Antenna 3, put back mid-pass with
+       an empty window, would open at R+1, and its first word transfers at R+2, in the cycle the release lands,
+       where the partition drops it. Its window then starts a window late, and the other antennas' windows of
+       that tag are abandoned.
+     - medium
+     - The port opens three edges after the release edge.
+     - ``eco1=sweep``: put-back at every edge from 10 before to 10 after a pass's release; the RTL's assertion
+       that no word reaches a partition while its release is on the way, in every run
+   * - E4
+     - A pass abandoned for BIST returns the scheduler to idle with no release and no last tap. An antenna put
+       back during that pass stays closed after BIST, cannot fill, and no pass starts until core reset.
+     - medium
+     - The set and every closure clear whenever the scheduler returns to idle by any path, and at core reset.
+       A waiting antenna comes back in at the end of BIST.
+     - ``eco1=bist``: a pass on three antennas, the fourth put back, BIST requested, passes resume on all four
+   * - E5
+     - Copying only the fan-in cones of changed registers misses the port gates, which end on a top output and
+       a partition input pin. The routed database keeps res<a>_ready wired straight through, and equivalence
+       with the patched RTL fails on eight endpoints.
+     - medium
+     - The change list is every compare point that differs, outputs and partition input pins included, and
+       equivalence is proved on the ECO database before routing.
+     - the equivalence check of the edited top ahead of its routing (seen to fail on release 1.3's routed
+       netlist, 247 points, res1_ready among them); sign-off's equiv and rtl at cre_top_eco1
+   * - E6
+     - The reviewed plan released a put-back antenna at once when no read was running. Put back while the
+       others are part way through a window, or a few edges after a pass's release, its port opens after that
+       window's first word. With a canceller that writes the four streams in step, the others fill and wait for
+       a pass that needs the put-back antenna's window, which can never fill: the sector stops.
+     - high
+     - A put-back antenna keeps draining until the next pass's release, where all four windows are released
+       together, and comes back at once only when no antenna is in (Interfaces of rohtang-cre, section Antenna
+       take-out).
+     - ``eco1=in_step`` and ``eco1=sweep``, with the in-step canceller
+
 Sign-off's bench rules allow no reference into the design, so the cycle probes of ``advance_race`` and
 ``tap_stall`` (the advance's read, the commit and the write-back, and the assertion that a cancelled write-back
 never reaches the table) run only in the project's own simulator runs (``make bench``), where the bench is built
