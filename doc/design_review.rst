@@ -251,8 +251,10 @@ test in one simulation (``+test=NAME +eco1=NAME``), since the bench has twelve r
        a pass that needs the put-back antenna's window, which can never fill: the sector stops.
      - high
      - A put-back antenna keeps draining until the next pass's release, where all four windows are released
-       together, and comes back at once only when no antenna is in (Interfaces of rohtang-cre, section Antenna
-       take-out).
+       together, and comes back at once only when no antenna is in. While it waits, its port holds a first
+       word instead of draining it, since the in-step canceller offers the next window's word 0 before the
+       release and a drained word 0 would stop the sector in the same way (Interfaces of rohtang-cre, section
+       Antenna take-out).
      - ``eco1=in_step`` and ``eco1=sweep``, with the in-step canceller
 
 Sign-off's bench rules allow no reference into the design, so the cycle probes of ``advance_race`` and

@@ -254,20 +254,23 @@ in         The antenna takes part in passes. Its port behaves as in release
            1.3, apart from the two closed cycles after it comes in.
 out        ``antenna_off[a]`` is set. The port drains.
 waiting    ``antenna_off[a]`` is clear, but the antenna has not come back in
-           yet. The port drains.
+           yet. The port drains every word but a first word, which it holds.
 =========  =================================================================
 
 A draining port holds ``res<a>_ready`` high from a top register and passes no
 valid to the partition, so every word offered is accepted and discarded. This
 holds during BIST too. A canceller that writes the four streams in step is
-therefore never held up by an antenna that is out.
+therefore never held up by an antenna that is out. A waiting port drains in the
+same way, except that ``res<a>_ready`` is low while ``res<a>_first`` is high:
+the first word of a window stays on the port until the antenna comes back in,
+and becomes word 0 of its first window then.
 
 Timing, in clk_core edges. A CONTROL write takes effect at edge W (the edge
 after which CONTROL reads the new value). When it sets ``antenna_off[a]``,
 antenna a leaves the *in* state at edge W+1. Words accepted up to edge W+2 go
 to the partition as before, and from edge W+3 on they are drained. When it
 clears ``antenna_off[a]``, the antenna becomes *waiting* at edge W+1 and keeps
-draining.
+draining, and from the cycle after edge W+1 it holds a first word.
 
 A waiting antenna comes back in at edge J, the first of these that follows:
 
@@ -283,16 +286,24 @@ the end of BIST                            already cleared by BIST
 =========================================  ===================================
 
 ``antenna_off[a]`` must be clear in the cycle before J. From J the antenna is
-in. ``res<a>_ready`` is high in the cycle before edge J+1 (still draining) and
-low in the two cycles before edges J+2 and J+3, and from edge J+3 it follows the
-partition's ready again, so the first word that reaches the partition is
-accepted at edge J+4 or later. The partition drops a first word that arrives in
+in. In the cycle before edge J+1 the port still drains, holding a first word,
+``res<a>_ready`` is low in the two cycles before edges J+2 and J+3, and from
+edge J+3 it follows the partition's ready again, so the first word that reaches
+the partition is accepted at edge J+4 or later. The partition drops a first word that arrives in
 the cycle in which its release lands (edge J+2), and the two closed cycles keep
 every word away from it until the release has landed. A waiting antenna does
 not come back at an idle edge while another antenna is in, because its first
 window would then start part way through the others' window: with a canceller
 that writes the streams in step, the others would fill and wait for a pass that
-needs the waiting antenna's window, which could never fill.
+needs the waiting antenna's window, which could never fill. For the same reason
+a waiting port holds a first word rather than draining it. A canceller that
+writes the streams in step offers word 0 of the next window while the other
+antennas' windows are still full, and a drained word 0 would be lost to the
+window that the antenna comes back for.
+
+The hold is the one path from an input of the block to an output of it:
+``res<a>_first`` reaches ``res<a>_ready`` through the port gate, inside the
+two 3.3 ns budgets of the residual port.
 
 Pass start. A pass starts when ``run`` is set, STATUS.invalid is clear, no BIST
 is pending, at least one antenna is in, every antenna in has its window full,
@@ -332,8 +343,9 @@ Take-out mid-window                            Drained from W+3. The partial win
                                                the antennas in.
 Put-back mid-window, another antenna in        Waiting until the next pass's release on the other
                                                antennas, then in at that edge, open from J+3 with
-                                               the others. Its first window is the next one, and no
-                                               window is abandoned when the streams run in step.
+                                               the others. The next window's first word waits on its
+                                               port, its first window is that one, and no window is
+                                               abandoned when the streams run in step.
 Put-back with no antenna in                    Its window is released at the first idle edge (J),
                                                and a pass starts on it once its window is full.
 Take-out mid-pass                              The set does not change: the antenna's tap is still

@@ -478,9 +478,10 @@ u_scheduler        A register ``in[3:0]`` of the antennas in the sector, set by 
                    idle. The pass start, the tag rule and its defaults read ``in``, the pass's tag comes from the
                    lowest-numbered antenna in, and ``pass_set[3:0]`` holds ``in`` from the pass start until the
                    scheduler is idle again.
-cre_top            One port gate per antenna: ready = (partition ready AND open) OR drain, and the partition's
-                   valid = res<a>_valid AND open. ``drain`` is a register that follows NOT ``in``, and ``open``
-                   is a register that rises three edges after ``in`` rises and falls one edge after it falls.
+cre_top            One port gate per antenna: ready = (partition ready AND open) OR (drain AND NOT (wait AND
+                   res<a>_first)), and the partition's valid = res<a>_valid AND open. ``drain`` is a register
+                   that follows NOT ``in``, ``wait`` one that is set while the antenna is neither in nor out,
+                   and ``open`` one that rises three edges after ``in`` rises and falls one edge after it falls.
                    The near stage of the correlation transport takes zero for an antenna outside the set.
 u_tap_update       The restore factor of an antenna outside the set is zero.
 =================  ==========================================================================================
@@ -493,7 +494,9 @@ stable whenever the factor is formed.
 
 The port gate adds one AND-OR gate between the partition's registered ready and res<a>_ready, which has about
 0.7 ns of its budget left after the partition's clock-to-output, and one AND gate before the partition's
-registered valid, which has about 5.2 ns. The gates are placed in the north band beside the res pins. With valid
+registered valid, which has about 5.2 ns. The hold of a first word at a waiting port adds a path from
+res<a>_first to res<a>_ready, which has the period less both port budgets, about 1.3 ns, for two gates
+between neighbouring pins. The gates are placed in the north band beside the res pins. With valid
 gated by the same register as ready, the port and the partition count the same transfers.
 
 Review of the change
@@ -504,7 +507,9 @@ review of the plan, rows E1 to E6). E6 changed the put-back rule. A put-back ant
 the others were part way through a window would miss that window's first word. With a canceller that writes the
 four streams in step the others then fill, and wait for a pass that needs the put-back antenna's window, which
 can never fill. A put-back antenna therefore keeps draining until the next pass's release, where all four
-windows are released together, and comes back at once only when no antenna is in.
+windows are released together, and comes back at once only when no antenna is in. While it waits, its port
+holds a first word instead of draining it, because a canceller that writes the streams in step offers the
+next window's first word while the other windows are still full, before the release.
 
 How it is built
 ~~~~~~~~~~~~~~~

@@ -226,7 +226,7 @@ diff -ruN a/rtl/cre_top.sv b/rtl/cre_top.sv
        corr_far[a]  <= corr_near[a];
      end
    end
-@@ -222,10 +225,31 @@
+@@ -222,10 +225,38 @@
    logic [4:0]   res_tag [4];
    logic [63:0]  res_data [4];
  
@@ -235,11 +235,14 @@ diff -ruN a/rtl/cre_top.sv b/rtl/cre_top.sv
 -  assign res_valid[2] = res2_valid;
 -  assign res_valid[3] = res3_valid;
 +  // Port gates. An antenna that is not in drains its stream, and one that has just come back in stays closed
-+  // until its release has landed in the partition.
++  // until its release has landed in the partition. A waiting antenna holds a first word at its port instead of
++  // draining it, so that the window it will come back for starts with that word.
 +  logic [3:0] in_delayed;
 +  logic [3:0] in_settled;
 +  logic [3:0] port_open;
 +  logic [3:0] port_drain;
++  logic [3:0] port_wait;
++  logic [3:0] first_word;
 +
 +  always_ff @(posedge clk_core or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -247,13 +250,17 @@ diff -ruN a/rtl/cre_top.sv b/rtl/cre_top.sv
 +      in_settled <= '1;
 +      port_open  <= '1;
 +      port_drain <= '0;
++      port_wait  <= '0;
 +    end else begin
 +      in_delayed <= antenna_in;
 +      in_settled <= in_delayed;
 +      port_open  <= antenna_in & in_delayed & in_settled;
 +      port_drain <= ~antenna_in;
++      port_wait  <= ~antenna_in & ~antenna_off;
 +    end
 +  end
++
++  assign first_word = {res3_first, res2_first, res1_first, res0_first};
 +
 +  assign res_valid[0] = res0_valid && port_open[0];
 +  assign res_valid[1] = res1_valid && port_open[1];
@@ -262,7 +269,7 @@ diff -ruN a/rtl/cre_top.sv b/rtl/cre_top.sv
    assign res_first[0] = res0_first;
    assign res_first[1] = res1_first;
    assign res_first[2] = res2_first;
-@@ -238,10 +262,18 @@
+@@ -238,10 +269,18 @@
    assign res_data[1]  = res1_data;
    assign res_data[2]  = res2_data;
    assign res_data[3]  = res3_data;
@@ -270,10 +277,10 @@ diff -ruN a/rtl/cre_top.sv b/rtl/cre_top.sv
 -  assign res1_ready   = res_ready[1];
 -  assign res2_ready   = res_ready[2];
 -  assign res3_ready   = res_ready[3];
-+  assign res0_ready   = (res_ready[0] && port_open[0]) || port_drain[0];
-+  assign res1_ready   = (res_ready[1] && port_open[1]) || port_drain[1];
-+  assign res2_ready   = (res_ready[2] && port_open[2]) || port_drain[2];
-+  assign res3_ready   = (res_ready[3] && port_open[3]) || port_drain[3];
++  assign res0_ready   = (res_ready[0] && port_open[0]) || (port_drain[0] && !(port_wait[0] && first_word[0]));
++  assign res1_ready   = (res_ready[1] && port_open[1]) || (port_drain[1] && !(port_wait[1] && first_word[1]));
++  assign res2_ready   = (res_ready[2] && port_open[2]) || (port_drain[2] && !(port_wait[2] && first_word[2]));
++  assign res3_ready   = (res_ready[3] && port_open[3]) || (port_drain[3] && !(port_wait[3] && first_word[3]));
 +
 +  // A release lands in the partition two edges after the scheduler issues it, and a first word that arrives
 +  // with it is dropped, so no word may reach a partition while its release is on the way.
@@ -285,7 +292,7 @@ diff -ruN a/rtl/cre_top.sv b/rtl/cre_top.sv
  
    cre_antenna u_ant0 (
      .clk_core    (clk_core),
-@@ -353,6 +385,7 @@
+@@ -353,6 +392,7 @@
      .rst_n        (rst_n),
      .scan_en      (scan_en),
      .ctl_run      (ctl_run),
@@ -293,7 +300,7 @@ diff -ruN a/rtl/cre_top.sv b/rtl/cre_top.sv
      .st_invalid   (st_invalid),
      .st_busy      (st_busy),
      .ev_abandon   (ev_abandon),
-@@ -369,6 +402,8 @@
+@@ -369,6 +409,8 @@
      .bc_sample    (sched_bc_sample),
      .bc_release   (sched_bc_release),
      .pass_slot    (pass_slot),
@@ -302,7 +309,7 @@ diff -ruN a/rtl/cre_top.sv b/rtl/cre_top.sv
      .code_start   (code_start),
      .code_x       (code_x),
      .adv_start    (adv_start),
-@@ -446,6 +481,7 @@
+@@ -446,6 +488,7 @@
      .ctx_offset   (ctx_offset),
      .ctx_tag      (ctx_tag),
      .busy_slots   (busy_slots),
@@ -310,7 +317,7 @@ diff -ruN a/rtl/cre_top.sv b/rtl/cre_top.sv
      .corr_valid   (corr_valid_far),
      .corr_data0   (corr_far[0]),
      .corr_data1   (corr_far[1]),
-@@ -516,6 +552,7 @@
+@@ -516,6 +559,7 @@
      .scan_mode    (scan_mode),
      .scan_en      (scan_en),
      .ctl_run      (ctl_run),
