@@ -245,17 +245,18 @@ test in one simulation (``+test=NAME +eco1=NAME``), since the bench has twelve r
      - the equivalence check of the edited top ahead of its routing (seen to fail on release 1.3's routed
        netlist, 247 points, res1_ready among them); sign-off's equiv and rtl at cre_top_eco1
    * - E6
-     - The reviewed plan released a put-back antenna at once when no read was running. Put back while the
-       others are part way through a window, or a few edges after a pass's release, its port opens after that
-       window's first word. With a canceller that writes the four streams in step, the others fill and wait for
-       a pass that needs the put-back antenna's window, which can never fill: the sector stops.
+     - The reviewed plan released a put-back antenna at once when no read was running, or at the pass's
+       release. Put back while the others are part way through a window, or a few edges after a pass's
+       release, its port opens after that window's first word; and a first word of the next window that its
+       port drained, while out or waiting, is lost the same way. With a canceller that writes the four streams
+       in step, the others fill and wait for a pass that needs the put-back antenna's window, which can never
+       fill: the sector stops.
      - high
-     - A put-back antenna keeps draining until the next pass's release, where all four windows are released
-       together, and comes back at once only when no antenna is in. While it waits, its port holds a first
-       word instead of draining it, since the in-step canceller offers the next window's word 0 before the
-       release and a drained word 0 would stop the sector in the same way (Interfaces of rohtang-cre, section
+     - A waiting antenna drains every word but a first word, which it holds on its port, and comes back with
+       that word, with its own release, at the first edge with no finger read running (at the pass's release
+       if the others' windows are being read), or at the end of BIST (Interfaces of rohtang-cre, section
        Antenna take-out).
-     - ``eco1=in_step`` and ``eco1=sweep``, with the in-step canceller
+     - ``eco1=in_step`` and ``eco1=sweep``, with a canceller in step word by word
 
 Sign-off's bench rules allow no reference into the design, so the cycle probes of ``advance_race`` and
 ``tap_stall`` (the advance's read, the commit and the write-back, and the assertion that a cancelled write-back

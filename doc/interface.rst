@@ -272,34 +272,37 @@ to the partition as before, and from edge W+3 on they are drained. When it
 clears ``antenna_off[a]``, the antenna becomes *waiting* at edge W+1 and keeps
 draining, and from the cycle after edge W+1 it holds a first word.
 
-A waiting antenna comes back in at edge J, the first of these that follows:
-
-=========================================  ===================================
-Event                                      Window of antenna a
-=========================================  ===================================
-the edge that issues a pass's release      released with the other three
-(``bc_release`` of all four, after the
-pass's last reads)
-an edge with the scheduler idle, no BIST   released at this edge by its own
-pending and no antenna in                  ``bc_release[a]``
-the end of BIST                            already cleared by BIST
-=========================================  ===================================
+A waiting antenna comes back in with the first word of a window. If a first word
+is offered on its port (``res<a>_valid`` and ``res<a>_first`` high) in the cycle
+before edge F, the antenna comes back in at edge J, the first edge after F at
+which the scheduler is between passes: idle and not starting a pass at that
+edge, releasing windows of an older tag, issuing a pass's release (after the
+pass's last reads) or finishing a pass. No BIST may be pending. While a pass
+reads its windows, the first word therefore waits on the port until the edge
+that issues the pass's release. The scheduler releases the antenna's window at
+J with its own ``bc_release[a]``, and no pass starts within eight edges of it.
+At the end of BIST every waiting antenna comes back in at once, since BIST has
+cleared the windows, and its partition then waits for a first word.
 
 ``antenna_off[a]`` must be clear in the cycle before J. From J the antenna is
-in. In the cycle before edge J+1 the port still drains, holding a first word,
+in. In the cycle before edge J+1 the port still holds the first word,
 ``res<a>_ready`` is low in the two cycles before edges J+2 and J+3, and from
-edge J+3 it follows the partition's ready again, so the first word that reaches
-the partition is accepted at edge J+4 or later. The partition drops a first word that arrives in
-the cycle in which its release lands (edge J+2), and the two closed cycles keep
-every word away from it until the release has landed. A waiting antenna does
-not come back at an idle edge while another antenna is in, because its first
-window would then start part way through the others' window: with a canceller
-that writes the streams in step, the others would fill and wait for a pass that
-needs the waiting antenna's window, which could never fill. For the same reason
-a waiting port holds a first word rather than draining it. A canceller that
-writes the streams in step offers word 0 of the next window while the other
-antennas' windows are still full, and a drained word 0 would be lost to the
-window that the antenna comes back for.
+edge J+3 it follows the partition's ready again, so the held first word reaches
+the partition at edge J+4 or later and becomes word 0 of its first window. The
+partition drops a first word that arrives in the cycle in which its release
+lands (edge J+2), and the two closed cycles keep every word away from it until
+the release has landed.
+
+A waiting antenna comes back only on a first word, because its first window
+must start with the others' next one. With a canceller that writes the four
+streams in step, a port that opened part way through a window would leave the
+antenna's window unfilled while the other antennas fill theirs and wait for a
+pass that needs it, and the sector would stop. Holding the first word on the
+port, rather than draining it, serves the same end: such a canceller offers word
+0 of the next window while the other windows are still full, before the pass's
+release, and a drained word 0 would be lost to the window that the antenna comes
+back for. A first word drained while the antenna was still out is lost in the
+same way, and the antenna then comes back with the window after it.
 
 The hold is the one path from an input of the block to an output of it:
 ``res<a>_first`` reaches ``res<a>_ready`` through the port gate, inside the
@@ -341,35 +344,39 @@ Case                                           Outcome
 Take-out mid-window                            Drained from W+3. The partial window stays in the
                                                partition until the next release. Passes start on
                                                the antennas in.
-Put-back mid-window, another antenna in        Waiting until the next pass's release on the other
-                                               antennas, then in at that edge, open from J+3 with
-                                               the others. The next window's first word waits on its
-                                               port, its first window is that one, and no window is
-                                               abandoned when the streams run in step.
-Put-back with no antenna in                    Its window is released at the first idle edge (J),
-                                               and a pass starts on it once its window is full.
+Put-back mid-window, another antenna in        Waiting, draining the rest of the window. The next
+                                               window's first word waits on its port, and the
+                                               antenna comes in with it at the next edge between
+                                               passes (at the pass's release if the others' windows
+                                               are being read), opens from J+3, and fills that window
+                                               with the others. No window is abandoned when the
+                                               streams run in step.
+Put-back with no antenna in                    It comes in with the first word offered to it, its
+                                               window released at J, and a pass starts on it once
+                                               its window is full.
 Take-out mid-pass                              The set does not change: the antenna's tap is still
                                                refined from its window in this pass. It drains from
                                                W+3, and its window is released with the others.
-Put-back mid-pass (before the release edge)    Outside the running pass's set, so its taps in this
-                                               pass are zero. It comes in at the pass's release
-                                               edge and opens at J+3 with the others.
-Put-back between a pass's release and its      The release edge has passed, so the antenna waits for
-last tap, or at the release edge               the next pass's release. ``antenna_off[a]`` must be
-                                               clear in the cycle before the release edge to come in
-                                               at it.
+Put-back mid-pass                              Outside the running pass's set, so its taps in this
+                                               pass are zero. A first word already on its port comes
+                                               in at the pass's release edge and opens at J+3 with
+                                               the others. If its stream's first word was drained
+                                               while it was still out, it comes in with the window
+                                               after.
+Put-back between a pass's release and its      No read is running, so it comes in two edges after a
+last tap, or at the release edge               first word is offered to it.
 Take-out between a pass's release and its      The remaining taps of the pass keep the set. The
 last tap                                       antenna drains from W+3.
-Take-out or put-back during BIST               Out and waiting antennas drain through BIST. At the
-                                               end of BIST every antenna not out is in, and opens
-                                               three edges later.
+Take-out or put-back during BIST               Out and waiting antennas drain through BIST, a waiting
+                                               one holding a first word. At the end of BIST every
+                                               antenna not out is in, and opens three edges later.
 BIST requested during a pass with an antenna   The pass is abandoned as before, its set is cleared,
 waiting                                        and the waiting antenna comes in at the end of BIST.
 Put-back with a stale full window              The window is released when the antenna comes in, and
                                                no pass reads it.
 All four out                                   No pass starts, the four ports drain, STATUS.busy is
-                                               low. The first antenna put back comes in at the next
-                                               idle edge.
+                                               low. An antenna put back comes in with the first word
+                                               offered to it.
 Access right after core reset                  CONTROL reads 0: all four in, none draining. Ports
                                                stay low until two edges after the reset's release,
                                                as before.

@@ -473,15 +473,15 @@ Unit               Change
 =================  ==========================================================================================
 u_registers        ``antenna_off[3:0]`` in CONTROL bits 7:4, cleared by core reset, read back with run.
 u_scheduler        A register ``in[3:0]`` of the antennas in the sector, set by core reset. It clears one edge
-                   after ``antenna_off`` sets, and a waiting antenna comes back in at a pass's release, at the
-                   end of BIST, or at once with its own release when no antenna is in and the scheduler is
-                   idle. The pass start, the tag rule and its defaults read ``in``, the pass's tag comes from the
+                   after ``antenna_off`` sets. A waiting antenna comes back in, with its own release, when a
+                   first word is held on its port and no finger read is running, and at the end of BIST. The pass start, the tag rule and its defaults read ``in``, the pass's tag comes from the
                    lowest-numbered antenna in, and ``pass_set[3:0]`` holds ``in`` from the pass start until the
                    scheduler is idle again.
 cre_top            One port gate per antenna: ready = (partition ready AND open) OR (drain AND NOT (wait AND
                    res<a>_first)), and the partition's valid = res<a>_valid AND open. ``drain`` is a register
                    that follows NOT ``in``, ``wait`` one that is set while the antenna is neither in nor out,
                    and ``open`` one that rises three edges after ``in`` rises and falls one edge after it falls.
+                   A register notes a first word held at a waiting port, for the scheduler.
                    The near stage of the correlation transport takes zero for an antenna outside the set.
 u_tap_update       The restore factor of an antenna outside the set is zero.
 =================  ==========================================================================================
@@ -506,10 +506,10 @@ The change was reviewed against the built scheduler, port and partition before i
 review of the plan, rows E1 to E6). E6 changed the put-back rule. A put-back antenna that opened at once while
 the others were part way through a window would miss that window's first word. With a canceller that writes the
 four streams in step the others then fill, and wait for a pass that needs the put-back antenna's window, which
-can never fill. A put-back antenna therefore keeps draining until the next pass's release, where all four
-windows are released together, and comes back at once only when no antenna is in. While it waits, its port
-holds a first word instead of draining it, because a canceller that writes the streams in step offers the
-next window's first word while the other windows are still full, before the release.
+can never fill. The same happens when the antenna comes back at a pass's release after its stream's first
+word of the next window was drained, and when a canceller in step word by word offers that first word before
+the release. A put-back antenna therefore drains all but first words, holds a first word on its port, and
+comes back with it, with its own release, as soon as no finger read is running.
 
 How it is built
 ~~~~~~~~~~~~~~~

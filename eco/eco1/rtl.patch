@@ -45,15 +45,16 @@ diff -ruN a/rtl/cre_scheduler.sv b/rtl/cre_scheduler.sv
  // order, and each is pushed to the tap update as a skip or as an issue that
  // starts the long code and the partitions' read, at most one issue every
  // ISSUE_GAP cycles. After the last read the windows are released, and the pass
-@@ -14,6 +15,7 @@
+@@ -14,6 +15,8 @@
  
    // control and status
    input  logic         ctl_run,
 +  input  logic [3:0]   antenna_off,
++  input  logic [3:0]   first_waiting,
    input  logic         st_invalid,
    output logic         st_busy,
    output logic         ev_abandon,
-@@ -34,6 +36,8 @@
+@@ -34,6 +37,8 @@
    output logic [12:0]  bc_sample,
    output logic [3:0]   bc_release,
    output logic [3:0]   pass_slot,
@@ -62,7 +63,7 @@ diff -ruN a/rtl/cre_scheduler.sv b/rtl/cre_scheduler.sv
  
    // long code
    output logic         code_start,
-@@ -107,8 +111,11 @@
+@@ -107,8 +112,11 @@
  
    assign hold = drain_req || drained;
  
@@ -75,7 +76,7 @@ diff -ruN a/rtl/cre_scheduler.sv b/rtl/cre_scheduler.sv
    logic       tags_equal;
    logic [3:0] newest;
    logic [4:0] newest_tag;
-@@ -118,7 +125,23 @@
+@@ -118,7 +126,23 @@
      assign tag[a] = win_tag[5*a +: 5];
    end
  
@@ -100,7 +101,7 @@ diff -ruN a/rtl/cre_scheduler.sv b/rtl/cre_scheduler.sv
  
    // Tag t is at most 14 sequence steps ahead of tag b, modulo 30.
    function automatic logic not_older(input logic [4:0] t, input logic [4:0] b);
-@@ -131,21 +154,21 @@
+@@ -131,21 +155,21 @@
  
    always_comb begin
      for (int a = 0; a < 4; a++) begin
@@ -126,7 +127,7 @@ diff -ruN a/rtl/cre_scheduler.sv b/rtl/cre_scheduler.sv
      end
    end
  
-@@ -210,10 +233,40 @@
+@@ -210,28 +234,72 @@
    logic                 skip_push;
    logic                 pass_start;
  
@@ -135,23 +136,33 @@ diff -ruN a/rtl/cre_scheduler.sv b/rtl/cre_scheduler.sv
                        ctl_run && !st_invalid;
    assign engine_start = pass_start;
  
-+  // A waiting antenna comes back with its own release only when no antenna is in. With another antenna in, its
-+  // first window would start part way through theirs and never fill, so it waits for a pass's release instead.
-+  logic idle_return;
-+  logic come_back;
++  // A waiting antenna comes back with the first word of a window held on its port, so that its first window
++  // starts with the other antennas' next one. Its window is released as it comes back, which the scheduler may
++  // do only while no finger read is running.
++  logic       can_return;
++  logic [3:0] come_back;
++  logic [3:0] pass_release;
++  logic [3:0] back_release;
 +
-+  assign idle_return = pass == P_IDLE && !hold && !any_in && antenna_off != '1;
-+  assign come_back   = pass == P_RELEASE || idle_return;
++  assign can_return = !hold && !bist_end &&
++                      ((pass == P_IDLE && !pass_start) || pass == P_ABANDON || pass == P_RELEASE || pass == P_FINISH);
++  assign come_back  = can_return ? first_waiting & ~antenna_in & ~antenna_off : '0;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      antenna_in <= '1;
-+    end else if (bist_end || come_back) begin
-+      antenna_in <= ~antenna_off;
++      antenna_in   <= '1;
++      back_release <= '0;
 +    end else begin
-+      antenna_in <= antenna_in & ~antenna_off;
++      back_release <= come_back;
++      if (bist_end) begin
++        antenna_in <= ~antenna_off;
++      end else begin
++        antenna_in <= (antenna_in | come_back) & ~antenna_off;
++      end
 +    end
 +  end
++
++  assign bc_release = pass_release | back_release;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -168,7 +179,31 @@ diff -ruN a/rtl/cre_scheduler.sv b/rtl/cre_scheduler.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        pass            <= P_IDLE;
-@@ -243,10 +296,12 @@
+       settle          <= '0;
+       pass_tag        <= '0;
+       abandon_pending <= '0;
+-      bc_release      <= '0;
++      pass_release    <= '0;
+       ev_abandon      <= 1'b0;
+       ab_tag          <= '0;
+       ab_mask         <= '0;
+       ev_pass_done    <= 1'b0;
+     end else begin
+-      bc_release   <= '0;
++      pass_release <= '0;
+       ev_abandon   <= 1'b0;
+       ev_pass_done <= 1'b0;
+       if (settle != '0) begin
+         settle <= settle - 4'd1;
+       end
++      // a released window counts as empty only once its release has landed
++      if (come_back != '0) begin
++        settle <= SETTLE;
++      end
+ 
+       if (bist_end) begin
+         // the partitions have cleared their windows themselves
+@@ -243,14 +311,14 @@
            P_IDLE: begin
              if (pass_start) begin
                pass     <= P_RUN;
@@ -178,11 +213,25 @@ diff -ruN a/rtl/cre_scheduler.sv b/rtl/cre_scheduler.sv
 +            end else if (settle == '0 && !hold && any_in && windows_full && !tags_equal) begin
                pass            <= P_ABANDON;
                abandon_pending <= older;
-+            end else if (idle_return) begin
-+              bc_release <= ~antenna_off;
              end
            end
            P_ABANDON: begin
+-            bc_release      <= group;
++            pass_release    <= group;
+             ev_abandon      <= 1'b1;
+             ab_tag          <= group_tag;
+             ab_mask         <= group;
+@@ -273,8 +341,8 @@
+             end
+           end
+           P_RELEASE: begin
+-            bc_release <= '1;
+-            settle     <= SETTLE;
++            pass_release <= '1;
++            settle       <= SETTLE;
+             pass       <= P_FINISH;
+           end
+           default: begin
 diff -ruN a/rtl/cre_tap_update.sv b/rtl/cre_tap_update.sv
 --- a/rtl/cre_tap_update.sv
 +++ b/rtl/cre_tap_update.sv
@@ -226,7 +275,7 @@ diff -ruN a/rtl/cre_top.sv b/rtl/cre_top.sv
        corr_far[a]  <= corr_near[a];
      end
    end
-@@ -222,10 +225,38 @@
+@@ -222,10 +225,43 @@
    logic [4:0]   res_tag [4];
    logic [63:0]  res_data [4];
  
@@ -243,6 +292,8 @@ diff -ruN a/rtl/cre_top.sv b/rtl/cre_top.sv
 +  logic [3:0] port_drain;
 +  logic [3:0] port_wait;
 +  logic [3:0] first_word;
++  logic [3:0] valid_word;
++  logic [3:0] first_held;
 +
 +  always_ff @(posedge clk_core or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -251,16 +302,19 @@ diff -ruN a/rtl/cre_top.sv b/rtl/cre_top.sv
 +      port_open  <= '1;
 +      port_drain <= '0;
 +      port_wait  <= '0;
++      first_held <= '0;
 +    end else begin
 +      in_delayed <= antenna_in;
 +      in_settled <= in_delayed;
 +      port_open  <= antenna_in & in_delayed & in_settled;
 +      port_drain <= ~antenna_in;
 +      port_wait  <= ~antenna_in & ~antenna_off;
++      first_held <= port_wait & valid_word & first_word;
 +    end
 +  end
 +
 +  assign first_word = {res3_first, res2_first, res1_first, res0_first};
++  assign valid_word = {res3_valid, res2_valid, res1_valid, res0_valid};
 +
 +  assign res_valid[0] = res0_valid && port_open[0];
 +  assign res_valid[1] = res1_valid && port_open[1];
@@ -269,7 +323,7 @@ diff -ruN a/rtl/cre_top.sv b/rtl/cre_top.sv
    assign res_first[0] = res0_first;
    assign res_first[1] = res1_first;
    assign res_first[2] = res2_first;
-@@ -238,10 +269,18 @@
+@@ -238,10 +274,18 @@
    assign res_data[1]  = res1_data;
    assign res_data[2]  = res2_data;
    assign res_data[3]  = res3_data;
@@ -292,15 +346,16 @@ diff -ruN a/rtl/cre_top.sv b/rtl/cre_top.sv
  
    cre_antenna u_ant0 (
      .clk_core    (clk_core),
-@@ -353,6 +392,7 @@
+@@ -353,6 +397,8 @@
      .rst_n        (rst_n),
      .scan_en      (scan_en),
      .ctl_run      (ctl_run),
 +    .antenna_off  (antenna_off),
++    .first_waiting(first_held),
      .st_invalid   (st_invalid),
      .st_busy      (st_busy),
      .ev_abandon   (ev_abandon),
-@@ -369,6 +409,8 @@
+@@ -369,6 +415,8 @@
      .bc_sample    (sched_bc_sample),
      .bc_release   (sched_bc_release),
      .pass_slot    (pass_slot),
@@ -309,7 +364,7 @@ diff -ruN a/rtl/cre_top.sv b/rtl/cre_top.sv
      .code_start   (code_start),
      .code_x       (code_x),
      .adv_start    (adv_start),
-@@ -446,6 +488,7 @@
+@@ -446,6 +494,7 @@
      .ctx_offset   (ctx_offset),
      .ctx_tag      (ctx_tag),
      .busy_slots   (busy_slots),
@@ -317,7 +372,7 @@ diff -ruN a/rtl/cre_top.sv b/rtl/cre_top.sv
      .corr_valid   (corr_valid_far),
      .corr_data0   (corr_far[0]),
      .corr_data1   (corr_far[1]),
-@@ -516,6 +559,7 @@
+@@ -516,6 +565,7 @@
      .scan_mode    (scan_mode),
      .scan_en      (scan_en),
      .ctl_run      (ctl_run),
