@@ -54,9 +54,12 @@ diff -ruN a/rtl/cre_scheduler.sv b/rtl/cre_scheduler.sv
    input  logic         st_invalid,
    output logic         st_busy,
    output logic         ev_abandon,
-@@ -34,6 +37,8 @@
+@@ -32,8 +35,10 @@
+   input  logic [19:0]  win_tag,
+   output logic         bc_start,
    output logic [12:0]  bc_sample,
-   output logic [3:0]   bc_release,
+-  output logic [3:0]   bc_release,
++  output logic [3:0]   window_release,
    output logic [3:0]   pass_slot,
 +  output logic [3:0]   antenna_in,
 +  output logic [3:0]   pass_set,
@@ -127,7 +130,7 @@ diff -ruN a/rtl/cre_scheduler.sv b/rtl/cre_scheduler.sv
      end
    end
  
-@@ -210,28 +234,72 @@
+@@ -210,10 +234,50 @@
    logic                 skip_push;
    logic                 pass_start;
  
@@ -141,7 +144,7 @@ diff -ruN a/rtl/cre_scheduler.sv b/rtl/cre_scheduler.sv
 +  // do only while no finger read is running.
 +  logic       can_return;
 +  logic [3:0] come_back;
-+  logic [3:0] pass_release;
++  logic [3:0] bc_release;
 +  logic [3:0] back_release;
 +
 +  assign can_return = !hold && !bist_end &&
@@ -162,7 +165,7 @@ diff -ruN a/rtl/cre_scheduler.sv b/rtl/cre_scheduler.sv
 +    end
 +  end
 +
-+  assign bc_release = pass_release | back_release;
++  assign window_release = bc_release | back_release;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -179,20 +182,7 @@ diff -ruN a/rtl/cre_scheduler.sv b/rtl/cre_scheduler.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        pass            <= P_IDLE;
-       settle          <= '0;
-       pass_tag        <= '0;
-       abandon_pending <= '0;
--      bc_release      <= '0;
-+      pass_release    <= '0;
-       ev_abandon      <= 1'b0;
-       ab_tag          <= '0;
-       ab_mask         <= '0;
-       ev_pass_done    <= 1'b0;
-     end else begin
--      bc_release   <= '0;
-+      pass_release <= '0;
-       ev_abandon   <= 1'b0;
-       ev_pass_done <= 1'b0;
+@@ -232,6 +296,10 @@
        if (settle != '0) begin
          settle <= settle - 4'd1;
        end
@@ -203,7 +193,7 @@ diff -ruN a/rtl/cre_scheduler.sv b/rtl/cre_scheduler.sv
  
        if (bist_end) begin
          // the partitions have cleared their windows themselves
-@@ -243,14 +311,14 @@
+@@ -243,8 +311,8 @@
            P_IDLE: begin
              if (pass_start) begin
                pass     <= P_RUN;
@@ -214,24 +204,6 @@ diff -ruN a/rtl/cre_scheduler.sv b/rtl/cre_scheduler.sv
                pass            <= P_ABANDON;
                abandon_pending <= older;
              end
-           end
-           P_ABANDON: begin
--            bc_release      <= group;
-+            pass_release    <= group;
-             ev_abandon      <= 1'b1;
-             ab_tag          <= group_tag;
-             ab_mask         <= group;
-@@ -273,8 +341,8 @@
-             end
-           end
-           P_RELEASE: begin
--            bc_release <= '1;
--            settle     <= SETTLE;
-+            pass_release <= '1;
-+            settle       <= SETTLE;
-             pass       <= P_FINISH;
-           end
-           default: begin
 diff -ruN a/rtl/cre_tap_update.sv b/rtl/cre_tap_update.sv
 --- a/rtl/cre_tap_update.sv
 +++ b/rtl/cre_tap_update.sv
@@ -355,9 +327,12 @@ diff -ruN a/rtl/cre_top.sv b/rtl/cre_top.sv
      .st_invalid   (st_invalid),
      .st_busy      (st_busy),
      .ev_abandon   (ev_abandon),
-@@ -369,6 +415,8 @@
+@@ -367,8 +413,10 @@
+     .win_tag      (win_tag),
+     .bc_start     (sched_bc_start),
      .bc_sample    (sched_bc_sample),
-     .bc_release   (sched_bc_release),
+-    .bc_release   (sched_bc_release),
++    .window_release(sched_bc_release),
      .pass_slot    (pass_slot),
 +    .antenna_in   (antenna_in),
 +    .pass_set     (pass_set),
