@@ -161,6 +161,7 @@ ECO1_DIR := $(BUILD)/cre_top_eco1
 ECO1_STD_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO1_MACRO_LIBS := $(foreach macro,$(GDS_MACROS_cre_top),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib) \
   $(BUILD)/cre_antenna/abstract/cre_antenna_typ.lib
+ECO1_MACRO_LEFS := $(foreach macro,$(GDS_MACROS_cre_top),$(KIT_PLATFORM)/lef/$(macro).lef) $(BUILD)/cre_antenna/abstract/cre_antenna.lef
 GDS_BLOCKS_cre_top_eco1 := $(GDS_BLOCKS_cre_top)
 
 .PHONY: eco1-changes eco1-edit eco1-route finish-cre_top_eco1 gds-cre_top_eco1
@@ -171,15 +172,25 @@ finish-cre_top_eco1: $(ECO1_DIR)/final.odb
 gds-cre_top_eco1: $(ECO1_DIR)/final.gds
 
 $(ECO1_DIR)/changes.sum: $(BUILD)/cre_top_eco1/synth/cre_top.v $(BUILD)/cre_top/final.v $(BUILD)/cre_top/final.def \
-  $(ECO1_MACRO_LIBS) FORCE
+  $(ECO1_MACRO_LIBS) $(ECO1_MACRO_LEFS) FORCE
 	$(call content_sum,$(filter-out FORCE,$^) scripts/eco_change.py)
 
 $(ECO1_DIR)/eco1_edits.tcl: $(ECO1_DIR)/changes.sum
 	$(call timed,cre_top_eco1 change list,$(PYTHON) scripts/eco_change.py --old $(BUILD)/cre_top/final.v \
 	  --old-def $(BUILD)/cre_top/final.def --new $(BUILD)/cre_top_eco1/synth/cre_top.v --liberty $(ECO1_STD_LIB) \
-	  $(addprefix --liberty ,$(ECO1_MACRO_LIBS)) --hold scan_en=0 --hold scan_mode=0 --prefix eco1_ \
+	  $(addprefix --liberty ,$(ECO1_MACRO_LIBS)) $(addprefix --lef ,$(ECO1_MACRO_LEFS)) --hold scan_en=0 --hold scan_mode=0 --prefix eco1_ \
 	  --report $(ECO1_DIR)/change_list.rst --tcl $@ --netlist $(ECO1_DIR)/eco1_edited.v > $(ECO1_DIR)/changes.log 2>&1 || \
 	  { tail -n 20 $(ECO1_DIR)/changes.log; exit 1; })
+
+# The frozen table's exceptions follow from the change list: the start cells removed and the new registers.
+# The file is committed, and make signoff fails where it no longer matches the change list.
+.PHONY: eco1-except check-eco1-except
+eco1-except: $(ECO1_DIR)/eco1_edits.tcl scripts/eco_frozen_except.py
+	$(PYTHON) scripts/eco_frozen_except.py $< -o signoff/cre_top_eco1.except.toml
+
+check-eco1-except: $(ECO1_DIR)/eco1_edits.tcl scripts/eco_frozen_except.py
+	$(PYTHON) scripts/eco_frozen_except.py $< -o $(ECO1_DIR)/except.toml
+	cmp $(ECO1_DIR)/except.toml signoff/cre_top_eco1.except.toml
 
 $(ECO1_DIR)/eco1_placed.sum: $(ECO1_DIR)/eco1_edits.tcl $(BUILD)/cre_top/final.odb $(BLOCK_VIEWS) FORCE
 	$(call content_sum,$(filter-out FORCE,$^) constraints/cre_top.sdc $(FLOW_LIB) $(SCAN_SCRIPTS) flow/cre_top/setup.tcl \

@@ -1,5 +1,5 @@
 # ECO 1 (antenna take-out) on release 1.3's routed top, with the top's limits. The partitions are release 1.3's.
-include = "signoff/cre_top.limits.toml"
+include = ["signoff/cre_top.limits.toml", "signoff/cre_top_eco1.except.toml"]
 name = "cre_top_eco1"
 design = "designs/cre_top_eco1.json"
 # The kit's extra DRC rules take up to two hours a part on one core on this 9.4 mm2 die, so every
@@ -9,6 +9,39 @@ patience = 3
 # Layout runs may keep their databases under another build folder (-D build=PATH).
 [vars]
 build = "build"
+
+# Release 1.3's routed top stays as it was, but for the exceptions that the change list makes (the included
+# file, written from it): the start cells that the edits remove, which placement counts as moved, and the
+# new registers, which the clock tree counts as new sinks on its leaves.
+[frozen]
+start = "$build/cre_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "ECO 1 removes the cells of the old fan-in cones that its change list replaces, and adds 40 registers, each clocked from the nearest leaf of its clock's tree with room below the fanout limit"
+
+# The ECO's own goals, set from the change list before the edits were made on the database. The patch adds
+# 779 cells and removes 276. Allowed on top: a diode beside each of the 65 new gates that a partition drives,
+# and about a third of the patch again (256 cells) for the buffers of the repair of the touched nets. No start
+# cell may move or change size. A trial of one added flop on the same database rerouted 8 nets for each net
+# whose pins changed; the change list touches about 1,300 nets.
+[[goal]]
+figure = "cells_added"
+max = 1100
+
+[[goal]]
+figure = "cells_removed"
+max = 276
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 10400
 
 [files]
 synth = "$build/cre_top_eco1/synth/cre_top.v"
