@@ -105,7 +105,26 @@ foreach inst $new_registers {
 set new_registers $swapped
 
 # Clock pins join the nearest leaf net of their clock that is still under the tree's fanout limit. A leaf is
-# the net on the clock pin of a register of that clock.
+# the net on the clock pin of a register of that clock, and a leaf behind a clock gate belongs to that gate.
+proc eco_clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} { return "unclocked" }
+    set driver [scan_driver $net]
+    if {$driver eq ""} { return "net:[$net getName]" }
+    if {[$driver getTypeName] eq "dbBTerm"} { return [$driver getName] }
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} { return "inst:[$inst getName]" }
+    set next ""
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} { set next $candidate; break }
+    }
+    if {$next eq ""} { return "inst:[$inst getName]" }
+    set net [$next getNet]
+  }
+  return "deep:[$net getName]"
+}
+
 set leaves [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni [scan_flop_masters] || [lsearch -exact $new_cells $inst] >= 0} { continue }
@@ -116,7 +135,7 @@ foreach inst [$block getInsts] {
   incr sinks -1
   lassign [$clock_pin getAvgXY] found x y
   if {!$found} { continue }
-  dict set leaves [$net getName] [list $net [scan_clock_root $clock_pin] $x $y $sinks]
+  dict set leaves [$net getName] [list $net [eco_clock_source $clock_pin] $x $y $sinks]
 }
 foreach request $clock_requests {
   lassign $request name pin source
@@ -166,9 +185,9 @@ detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Scan: each new flop becomes the scan flop of its kind and goes into a chain between two flops of its clock
-# in the top's own segments, where the chain passes nearest. A chain takes at most two, so the 16 chains stay
-# within 2% of each other, and a top segment still ends on the flop that ended it.
+# Scan: each new flop goes into a chain between two flops of its clock in the top's own segments, where the
+# chain passes nearest. The chains take them in equal shares, so the 16 chains stay within 2% of each other,
+# and a top segment still ends on the flop that ended it.
 proc eco_chain_step {net} {
   # The chain's next element from a net: a scan flop's scan input, a lockup latch, a block's scan selection or
   # scan input, or a scan output port, looked for through the buffers, inverters and delay cells on the way. Scan inputs
@@ -252,6 +271,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 puts "eco: top flops per chain before: $chain_lengths"
 
 set chain_taken [lrepeat $scan_chains 0]
+set chain_share [expr {([llength $new_registers] + $scan_chains - 1) / $scan_chains}]
 foreach inst $new_registers {
   set root [scan_clock_root [$inst findITerm CLK]]
   lassign [$inst getLocation] x y
@@ -259,7 +279,7 @@ foreach inst $new_registers {
   set best_distance 0
   foreach link $links {
     lassign $link index from to
-    if {[lindex $chain_taken $index] >= 2} { continue }
+    if {[lindex $chain_taken $index] >= $chain_share} { continue }
     if {[scan_clock_root [$to findITerm CLK]] ne $root} { continue }
     lassign [$to getLocation] to_x to_y
     set distance [expr {abs($to_x - $x) + abs($to_y - $y)}]
