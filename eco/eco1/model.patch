@@ -247,9 +247,10 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    rng, scene, tables = eco1_scene(2202, 5, range(2))
 +
 +    # Antenna 2 goes out during window 1 and is put back during window 17, so it comes in at the release of
-+    # pass 17
++    # pass 17. Antenna 1 goes out during window 5 and is put back after its port drained word 0 of window 10,
++    # so it comes in at the release of pass 10 with word 0 of window 11.
 +    tags = [tag_of(5 + index // 2, index % 2) for index in range(20)]
-+    sets = [cm.ALL_ANTENNAS] + [0b1011] * 17 + [cm.ALL_ANTENNAS] * 2
++    sets = [cm.ALL_ANTENNAS] + [0b1011] * 4 + [0b1001] * 6 + [0b1011] * 7 + [cm.ALL_ANTENNAS] * 2
 +    case = run_sequence(Case("in_step", tables.copy()), scene, tags, rng, sets=sets)
 +    check_sets(case)
 +    return case
@@ -262,10 +263,9 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    rng, scene, tables = eco1_scene(2303, 7, range(2))
 +
 +    # Antenna 3 goes out in pass 0. Step i puts it back at offset SWEEP_OFFSETS[i] from the release of pass
-+    # i + 1, where it comes in only if its bit cleared before the release edge, so pass i + 2 has it in its set
-+    # for a negative offset alone. Every step but the first takes it out again during pass i + 1.
-+    sets = [cm.ALL_ANTENNAS, 0b0111] + [cm.ALL_ANTENNAS if offset < 0 else 0b0111 for offset in SWEEP_OFFSETS]
-+    sets.append(cm.ALL_ANTENNAS)
++    # 2i + 1, after its port drained word 0 of window 2i + 2, so it comes in with word 0 of window 2i + 3 and
++    # is taken out again during that pass.
++    sets = [cm.ALL_ANTENNAS, 0b0111] + [0b0111, cm.ALL_ANTENNAS] * len(SWEEP_OFFSETS)
 +    tags = [tag_of(7, index % 2) for index in range(len(sets))]
 +    case = run_sequence(Case("sweep", tables.copy()), scene, tags, rng, sets=sets)
 +    check_sets(case)
