@@ -238,16 +238,30 @@ diff -ruN a/rtl/cre_top.sv b/rtl/cre_top.sv
    logic         st_invalid;
    logic         st_busy;
    logic         tbl_req;
-@@ -205,7 +208,7 @@
+@@ -203,9 +206,21 @@
+     end
+   end
  
++  // The transport has its own copy of the pass's set, an edge behind the scheduler's and placed beside it. A
++  // pass's first return comes hundreds of edges after its start, and its last before the set clears.
++  logic [3:0] corr_set;
++
++  always_ff @(posedge clk_core or negedge rst_n) begin
++    if (!rst_n) begin
++      corr_set <= '0;
++    end else begin
++      corr_set <= pass_set;
++    end
++  end
++
    always_ff @(posedge clk_core) begin
      for (int a = 0; a < 4; a++) begin
 -      corr_near[a] <= corr_data[a];
-+      corr_near[a] <= pass_set[a] ? corr_data[a] : '0;
++      corr_near[a] <= corr_set[a] ? corr_data[a] : '0;
        corr_far[a]  <= corr_near[a];
      end
    end
-@@ -222,10 +225,43 @@
+@@ -222,10 +237,43 @@
    logic [4:0]   res_tag [4];
    logic [63:0]  res_data [4];
  
@@ -295,7 +309,7 @@ diff -ruN a/rtl/cre_top.sv b/rtl/cre_top.sv
    assign res_first[0] = res0_first;
    assign res_first[1] = res1_first;
    assign res_first[2] = res2_first;
-@@ -238,10 +274,18 @@
+@@ -238,10 +286,18 @@
    assign res_data[1]  = res1_data;
    assign res_data[2]  = res2_data;
    assign res_data[3]  = res3_data;
@@ -318,7 +332,7 @@ diff -ruN a/rtl/cre_top.sv b/rtl/cre_top.sv
  
    cre_antenna u_ant0 (
      .clk_core    (clk_core),
-@@ -353,6 +397,8 @@
+@@ -353,6 +409,8 @@
      .rst_n        (rst_n),
      .scan_en      (scan_en),
      .ctl_run      (ctl_run),
@@ -327,7 +341,7 @@ diff -ruN a/rtl/cre_top.sv b/rtl/cre_top.sv
      .st_invalid   (st_invalid),
      .st_busy      (st_busy),
      .ev_abandon   (ev_abandon),
-@@ -367,8 +413,10 @@
+@@ -367,8 +425,10 @@
      .win_tag      (win_tag),
      .bc_start     (sched_bc_start),
      .bc_sample    (sched_bc_sample),
@@ -339,7 +353,7 @@ diff -ruN a/rtl/cre_top.sv b/rtl/cre_top.sv
      .code_start   (code_start),
      .code_x       (code_x),
      .adv_start    (adv_start),
-@@ -446,6 +494,7 @@
+@@ -446,6 +506,7 @@
      .ctx_offset   (ctx_offset),
      .ctx_tag      (ctx_tag),
      .busy_slots   (busy_slots),
@@ -347,7 +361,7 @@ diff -ruN a/rtl/cre_top.sv b/rtl/cre_top.sv
      .corr_valid   (corr_valid_far),
      .corr_data0   (corr_far[0]),
      .corr_data1   (corr_far[1]),
-@@ -516,6 +565,7 @@
+@@ -516,6 +577,7 @@
      .scan_mode    (scan_mode),
      .scan_en      (scan_en),
      .ctl_run      (ctl_run),

@@ -104,6 +104,76 @@ foreach inst $new_registers {
 }
 set new_registers $swapped
 
+# The port gates go beside the residual pins that they serve, since res<a>_ready has little of its budget left
+# after the partition's clock-to-output: a new cell that drives a partition's input pin, or the buffer of a top
+# output, is moved to that pin or buffer, and a new flop whose output reaches only such gates goes beside them.
+proc eco_port_place {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} { continue }
+      set load_inst [$load getInst]
+      if {[[$load_inst getMaster] isBlock]} {
+        lassign [$load getAvgXY] found x y
+        if {$found} { return [list $x $y] }
+      }
+      foreach out [$load_inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [llength [[$out getNet] getBTerms]]} {
+          return [$load_inst getLocation]
+        }
+      }
+    }
+  }
+  return {}
+}
+set port_gates [dict create]
+set new_names [dict create]
+foreach inst $new_cells { dict set new_names [$inst getName] $inst }
+foreach inst $new_cells {
+  set place [eco_port_place $inst]
+  if {![llength $place]} { continue }
+  # the gate and the new gates of its fan-in, up to registers and the cells that stood before
+  set cone [list $inst]
+  for {set index 0} {$index < [llength $cone]} {incr index} {
+    set gate [lindex $cone $index]
+    dict set port_gates [$gate getName] $place
+    $gate setLocation {*}$place
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+      set driver [scan_driver [$iterm getNet]]
+      if {$driver eq "" || [$driver getTypeName] ne "dbITerm"} { continue }
+      set source [$driver getInst]
+      if {![dict exists $new_names [$source getName]] || [lsearch -exact $new_registers $source] >= 0} { continue }
+      if {[lsearch -exact $cone $source] < 0} { lappend cone $source }
+    }
+  }
+  puts "eco: port gate [$inst getName] and [expr {[llength $cone] - 1}] gates of its fan-in beside the pin at [format {%.1f %.1f} [flow_um [lindex $place 0]] [flow_um [lindex $place 1]]]"
+}
+foreach inst $new_registers {
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} { continue }
+  set xs {}
+  set ys {}
+  set other 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} { continue }
+    set name [[$load getInst] getName]
+    if {[dict exists $port_gates $name]} {
+      lassign [dict get $port_gates $name] x y
+      lappend xs $x
+      lappend ys $y
+    } else {
+      incr other
+    }
+  }
+  if {[llength $xs] && !$other} {
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setLocation $x $y
+    puts "eco: port register [$inst getName] beside its gates"
+  }
+}
+
 # Clock pins join the nearest leaf net of their clock that is still under the tree's fanout limit. A leaf is
 # the net on the clock pin of a register of that clock, and a leaf behind a clock gate belongs to that gate.
 proc eco_clock_source {iterm} {

@@ -8,6 +8,18 @@ set_routing_layers -signal [join $signal_layers -]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# The global router sees the wires of release 1.3 as they stand and counts the new wires among the table strips
+# beyond its capacity (1,366 tracks over, nearly all between x 3,000 and 3,800 um above the table stack), where
+# the detailed router has room on the tracks between them. Here its overflow is reported and the detailed
+# router judges, whose violations must come to none.
+proc flow_global_route {stage} {
+  set_routing_layers -signal [join $::signal_layers -]
+  foreach {layer share} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+  }
+  global_route -congestion_report_file [file join $::build_dir $stage.congestion.rpt] -allow_congestion -verbose
+}
+
 set file [open [file join $build_dir eco1_nets.txt]]
 set names [split [string trim [read $file]] \n]
 close $file
@@ -59,8 +71,16 @@ if {$diodes} {
   foreach inst $held { $inst setPlacementStatus PLACED }
 }
 
-# Wires of the touched nets go, and the router joins the new pins to what stands.
+# Wires of the touched nets go, and the router joins the new pins to what stands. With eco_route_scope "all"
+# every signal wire goes, and the level is routed again from its placement.
 set rerouted 0
+if {$eco_route_scope eq "all"} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    lappend names [$net getName]
+  }
+}
 foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL"} { continue }
