@@ -16,10 +16,11 @@ build = "build"
 [frozen]
 start = "$build/cre_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 removes the cells of the old fan-in cones that its change list replaces, and adds 40 registers, each clocked from the nearest leaf of its clock's tree with room below the fanout limit"
+reason = "ECO 1 removes the cells of the old fan-in cones that its change list replaces, and adds 44 registers, each clocked from the nearest leaf of its clock's tree with room below the fanout limit"
 
-# The ECO's own goals, set from the change list before the edits were made on the database. The patch adds
-# 779 cells and removes 276. Allowed on top: a diode beside each of the 65 new gates that a partition drives,
+# The ECO's own goals, set from the first change list before the edits were made on the database, when the
+# patch added 779 cells and removed 276 (the present patch, with the transport's own copy of the set, adds 788
+# and removes 265). Allowed on top: a diode beside each of the 65 new gates that a partition drives,
 # and about a third of the patch again (256 cells) for the buffers of the repair of the touched nets. No start
 # cell may move or change size. A trial of one added flop on the same database rerouted 8 nets for each net
 # whose pins changed; the change list touches about 1,300 nets.
