@@ -219,6 +219,24 @@ the macros use metal up to Metal4, and the kit's metal fill scripts
 TRANS and NoMetFiller layers but not the SRAM marker. If the chip's flow keeps fill off the macros, SRAM.drawing
 marks them. The block's timing was extracted without fill, so it must be timed again with the chip's fill in place.
 
+Changes for release 1.4 (ECO 1)
+-------------------------------
+
+Release 1.4 is to add antenna take-out (Interfaces of rohtang-cre, section Antenna take-out). It has not been
+made: the ECO's top is not yet routed, so the figures and hand-off views of these notes remain release 1.3's.
+What the chip sees once it is:
+
+* CONTROL (0x004) bits 7:4 are ``antenna_off[3:0]``, read-write, cleared by core reset. Software that writes
+  0x1 sees no change.
+* ``res<a>_ready`` of an antenna that is out is held high by a top register outside core reset, during BIST
+  too, and the port takes every word. An antenna put back holds ``res<a>_ready`` low while ``res<a>_first`` is
+  high, until it comes back in. That makes one combinational path through the block, from ``res<a>_first`` to
+  ``res<a>_ready``, within the two 3.3 ns budgets of the residual port; release 1.3 has no such path.
+* ``res<a>_ready`` passes one AND-OR gate after the partition's registered ready, placed beside the pin.
+* Pins, outline, supply taps, clocks and modes do not change. The partitions and their views are release 1.3's,
+  and an antenna that is out still draws its power.
+* The scan chains take the ECO's 44 new flops, three a chain at most, and hold 769 to 773 flops.
+
 Test modes
 ----------
 
