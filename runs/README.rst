@@ -124,7 +124,15 @@ Run  Commit   Level, stage reached              WNS (ns)  TNS (ns)  Hold (ns)  O
 41c  38ced87  cre_top, grid to GDS              +0.881    0.000     +0.072     708       0    357,270
 41d  38ced87  cre_top, clock to GDS             +0.877    0.000     +0.109     not kept  0    357,765
 41   6bfedfc  cre_top, clock to GDS             +0.883    0.000     +0.108     752       0    357,103
+42a  f788407  cre_top_eco1, ECO global route    not read  not read  not read   1,350     none not kept
+42b  571edc6  cre_top_eco1, ECO global route    not read  not read  not read   1,366     none not kept
+42c  571edc6  cre_top_eco1, ECO detailed route  not read  not read  not read   allowed   69   not kept
+42d  571edc6  cre_top_eco1, ECO detailed route  not read  not read  not read   2,587     274  not kept
+42e  571edc6  cre_top_eco1, full route again    not read  not read  not read   1,964     121  not kept
 ===  =======  ================================  ========  ========  =========  ========  ===  ==========
+
+Runs 42a to 42e are ECO 1's attempts to route its edits on run 41's top. None reached an extracted database,
+and the DRC column gives the detailed router's violations when the run was stopped (runs/cre_top_eco1.rst).
 
 Run 11 put the partition at 50.7% utilization, below the plan's 53%, so the outline now leaves 12% for the
 tree and the repairs, and run 12 reached 52.6%. Sign-off then found 67 ports without a buffer and a removal
