@@ -90,11 +90,10 @@ set_input_delay {*}$at_tck -max 25.0 [get_ports {tms tdi}]
 set_input_delay {*}$at_tck -min 0.0 [get_ports {tms tdi}]
 set_output_delay {*}$at_tck -max 25.0 [get_ports tdo]
 set_output_delay {*}$at_tck -min 0.0 [get_ports tdo]
-# trst_n releases the TAP's registers directly. The driver raises it between tck edges with TMS high, as
-# IEEE 1149.1 asks, so it is timed against tck in every mode (recovery and removal), like TMS outside the
-# scan modes and like every port in them.
-set trst_outside [expr {$test_mode ? 16.0 : 25.0}]
-set_input_delay {*}$at_tck -max $trst_outside [get_ports trst_n]
+# trst_n is the TAP's TRST* (IEEE 1149.1) and releases the TAP's registers directly. The driver raises it
+# between tck edges with TMS high, so like TMS it has half a period outside in every mode, and it is timed
+# against tck (recovery and removal).
+set_input_delay {*}$at_tck -max 25.0 [get_ports trst_n]
 set_input_delay {*}$at_tck -min 0.0 [get_ports trst_n]
 
 # Resets

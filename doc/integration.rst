@@ -118,7 +118,6 @@ Register port       reg_req, reg_write, reg_addr,       clk_reg   32.552, 16.0, 
 Scan                scan_mode, scan_en, scan_in in,     clk_core  8.138, 3.255, 4.883   40, 16.0, 24.0
                     scan_out out
 TAP                 tms, tdi, trst_n in, tdo out        tck       50, 25.0, 25.0        50, 25.0, 25.0
-                                                                                        (trst_n 16.0, 34.0)
 Resets              rst_core_n, rst_reg_n               none      8.0 ns to the         40, 16.0, 24.0
                                                                   synchronizers, no     against clk_core,
                                                                   removal check         clk_reg

@@ -56,13 +56,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clk_core and clk_reg, or between a partition and the top"
 
-# TAP reset outside the scan modes: the TAP's driver raises it between tck edges with TMS high, as it
-# changes TMS
-[[timing.port]]
-name = "trst_n"
-modes = ["func", "bist"]
-input_ns = [0.0, 25.0]
-
 # Scan ports in func and bist, which keep their shift share of the period
 [[timing.port]]
 name = "scan_*"
