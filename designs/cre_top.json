@@ -70,20 +70,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 32,
     "plusargs": [
       "+test=workload",
-      "+test=bist",
+      "+test=bist +eco1=bist",
       "+test=bist_midpass",
-      "+test=resets",
+      "+test=resets +eco1=resets",
       "+test=stall_early",
       "+test=fractional",
       "+test=slots",
       "+test=tap_stall",
-      "+test=host_writes",
-      "+test=edges",
-      "+test=tap_reset",
-      "+test=advance_race"
+      "+test=host_writes +eco1=all_out",
+      "+test=edges +eco1=tag_wrap",
+      "+test=tap_reset +eco1=sweep",
+      "+test=advance_race +eco1=in_step"
     ]
   },
   "spec": "doc/plan.rst",

@@ -363,6 +363,19 @@ def finger_field(finger):
     return ((finger & 3) << 6) | (finger >> 2)
 
 
+# antenna sets, a bit per antenna
+
+ALL_ANTENNAS = 0b1111
+
+
+def antenna_in(antennas, antenna):
+    return (antennas >> antenna) & 1 == 1
+
+
+def antenna_list(antennas):
+    return [antenna for antenna in range(4) if antenna_in(antennas, antenna)]
+
+
 # tap update
 
 @dataclass(frozen=True)
@@ -386,8 +399,8 @@ def normalized_error(power_early, power_late):
     return magnitude if difference >= 0 else -magnitude
 
 
-def tap_update(entry, offset, correlations):
-    """New finger entry from the stored entry and the four antennas' correlations."""
+def tap_update(entry, offset, correlations, antennas=ALL_ANTENNAS):
+    """New finger entry from the stored entry and the correlations of the antennas in the pass's set."""
     s, d, _ = finger_position(entry.tau, offset)
     arm_offsets = (-4 - d, -d, 4 - d)
 
@@ -395,13 +408,16 @@ def tap_update(entry, offset, correlations):
     power_early = 0
     power_late = 0
     for antenna in range(4):
-        h_i = entry.taps[2 * antenna]
-        h_q = entry.taps[2 * antenna + 1]
+        # outside the set both the correlation and the restore factor are zero
+        inside = antenna_in(antennas, antenna)
+        h_i = entry.taps[2 * antenna] if inside else 0
+        h_q = entry.taps[2 * antenna + 1] if inside else 0
+        correlation = correlations[antenna] if inside else (0,) * 6
         arms = []
         for arm, arm_offset in enumerate(arm_offsets):
             weight = PULSE[abs(arm_offset)]
-            part_i = correlations[antenna][2 * arm] + 2 * h_i * weight
-            part_q = correlations[antenna][2 * arm + 1] + 2 * h_q * weight
+            part_i = correlation[2 * arm] + 2 * h_i * weight
+            part_q = correlation[2 * arm + 1] + 2 * h_q * weight
             assert fits_signed(part_i, 21) and fits_signed(part_q, 21)
             arms.append((part_i, part_q))
         restored.append(tuple(arms))
@@ -474,12 +490,13 @@ def commit_hits(commit, finger):
     return commit.index == finger // 4
 
 
-def run_pass(tables, windows, tag, commits=(), records=None):
-    """One pass over the finger table against the four antennas' windows.
+def run_pass(tables, windows, tag, commits=(), records=None, antennas=ALL_ANTENNAS):
+    """One pass over the finger table against the windows of the antennas in its set.
 
-    windows[a] is (samples_i, samples_q). Returns the tap words in output order
-    and updates the tables in place.
+    windows[a] is (samples_i, samples_q), and is not read for an antenna outside the set.
+    Returns the tap words in output order and updates the tables in place.
     """
+    assert antennas & ALL_ANTENNAS and not antennas & ~ALL_ANTENNAS, "a pass needs an antenna in its set"
     window_slot = tag >> 1
     taps = []
     pending = {}
@@ -521,8 +538,8 @@ def run_pass(tables, windows, tag, commits=(), records=None):
             a, b = code_bits(user_entry.x, SLOT_Y[user_entry.slot])
             pilots = pilot_bits(user_entry.slot)
             correlations = [correlate(windows[antenna][0], windows[antenna][1], m, a, b, pilots)
-                            for antenna in range(4)]
-            update = tap_update(finger_entry, user_entry.offset, correlations)
+                            if antenna_in(antennas, antenna) else None for antenna in range(4)]
+            update = tap_update(finger_entry, user_entry.offset, correlations, antennas)
 
             dropped = False
             for commit in in_flight:
@@ -547,3 +564,63 @@ def run_pass(tables, windows, tag, commits=(), records=None):
         apply_commit(tables, commit)
     assert not pending, "commit trigger never sent a tap"
     return taps
+
+
+# scheduler decisions among the antennas in
+
+TAGS = 2 * FRAME_SLOTS
+
+
+def tag_not_older(tag, other):
+    """Tag is at most 14 windows ahead of other, modulo the 30 windows of a frame."""
+    return (tag - other) % TAGS < FRAME_SLOTS
+
+
+def pass_tag(tags, antennas):
+    """Tag of a pass: that of the lowest-numbered antenna in its set."""
+    members = antenna_list(antennas)
+    return tags[members[0]] if members else None
+
+
+def newest_tag(tags, antennas):
+    """Newest tag among the antennas in, or the lowest-numbered antenna's where none is newer than all."""
+    members = antenna_list(antennas)
+    if not members:
+        return None
+    for antenna in members:
+        if all(tag_not_older(tags[antenna], tags[other]) for other in members):
+            return tags[antenna]
+    return tags[members[0]]
+
+
+def idle_decision(tags, full, antennas):
+    """What the idle scheduler does with the windows of the antennas in.
+
+    Returns ("pass", tag, set), ("release", [(tag, mask), ...]) with the groups in release order, or None
+    while an antenna in has no full window or none is in.
+    """
+    members = antenna_list(antennas)
+    if not members or any(not antenna_in(full, antenna) for antenna in members):
+        return None
+    if len({tags[antenna] for antenna in members}) == 1:
+        return ("pass", pass_tag(tags, antennas), antennas)
+    newest = newest_tag(tags, antennas)
+    pending = [antenna for antenna in members if tags[antenna] != newest]
+    groups = []
+    while pending:
+        tag = tags[pending[0]]
+        group = [antenna for antenna in pending if tags[antenna] == tag]
+        groups.append((tag, sum(1 << antenna for antenna in group)))
+        pending = [antenna for antenna in pending if antenna not in group]
+    return ("release", groups)
+
+
+def abandon_status(groups, abandoned=0, tag=0, mask=0):
+    """STATUS.abandoned, aband_tag and aband_mask after the releases of the tag rule."""
+    for group_tag, group_mask in groups:
+        if abandoned and group_tag == tag:
+            mask |= group_mask
+        else:
+            tag, mask = group_tag, group_mask
+        abandoned = 1
+    return abandoned, tag, mask

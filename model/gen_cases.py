@@ -211,6 +211,7 @@ class PassResult:
     tag: int
     windows: list
     taps: list
+    antennas: int = cm.ALL_ANTENNAS
 
 
 @dataclass
@@ -243,9 +244,11 @@ def absolute_slots(tags):
     return slots
 
 
-def run_sequence(case, scene, tags, rng, scene_updates=None, cancel=True):
+def run_sequence(case, scene, tags, rng, scene_updates=None, cancel=True, sets=None):
     """Runs the passes in order, each against windows made from the tables at its start."""
     tables = case.initial.copy()
+    if sets is None:
+        sets = [cm.ALL_ANTENNAS] * len(tags)
     for index, (tag, slot_abs) in enumerate(zip(tags, absolute_slots(tags))):
         if scene_updates and index in scene_updates:
             scene_updates[index](scene)
@@ -253,8 +256,8 @@ def run_sequence(case, scene, tags, rng, scene_updates=None, cancel=True):
         windows, clipped = make_windows(scene, tables, slot_abs, rng, cancel)
         case.clipped += clipped
         records = []
-        taps = cm.run_pass(tables, windows, tag, case.commits.get(index, ()), records)
-        case.passes.append(PassResult(tag, windows, taps))
+        taps = cm.run_pass(tables, windows, tag, case.commits.get(index, ()), records, sets[index])
+        case.passes.append(PassResult(tag, windows, taps, sets[index]))
         case.records.append(records)
     case.final = tables
     return case
@@ -545,6 +548,142 @@ def advance_race_case():
     return case
 
 
+# ECO 1 runs, antenna take-out
+
+def eco1_scene(seed, slot, users, fingers=2):
+    rng = np.random.default_rng(seed)
+    scene = Scene(seed, noise=8.0)
+    tables = empty_tables()
+    users = list(users)
+    for user, offset in zip(users, spread_offsets(rng, len(users), 2480)):
+        add_standard_user(scene, tables, rng, user, offset, slot, 8.0, fingers=fingers)
+    return rng, scene, tables
+
+
+def check_sets(case, *, in_taps=True):
+    # a tap word carries zero taps exactly for the antennas outside its pass's set, unless skipped
+    for result in case.passes:
+        for word in result.taps:
+            if (word >> 121) & 1:
+                continue
+            for antenna in range(4):
+                field = (word >> (24 * antenna)) & 0xFFFFFF
+                if not cm.antenna_in(result.antennas, antenna):
+                    assert field == 0, f"antenna {antenna} outside the set has taps"
+                elif in_taps:
+                    assert field != 0, f"antenna {antenna} in the set has zero taps"
+
+
+def eco1_tag_wrap_case():
+    rng, scene, tables = eco1_scene(2101, 13, range(3))
+
+    # Antenna 0 is out from the core reset and keeps tag 0. Passes run on antennas 1 to 3 across the slot and
+    # frame boundaries, and antenna 1 goes out too ahead of the last two.
+    tags = [tag_of(13, 0), tag_of(13, 1), tag_of(14, 0), tag_of(14, 1), tag_of(0, 0), tag_of(0, 1), tag_of(1, 0)]
+    sets = [0b1110] * 5 + [0b1100] * 2
+    case = run_sequence(Case("tag_wrap", tables.copy()), scene, tags, rng, sets=sets)
+    check_sets(case)
+
+    # Windows 7 and 8 go to antennas 2 and 3 ahead of the first pass's, with tags 10 and 20 windows on, so that
+    # no tag is newer than all others and antenna 1 gives the default
+    first = case.passes[0]
+    junk = [(first.tag + 10) % cm.TAGS, (first.tag + 20) % cm.TAGS]
+    for tag in junk:
+        case.passes.append(PassResult(tag, first.windows, [], 0))
+    decision = cm.idle_decision([0, first.tag] + junk, 0b1110, 0b1110)
+    assert decision == ("release", [(junk[0], 0b0100), (junk[1], 0b1000)])
+    assert cm.abandon_status(decision[1]) == (1, junk[1], 0b1000)
+    assert cm.idle_decision([0, first.tag] + junk, 0b1110, 0b1111) is None
+    assert [cm.pass_tag([0, tag, tag, tag], antennas) for tag, antennas in zip(tags, sets)] == tags
+    assert [record.advanced for record in case.records[4] if record.finger == 0] == [1]
+    return case
+
+
+def eco1_in_step_case():
+    rng, scene, tables = eco1_scene(2202, 5, range(2))
+
+    # Antenna 2 goes out during window 1 and is put back during window 17, so it comes in at the release of
+    # pass 17. Antenna 1 goes out during window 5 and is put back after its port drained word 0 of window 10,
+    # so it comes in at the release of pass 10 with word 0 of window 11.
+    tags = [tag_of(5 + index // 2, index % 2) for index in range(20)]
+    sets = [cm.ALL_ANTENNAS] + [0b1011] * 4 + [0b1001] * 6 + [0b1011] * 7 + [cm.ALL_ANTENNAS] * 2
+    case = run_sequence(Case("in_step", tables.copy()), scene, tags, rng, sets=sets)
+    check_sets(case)
+    return case
+
+
+SWEEP_OFFSETS = range(-10, 11)
+
+
+def eco1_sweep_case():
+    rng, scene, tables = eco1_scene(2303, 7, range(2))
+
+    # Antenna 3 goes out in pass 0. Step i puts it back at offset SWEEP_OFFSETS[i] from the release of pass
+    # 2i + 1, after its port drained word 0 of window 2i + 2, so it comes in with word 0 of window 2i + 3 and
+    # is taken out again during that pass.
+    sets = [cm.ALL_ANTENNAS, 0b0111] + [0b0111, cm.ALL_ANTENNAS] * len(SWEEP_OFFSETS)
+    tags = [tag_of(7, index % 2) for index in range(len(sets))]
+    case = run_sequence(Case("sweep", tables.copy()), scene, tags, rng, sets=sets)
+    check_sets(case)
+    return case
+
+
+def eco1_bist_case():
+    rng, scene, tables = eight_user_scene(2404, 6)
+    case = Case("bist", tables.copy())
+
+    # Pass 0 on antennas 0 to 2 is cut by BIST after the tap of finger 9, and the host rewrites the tables, so
+    # pass 1 on all four starts from them again
+    windows, clipped = make_windows(scene, tables, 6, rng)
+    cut = tables.copy()
+    taps = cm.run_pass(cut, windows, tag_of(6, 0), antennas=0b0111)
+    case.passes.append(PassResult(tag_of(6, 0), windows, taps, 0b0111))
+    assert any(cm.tap_finger(word) == 9 for word in taps)
+
+    final = tables.copy()
+    windows_after, clipped_after = make_windows(scene, tables, 6, rng)
+    taps_after = cm.run_pass(final, windows_after, tag_of(6, 1))
+    case.passes.append(PassResult(tag_of(6, 1), windows_after, taps_after))
+    case.clipped = clipped + clipped_after
+    case.final = final
+    check_sets(case)
+    return case
+
+
+def eco1_all_out_case():
+    rng, scene, tables = eco1_scene(2505, 4, range(2))
+
+    # Antenna 1 holds a stale copy of its window of pass 0 while it waits, so pass 0 runs without it. Then all
+    # four go out, and pass 1 runs on antenna 1 alone.
+    tags = [tag_of(4, 0), tag_of(4, 1)]
+    sets = [0b1101, 0b0010]
+    case = run_sequence(Case("all_out", tables.copy()), scene, tags, rng, sets=sets)
+    check_sets(case)
+    assert cm.idle_decision(tags[:1] * 4, 0b1111, 0b1101) == ("pass", tags[0], 0b1101)
+    return case
+
+
+def eco1_resets_case():
+    rng, scene, tables = eco1_scene(2606, 2, range(1))
+
+    # no pass: a window on each antenna fills its partition, so that the drains show on res<a>_ready
+    windows, clipped = make_windows(scene, tables, 2, rng)
+    case = Case("resets", empty_tables(), clipped=clipped)
+    case.passes.append(PassResult(tag_of(2, 0), windows, [], 0))
+    case.final = empty_tables()
+    return case
+
+
+ECO1_BUILDERS = [
+    eco1_tag_wrap_case,
+    eco1_in_step_case,
+    eco1_sweep_case,
+    eco1_bist_case,
+    eco1_all_out_case,
+    eco1_resets_case,
+]
+
+
 # files
 
 def hex_line(value, digits):
@@ -555,21 +694,26 @@ def write_lines(path, lines):
     path.write_text("".join(line + "\n" for line in lines))
 
 
-def write_case(folder, case):
+def write_case(folder, case, eco1=False):
     folder.mkdir(parents=True, exist_ok=True)
     for old in folder.glob("*.hex"):
         old.unlink()
 
+    # The ECO 1 runs write the active users and their fingers only, and the bench clears the rest
     lines = []
     if case.passes:
         for user, value in enumerate(case.initial.users):
-            lines.append(hex_line((0x00 << 136) | (user << 128) | value, 36))
+            if not eco1 or cm.UserEntry.unpack(value).active:
+                lines.append(hex_line((0x00 << 136) | (user << 128) | value, 36))
         for finger, value in enumerate(case.initial.fingers):
-            lines.append(hex_line((0x01 << 136) | (finger << 128) | value, 36))
+            if not eco1 or cm.UserEntry.unpack(case.initial.users[finger // 4]).active:
+                lines.append(hex_line((0x01 << 136) | (finger << 128) | value, 36))
     lines.append(hex_line(0xFF << 136, 36))
     write_lines(folder / "tables.hex", lines)
 
     write_lines(folder / "passes.hex", [hex_line(result.tag, 2) for result in case.passes] + ["ff"])
+    if eco1:
+        write_lines(folder / "sets.hex", [hex_line(result.antennas, 2) for result in case.passes] + ["ff"])
 
     for index, result in enumerate(case.passes):
         for antenna, (samples_i, samples_q) in enumerate(result.windows):
@@ -621,6 +765,7 @@ def check_generator_code():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=Path(__file__).resolve().parent.parent / "tests" / "cases")
+    parser.add_argument("--eco1-only", action="store_true", help="write only the ECO 1 runs, under OUT/eco1")
     arguments = parser.parse_args()
 
     if not __debug__:
@@ -628,15 +773,18 @@ def main():
         return 1
     started = time.monotonic()
     check_generator_code()
+    builders = [] if arguments.eco1_only else [(builder, False) for builder in BUILDERS]
+    builders += [(builder, True) for builder in ECO1_BUILDERS]
     total = 0
-    for builder in BUILDERS:
+    for builder, eco1 in builders:
         case = builder()
-        folder = arguments.out / case.name
-        write_case(folder, case)
+        folder = arguments.out / "eco1" / case.name if eco1 else arguments.out / case.name
+        write_case(folder, case, eco1)
         size = sum(path.stat().st_size for path in folder.glob("*.hex"))
         total += size
         taps = sum(len(result.taps) for result in case.passes)
-        print(f"{case.name:13s} passes {len(case.passes)}  taps {taps:4d}  clipped samples {case.clipped:5d}  "
+        name = f"eco1/{case.name}" if eco1 else case.name
+        print(f"{name:13s} passes {len(case.passes)}  taps {taps:4d}  clipped samples {case.clipped:5d}  "
               f"{size / 1024:7.1f} KiB")
     print(f"total {total / 1024:.1f} KiB in {time.monotonic() - started:.1f} s")
     return 0

@@ -3,6 +3,7 @@
 
 import sys
 import traceback
+from dataclasses import replace
 
 import numpy as np
 
@@ -269,6 +270,95 @@ def check_commit_drop():
     assert tables.fingers[1] == replacement
 
 
+# antenna sets
+
+def check_set_update_hand_case():
+    # the entry and correlations of check_tap_update_hand_case, with antenna 0 outside the set
+    entry = cm.FingerEntry((10, -4, 0, 0, 0, 0, 0, 0), 81, 5, 0, 1)
+    correlations = [(4096, 0, 25600, -1000, 8192, 512), (0, 0, 128, -129, 0, 0)] + [(0,) * 6] * 2
+    update = cm.tap_update(entry, 300, correlations, 0b1110)
+    assert update.restored[0] == ((0, 0),) * 3 and update.restored[1] == ((0, 0), (128, -129), (0, 0))
+    # no power in the set: e = 0, err = -16, nu = 5 - 2 = 3, step (-16 + 3 + 16) >> 5 = 0
+    assert (update.power_early, update.power_late, update.error_norm, update.error) == (0, 0, 0, -16)
+    assert update.entry.nu == 3 and update.entry.tau == 81 and update.entry.lock == 0
+    assert update.entry.taps == (0, 0, 1, -1, 0, 0, 0, 0)
+
+
+def check_set_update_sums():
+    rng = np.random.default_rng(5)
+    taps = tuple(int(value) for value in rng.integers(-900, 900, 8))
+    entry = cm.FingerEntry(taps, 140, -30, 1, 1)
+    correlations = [tuple(int(value) for value in rng.integers(-200000, 200000, 6)) for _ in range(4)]
+    single = [cm.tap_update(entry, 700, correlations, 1 << antenna) for antenna in range(4)]
+    for antennas in (0b0101, 0b1110, 0b0001, 0b1111):
+        update = cm.tap_update(entry, 700, correlations, antennas)
+        members = cm.antenna_list(antennas)
+        assert update.power_early == sum(single[antenna].power_early for antenna in members)
+        assert update.power_late == sum(single[antenna].power_late for antenna in members)
+        # the same as all four with the taps and correlations of the others zeroed
+        zeroed = list(taps)
+        for antenna in range(4):
+            if antenna not in members:
+                zeroed[2 * antenna:2 * antenna + 2] = [0, 0]
+        others = [correlations[antenna] if antenna in members else (0,) * 6 for antenna in range(4)]
+        assert cm.tap_update(replace(entry, taps=tuple(zeroed)), 700, others).entry == update.entry
+        for antenna in range(4):
+            if antenna not in members:
+                assert update.entry.taps[2 * antenna:2 * antenna + 2] == (0, 0)
+    assert cm.tap_update(entry, 700, correlations, 0b1111) == cm.tap_update(entry, 700, correlations)
+
+
+def check_pass_set():
+    users = [0] * cm.USER_ENTRIES
+    fingers = [0] * cm.FINGER_ENTRIES
+    users[0] = cm.UserEntry(cm.slot_start_x(11, 14), 14, 300, 1).pack()
+    fingers[0] = cm.FingerEntry((50, -20, 7, 7, -9, 3, 11, 0), 40, 0, 0, 1).pack()
+    fingers[1] = cm.FingerEntry((60, 60, 5, 5, 5, 5, 5, 5), 30000, 0, 1, 1).pack()
+    tables = cm.Tables(list(users), list(fingers))
+    rng = np.random.default_rng(9)
+    windows = [(rng.integers(-60, 60, cm.WINDOW_SAMPLES), rng.integers(-60, 60, cm.WINDOW_SAMPLES))
+               for _ in range(4)]
+    windows[0] = (np.full(cm.WINDOW_SAMPLES, 127), np.full(cm.WINDOW_SAMPLES, -128))
+    tag = cm.pass_tag([0, 1, 1, 1], 0b1110)
+    assert tag == 1
+    taps = cm.run_pass(tables, windows, tag, antennas=0b1110)
+
+    # the refreshed finger sends and keeps zero on antenna 0, the skipped one its stored taps
+    assert [cm.tap_finger(word) for word in taps] == [0, 1] and all(word >> 122 == tag for word in taps)
+    assert taps[0] & 0xFFFFFF == 0 and (taps[0] >> 24) & ((1 << 72) - 1) != 0
+    assert cm.FingerEntry.unpack(tables.fingers[0]).taps[:2] == (0, 0)
+    assert (taps[1] >> 121) & 1 == 1 and taps[1] & ((1 << 96) - 1) == cm.pack_taps((60, 60, 5, 5, 5, 5, 5, 5))
+    assert cm.UserEntry.unpack(tables.users[0]).slot == 0
+
+    # antenna 0's window is not read: any other window gives the same taps
+    again = cm.Tables(list(users), list(fingers))
+    quiet = [(np.zeros(cm.WINDOW_SAMPLES, dtype=np.int64),) * 2] + windows[1:]
+    assert cm.run_pass(again, quiet, tag, antennas=0b1110) == taps
+    assert again.fingers == tables.fingers
+
+
+def check_tag_rule():
+    # after a core reset antenna 0 holds tag 0 and is out; antennas 1 to 3 hold slot 4
+    assert cm.idle_decision([0, 9, 9, 9], 0b1110, 0b1110) == ("pass", 9, 0b1110)
+    assert cm.idle_decision([0, 9, 9, 9], 0b1110, 0b1111) is None
+    assert cm.idle_decision([0, 9, 9, 9], 0b1111, 0b1111) == ("release", [(0, 0b0001)])
+    assert cm.idle_decision([9, 9, 9, 9], 0b1111, 0) is None and cm.pass_tag([9] * 4, 0) is None
+    assert cm.pass_tag([3, 28, 0, 1], 0b1100) == 0
+
+    # across the frame wrap the newest is 1, released in antenna order
+    assert cm.idle_decision([28, 29, 0, 1], 0b1111, 0b1111) == ("release", [(28, 0b0001), (29, 0b0010),
+                                                                            (0, 0b0100)])
+
+    # no tag is newer than all others: the lowest-numbered antenna in gives the default
+    assert cm.newest_tag([5, 2, 12, 22], 0b1110) == 2
+    assert cm.newest_tag([5, 2, 12, 22], 0b1111) == 5
+    decision = cm.idle_decision([5, 2, 12, 22], 0b1110, 0b1110)
+    assert decision == ("release", [(12, 0b0100), (22, 0b1000)])
+    assert cm.abandon_status(decision[1]) == (1, 22, 0b1000)
+    assert cm.abandon_status([(12, 0b0100), (12, 0b0001)]) == (1, 12, 0b0101)
+    assert cm.abandon_status([(3, 0b0001)], 1, 3, 0b0100) == (1, 3, 0b0101)
+
+
 # Frame synchronization words of the pilot pattern for six bits, as published with it: bits 1, 2, 4 and 5
 # of the fifteen slots, slot 0 first (Pilot signals for synchronization and/or channel estimation,
 # US 7,848,393, claim 1, words C1 to C4). Bits 0 and 3 are 1 in every slot.
@@ -321,6 +411,10 @@ CHECKS = [
     check_scheduler,
     check_commit_drop,
     check_pilot_table,
+    check_set_update_hand_case,
+    check_set_update_sums,
+    check_pass_set,
+    check_tag_rule,
 ]
 
 

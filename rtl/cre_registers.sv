@@ -20,6 +20,7 @@ module cre_registers (
   input  logic         scan_en,
 
   output logic         ctl_run,
+  output logic [3:0]   antenna_off,
   output logic         st_invalid,
   output logic         tbl_req,
   output logic [1:0]   tbl_op,
@@ -234,6 +235,14 @@ module cre_registers (
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
+      antenna_off <= '0;
+    end else if (write_control) begin
+      antenna_off <= access_wdata[7:4];
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
       st_invalid <= 1'b1;
     end else if (ev_invalid) begin
       st_invalid <= 1'b1;
@@ -333,7 +342,7 @@ module cre_registers (
   always_comb begin
     case (access_addr)
       ADDR_ID:              read_value = ID_VALUE;
-      ADDR_CONTROL:         read_value = {31'd0, ctl_run};
+      ADDR_CONTROL:         read_value = {24'd0, antenna_off, 3'd0, ctl_run};
       ADDR_STATUS:          read_value = {16'd0, aband_mask, 3'd0, aband_tag, abandoned, st_bist, st_busy, st_invalid};
       ADDR_STAGE0:          read_value = tbl_wdata[31:0];
       ADDR_STAGE0 + 12'h4:  read_value = tbl_wdata[63:32];

@@ -1,5 +1,6 @@
-// A pass starts when all four windows are full with one tag, after windows with
-// an older tag have been released. The finger engine decides the fingers in
+// A pass starts when the windows of all antennas in the sector are full with one
+// tag, after windows with an older tag have been released. The antennas in at
+// the start form the pass's set, and the lowest-numbered of them gives its tag. The finger engine decides the fingers in
 // order, and each is pushed to the tap update as a skip or as an issue that
 // starts the long code and the partitions' read, at most one issue every
 // ISSUE_GAP cycles. After the last read the windows are released, and the pass
@@ -14,6 +15,8 @@ module cre_scheduler #(
 
   // control and status
   input  logic         ctl_run,
+  input  logic [3:0]   antenna_off,
+  input  logic [3:0]   first_waiting,
   input  logic         st_invalid,
   output logic         st_busy,
   output logic         ev_abandon,
@@ -32,8 +35,10 @@ module cre_scheduler #(
   input  logic [19:0]  win_tag,
   output logic         bc_start,
   output logic [12:0]  bc_sample,
-  output logic [3:0]   bc_release,
+  output logic [3:0]   window_release,
   output logic [3:0]   pass_slot,
+  output logic [3:0]   antenna_in,
+  output logic [3:0]   pass_set,
 
   // long code
   output logic         code_start,
@@ -107,8 +112,11 @@ module cre_scheduler #(
 
   assign hold = drain_req || drained;
 
-  // window tags
+  // window tags of the antennas in
   logic [4:0] tag [4];
+  logic [1:0] lowest_in;
+  logic       any_in;
+  logic       windows_full;
   logic       tags_equal;
   logic [3:0] newest;
   logic [4:0] newest_tag;
@@ -118,7 +126,23 @@ module cre_scheduler #(
     assign tag[a] = win_tag[5*a +: 5];
   end
 
-  assign tags_equal = tag[0] == tag[1] && tag[0] == tag[2] && tag[0] == tag[3];
+  always_comb begin
+    lowest_in = 2'd0;
+    for (int a = 3; a >= 0; a--) begin
+      if (antenna_in[a]) begin
+        lowest_in = 2'(a);
+      end
+    end
+    tags_equal = 1'b1;
+    for (int a = 0; a < 4; a++) begin
+      if (antenna_in[a] && tag[a] != tag[lowest_in]) begin
+        tags_equal = 1'b0;
+      end
+    end
+  end
+
+  assign any_in       = antenna_in != '0;
+  assign windows_full = &(win_full | ~antenna_in);
 
   // Tag t is at most 14 sequence steps ahead of tag b, modulo 30.
   function automatic logic not_older(input logic [4:0] t, input logic [4:0] b);
@@ -131,21 +155,21 @@ module cre_scheduler #(
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      newest[a] = 1'b1;
+      newest[a] = antenna_in[a];
       for (int b = 0; b < 4; b++) begin
-        if (!not_older(tag[a], tag[b])) begin
+        if (antenna_in[b] && !not_older(tag[a], tag[b])) begin
           newest[a] = 1'b0;
         end
       end
     end
-    newest_tag = tag[0];
+    newest_tag = tag[lowest_in];
     for (int a = 3; a >= 0; a--) begin
       if (newest[a]) begin
         newest_tag = tag[a];
       end
     end
     for (int a = 0; a < 4; a++) begin
-      older[a] = tag[a] != newest_tag;
+      older[a] = antenna_in[a] && tag[a] != newest_tag;
     end
   end
 
@@ -210,9 +234,49 @@ module cre_scheduler #(
   logic                 skip_push;
   logic                 pass_start;
 
-  assign pass_start = pass == P_IDLE && settle == '0 && !hold && &win_full && tags_equal &&
+  assign pass_start = pass == P_IDLE && settle == '0 && !hold && any_in && windows_full && tags_equal &&
                       ctl_run && !st_invalid;
   assign engine_start = pass_start;
+
+  // A waiting antenna comes back with the first word of a window held on its port, so that its first window
+  // starts with the other antennas' next one. Its window is released as it comes back, which the scheduler may
+  // do only while no finger read is running.
+  logic       can_return;
+  logic [3:0] come_back;
+  logic [3:0] bc_release;
+  logic [3:0] back_release;
+
+  assign can_return = !hold && !bist_end &&
+                      ((pass == P_IDLE && !pass_start) || pass == P_ABANDON || pass == P_RELEASE || pass == P_FINISH);
+  assign come_back  = can_return ? first_waiting & ~antenna_in & ~antenna_off : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      antenna_in   <= '1;
+      back_release <= '0;
+    end else begin
+      back_release <= come_back;
+      if (bist_end) begin
+        antenna_in <= ~antenna_off;
+      end else begin
+        antenna_in <= (antenna_in | come_back) & ~antenna_off;
+      end
+    end
+  end
+
+  assign window_release = bc_release | back_release;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_set <= '0;
+    end else if (bist_end) begin
+      pass_set <= '0;
+    end else if (pass_start) begin
+      pass_set <= antenna_in;
+    end else if (pass == P_FINISH && settle == '0 && tap_idle) begin
+      pass_set <= '0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -232,6 +296,10 @@ module cre_scheduler #(
       if (settle != '0) begin
         settle <= settle - 4'd1;
       end
+      // a released window counts as empty only once its release has landed
+      if (come_back != '0) begin
+        settle <= SETTLE;
+      end
 
       if (bist_end) begin
         // the partitions have cleared their windows themselves
@@ -243,8 +311,8 @@ module cre_scheduler #(
           P_IDLE: begin
             if (pass_start) begin
               pass     <= P_RUN;
-              pass_tag <= tag[0];
-            end else if (settle == '0 && !hold && &win_full && !tags_equal) begin
+              pass_tag <= tag[lowest_in];
+            end else if (settle == '0 && !hold && any_in && windows_full && !tags_equal) begin
               pass            <= P_ABANDON;
               abandon_pending <= older;
             end

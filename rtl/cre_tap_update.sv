@@ -18,6 +18,7 @@ module cre_tap_update (
   input  logic [11:0]  ctx_offset,
   input  logic [4:0]   ctx_tag,
   output logic [1:0]   busy_slots,
+  input  logic [3:0]   pass_set,
 
   input  logic         corr_valid,
   input  logic [59:0]  corr_data0,
@@ -244,7 +245,8 @@ module cre_tap_update (
     arm = lane_arm(coef_count);
     operand_lane <= coef_count;
     operand_tap <= lane_quadrature(coef_count) ? active_taps[24*antenna+12 +: 12] : active_taps[24*antenna +: 12];
-    operand_factor <= pulse(arm_distance(arm, active_tau[1:0]));
+    // An antenna outside the pass's set restores nothing, so its taps and powers come out zero.
+    operand_factor <= pass_set[antenna] ? pulse(arm_distance(arm, active_tau[1:0])) : 8'd0;
     product_lane <= operand_lane;
     product_round <= lane_arm(operand_lane) == OnTime;
     product_high <= 16'(operand_tap * $signed({1'b0, operand_factor[7:4]}));

@@ -70,6 +70,9 @@ module cre_top #(
 
   // registers and status
   logic         ctl_run;
+  logic [3:0]   antenna_off;
+  logic [3:0]   antenna_in;
+  logic [3:0]   pass_set;
   logic         st_invalid;
   logic         st_busy;
   logic         tbl_req;
@@ -203,9 +206,21 @@ module cre_top #(
     end
   end
 
+  // The transport has its own copy of the pass's set, an edge behind the scheduler's and placed beside it. A
+  // pass's first return comes hundreds of edges after its start, and its last before the set clears.
+  logic [3:0] corr_set;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_set <= '0;
+    end else begin
+      corr_set <= pass_set;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     for (int a = 0; a < 4; a++) begin
-      corr_near[a] <= corr_data[a];
+      corr_near[a] <= corr_set[a] ? corr_data[a] : '0;
       corr_far[a]  <= corr_near[a];
     end
   end
@@ -222,10 +237,43 @@ module cre_top #(
   logic [4:0]   res_tag [4];
   logic [63:0]  res_data [4];
 
-  assign res_valid[0] = res0_valid;
-  assign res_valid[1] = res1_valid;
-  assign res_valid[2] = res2_valid;
-  assign res_valid[3] = res3_valid;
+  // Port gates. An antenna that is not in drains its stream, and one that has just come back in stays closed
+  // until its release has landed in the partition. A waiting antenna holds a first word at its port instead of
+  // draining it, so that the window it will come back for starts with that word.
+  logic [3:0] in_delayed;
+  logic [3:0] in_settled;
+  logic [3:0] port_open;
+  logic [3:0] port_drain;
+  logic [3:0] port_wait;
+  logic [3:0] first_word;
+  logic [3:0] valid_word;
+  logic [3:0] first_held;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      in_delayed <= '1;
+      in_settled <= '1;
+      port_open  <= '1;
+      port_drain <= '0;
+      port_wait  <= '0;
+      first_held <= '0;
+    end else begin
+      in_delayed <= antenna_in;
+      in_settled <= in_delayed;
+      port_open  <= antenna_in & in_delayed & in_settled;
+      port_drain <= ~antenna_in;
+      port_wait  <= ~antenna_in & ~antenna_off;
+      first_held <= port_wait & valid_word & first_word;
+    end
+  end
+
+  assign first_word = {res3_first, res2_first, res1_first, res0_first};
+  assign valid_word = {res3_valid, res2_valid, res1_valid, res0_valid};
+
+  assign res_valid[0] = res0_valid && port_open[0];
+  assign res_valid[1] = res1_valid && port_open[1];
+  assign res_valid[2] = res2_valid && port_open[2];
+  assign res_valid[3] = res3_valid && port_open[3];
   assign res_first[0] = res0_first;
   assign res_first[1] = res1_first;
   assign res_first[2] = res2_first;
@@ -238,10 +286,18 @@ module cre_top #(
   assign res_data[1]  = res1_data;
   assign res_data[2]  = res2_data;
   assign res_data[3]  = res3_data;
-  assign res0_ready   = res_ready[0];
-  assign res1_ready   = res_ready[1];
-  assign res2_ready   = res_ready[2];
-  assign res3_ready   = res_ready[3];
+  assign res0_ready   = (res_ready[0] && port_open[0]) || (port_drain[0] && !(port_wait[0] && first_word[0]));
+  assign res1_ready   = (res_ready[1] && port_open[1]) || (port_drain[1] && !(port_wait[1] && first_word[1]));
+  assign res2_ready   = (res_ready[2] && port_open[2]) || (port_drain[2] && !(port_wait[2] && first_word[2]));
+  assign res3_ready   = (res_ready[3] && port_open[3]) || (port_drain[3] && !(port_wait[3] && first_word[3]));
+
+  // A release lands in the partition two edges after the scheduler issues it, and a first word that arrives
+  // with it is dropped, so no word may reach a partition while its release is on the way.
+  for (genvar a = 0; a < 4; a++) begin : g_release_check
+    no_word_before_release : assert property (
+      @(posedge clk_core) disable iff (!rst_n) !(res_valid[a] && res_ready[a] && (sched_bc_release[a] || bc_release[a]))
+    );
+  end
 
   cre_antenna u_ant0 (
     .clk_core    (clk_core),
@@ -353,6 +409,8 @@ module cre_top #(
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .ctl_run      (ctl_run),
+    .antenna_off  (antenna_off),
+    .first_waiting(first_held),
     .st_invalid   (st_invalid),
     .st_busy      (st_busy),
     .ev_abandon   (ev_abandon),
@@ -367,8 +425,10 @@ module cre_top #(
     .win_tag      (win_tag),
     .bc_start     (sched_bc_start),
     .bc_sample    (sched_bc_sample),
-    .bc_release   (sched_bc_release),
+    .window_release(sched_bc_release),
     .pass_slot    (pass_slot),
+    .antenna_in   (antenna_in),
+    .pass_set     (pass_set),
     .code_start   (code_start),
     .code_x       (code_x),
     .adv_start    (adv_start),
@@ -446,6 +506,7 @@ module cre_top #(
     .ctx_offset   (ctx_offset),
     .ctx_tag      (ctx_tag),
     .busy_slots   (busy_slots),
+    .pass_set     (pass_set),
     .corr_valid   (corr_valid_far),
     .corr_data0   (corr_far[0]),
     .corr_data1   (corr_far[1]),
@@ -516,6 +577,7 @@ module cre_top #(
     .scan_mode    (scan_mode),
     .scan_en      (scan_en),
     .ctl_run      (ctl_run),
+    .antenna_off  (antenna_off),
     .st_invalid   (st_invalid),
     .tbl_req      (tbl_req),
     .tbl_op       (tbl_op),

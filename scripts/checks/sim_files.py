@@ -7,12 +7,8 @@ import os
 import sys
 
 
-DESIGNS = {}
-
-
 def design(level):
-    path = DESIGNS.get(level, f"designs/{level}.json")
-    with open(path) as handle:
+    with open(f"designs/{level}.json") as handle:
         return json.load(handle)
 
 
@@ -21,10 +17,7 @@ def main():
     parser.add_argument("level", choices=["cre_antenna", "cre_top"])
     parser.add_argument("--netlist", help="netlist of the level; RTL without it")
     parser.add_argument("--partition", help="netlist that fills the top's cre_antenna boxes")
-    parser.add_argument("--design", help="design description of the level, if not designs/LEVEL.json")
     args = parser.parse_args()
-    if args.design:
-        DESIGNS[args.level] = args.design
 
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     files = []
