@@ -15,15 +15,9 @@ CHECK_SIM_OPTIONS := -nospecify --no-assert --timescale 1ns/1ps --threads 1
 # Netlist of a level at a stage (synth, floorplan, place, cts, route or final). The top's netlist holds
 # the partitions as black boxes, which the partition's netlist of the same stage fills, or its RTL where
 # that netlist is missing.
-# TOP_DIR and TOP_DESIGN name another build folder and design description of the top (cre_top_eco1 for
-# ECO 1), and CHECK_BENCH another testbench.
-TOP_DIR ?= cre_top
-TOP_DESIGN ?= designs/cre_top.json
-CHECK_BENCH ?= tb/cre_tb.sv
-check_dir = $(if $(filter cre_top,$(1)),$(TOP_DIR),$(1))
-check_netlist = $(if $(filter synth,$(2)),$(BUILD)/$(call check_dir,$(1))/synth/$(1).v,$(BUILD)/$(call check_dir,$(1))/$(2).v)
+check_netlist = $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth/$(1).v,$(BUILD)/$(1)/$(2).v)
 check_files = $(PYTHON) scripts/checks/sim_files.py $(1) --netlist $(call check_netlist,$(1),$(STAGE)) \
-  $(if $(filter cre_top,$(1)),--design $(TOP_DESIGN) --partition $(call check_netlist,cre_antenna,$(STAGE)))
+  $(if $(filter cre_top,$(1)),--partition $(call check_netlist,cre_antenna,$(STAGE)))
 
 # $(call check_run,NAME,FILE LIST,HARNESS,TOP,PLUSARGS,PASS LINE[,OPTIONS]) passes only when the simulator
 # exits 0 and the log holds the pass line
@@ -39,7 +33,7 @@ endef
 # control outputs known after reset, RTL and the top's netlist at STAGE
 check-xreset:
 	@mkdir -p $(CHECKS)
-	$(PYTHON) scripts/checks/sim_files.py cre_top --design $(TOP_DESIGN) > $(CHECKS)/xreset_rtl.f
+	$(PYTHON) scripts/checks/sim_files.py cre_top > $(CHECKS)/xreset_rtl.f
 	$(call check_run,xreset_rtl,$(CHECKS)/xreset_rtl.f,tests/x_after_reset/xreset_tb.sv,xreset_tb,,^XRESET PASS)
 	$(call check_files,cre_top) > $(CHECKS)/xreset_$(STAGE).f
 	$(call check_run,xreset_$(STAGE),$(CHECKS)/xreset_$(STAGE).f,tests/x_after_reset/xreset_tb.sv,xreset_tb,,^XRESET PASS)
@@ -47,14 +41,14 @@ check-xreset:
 # last pilot row read to refined tap, RTL
 check-latency:
 	@mkdir -p $(CHECKS)
-	$(PYTHON) scripts/checks/sim_files.py cre_top --design $(TOP_DESIGN) > $(CHECKS)/latency.f
+	$(PYTHON) scripts/checks/sim_files.py cre_top > $(CHECKS)/latency.f
 	$(call check_run,latency,$(CHECKS)/latency.f,tests/latency/latency_tb.sv,latency_tb,,^LATENCY PASS)
 
 # the testbench's bist run on the top's netlist at STAGE
 check-bist-netlist:
 	@mkdir -p $(CHECKS)
 	$(call check_files,cre_top) > $(CHECKS)/bist_$(STAGE).f
-	$(call check_run,bist_$(STAGE),$(CHECKS)/bist_$(STAGE).f,$(CHECK_BENCH),cre_tb,+test=bist +period_ns=8.138,^BENCH PASS)
+	$(call check_run,bist_$(STAGE),$(CHECKS)/bist_$(STAGE).f,tb/cre_tb.sv,cre_tb,+test=bist +period_ns=8.138,^BENCH PASS)
 	@! grep -q 'BENCH FAIL' $(CHECKS)/bist_$(STAGE).log
 	@grep -q '^FIGURE bist_cycles' $(CHECKS)/bist_$(STAGE).log
 
@@ -64,7 +58,7 @@ check-shift:
 	$(call check_files,$(LEVEL)) > $(CHECKS)/shift_$(LEVEL).f
 	$(PYTHON) scripts/checks/scan_chains.py $(LEVEL) $(if $(filter cre_top,$(LEVEL)),16,4) \
 	  $(call check_netlist,$(LEVEL),$(STAGE)) $(if $(filter cre_top,$(LEVEL)),$(call check_netlist,cre_antenna,$(STAGE))) \
-	  $(patsubst %,--report %,$(wildcard $(BUILD)/$(call check_dir,$(LEVEL))/scan_chains.rpt)) > $(CHECKS)/shift_$(LEVEL).args
+	  $(patsubst %,--report %,$(wildcard $(BUILD)/$(LEVEL)/scan_chains.rpt)) > $(CHECKS)/shift_$(LEVEL).args
 	$(call check_run,shift_$(LEVEL),$(CHECKS)/shift_$(LEVEL).f,tests/shift/shift_tb.sv,shift_tb,$$(cat $(CHECKS)/shift_$(LEVEL).args),^SHIFT PASS,$(if $(filter cre_top,$(LEVEL)),+define+SHIFT_TOP))
 
 # utilization of LEVEL's layout at STAGE; STRICT=1 fails outside the target
@@ -113,60 +107,9 @@ CLOCK_LEAF_LIB = $(firstword $(sort $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2
 .PHONY: check-clock-leaves
 check-clock-leaves:
 	@mkdir -p $(CHECKS)
-	$(foreach corner,$(CLOCK_LEAF_CORNERS),env STAGE_DIR=$(abspath $(BUILD)/$(TOP_DIR)) BLOCK_DIR=$(abspath $(BUILD)/cre_antenna) \
+	$(foreach corner,$(CLOCK_LEAF_CORNERS),env STAGE_DIR=$(abspath $(BUILD)/cre_top) BLOCK_DIR=$(abspath $(BUILD)/cre_antenna) \
 	  CORNER=$(corner) LEVEL=cre_top OUT=$(abspath $(CHECKS))/clock_leaves_$(corner).txt \
 	  taskset -c $(LAYOUT_CPUS) $(LAYOUT_TOOL) -exit scripts/clock_leaves.tcl > $(CHECKS)/clock_leaves_$(corner).log 2>&1 || \
 	  { tail -n 20 $(CHECKS)/clock_leaves_$(corner).log; exit 1; }; grep '^clock_leaves:' $(CHECKS)/clock_leaves_$(corner).log && )true
 	$(foreach corner,$(CLOCK_LEAF_CORNERS),$(PYTHON) scripts/clock_leaf_check.py --leaves $(CHECKS)/clock_leaves_$(corner).txt \
 	  --liberty $(call CLOCK_LEAF_LIB,$(corner)) --rc $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl && )true
-
-# The own checks on the ECO's top: the same runs on its final netlist and layout and on the patched sources,
-# with their logs in checks_eco1/
-ECO1_CHECKS := $(BUILD)/checks_eco1
-ECO1_CHECK_VARS := TOP_DIR=cre_top_eco1 TOP_DESIGN=designs/cre_top_eco1.json CHECK_BENCH=$(BUILD)/eco1/src/tb/cre_tb.sv \
-  CHECKS=$(ECO1_CHECKS)
-
-.PHONY: check-eco1 check-eco1-xreset check-eco1-latency check-eco1-bist check-eco1-shift check-eco1-flat \
-  check-eco1-clock-leaves check-eco1-scan-report
-check-eco1: check-eco1-xreset check-eco1-latency check-eco1-bist check-eco1-shift check-eco1-flat \
-  check-eco1-clock-leaves check-eco1-scan-report
-
-check-eco1-xreset: $(BUILD)/eco1/src/applied
-	$(call timed,own check xreset cre_top_eco1,$(MAKE) --no-print-directory check-xreset STAGE=final $(ECO1_CHECK_VARS))
-
-check-eco1-latency: $(BUILD)/eco1/src/applied
-	$(call timed,own check latency cre_top_eco1,$(MAKE) --no-print-directory check-latency $(ECO1_CHECK_VARS))
-
-check-eco1-bist: $(ECO1_CHECKS)/final/bist.log
-
-check-eco1-shift: $(ECO1_CHECKS)/final/shift_cre_top.log
-
-check-eco1-flat:
-	@mkdir -p $(ECO1_CHECKS)
-	$(call timed,own check flat timing cre_top_eco1,$(PYTHON) scripts/checks/flat_timing.py --tool "$(FLAT_TOOL)" \
-	  --script scripts/checks/flat_timing.tcl --stage final --build $(BUILD) --out $(ECO1_CHECKS)/flat_final \
-	  --top-netlist $(BUILD)/cre_top_eco1/final.v --top-spef '$(BUILD)/cre_top_eco1/final_{corner}.spef' \
-	  --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --jobs $(FLAT_JOBS) $(FLAT_OPTIONS))
-
-check-eco1-clock-leaves:
-	$(call timed,own check clock leaves cre_top_eco1,$(MAKE) --no-print-directory check-clock-leaves $(ECO1_CHECK_VARS))
-
-check-eco1-scan-report: $(BUILD)/cre_top_eco1/scan_report.rst
-
-$(BUILD)/cre_top_eco1/scan_report.rst: $(BUILD)/cre_top_eco1/final.v $(BUILD)/cre_antenna/final.v scripts/scan_report.py
-	$(call timed,scan report cre_top_eco1,$(PYTHON) scripts/scan_report.py --partition $(BUILD)/cre_antenna/final.v \
-	  --top $(BUILD)/cre_top_eco1/final.v -o $@)
-
-# Final-netlist runs of the ECO's top for the hand-off records
-$(ECO1_CHECKS)/final/bist.log: $(BUILD)/cre_top_eco1/final.v $(BUILD)/cre_antenna/final.v $(BUILD)/eco1/src/applied scripts/checks/sim_files.py
-	$(call timed,BIST on the final netlists of cre_top_eco1,$(MAKE) --no-print-directory check-bist-netlist STAGE=final $(ECO1_CHECK_VARS))
-	@mkdir -p $(@D)
-	cp $(ECO1_CHECKS)/bist_final.f $(@D)/bist.f
-	cp $(ECO1_CHECKS)/bist_final.log $@
-
-$(ECO1_CHECKS)/final/shift_cre_top.log: $(BUILD)/cre_top_eco1/final.v $(BUILD)/cre_antenna/final.v tests/shift/shift_tb.sv scripts/checks/scan_chains.py scripts/checks/sim_files.py
-	$(call timed,shift on the final netlist of cre_top_eco1,$(MAKE) --no-print-directory check-shift LEVEL=cre_top STAGE=final $(ECO1_CHECK_VARS))
-	@mkdir -p $(@D)
-	cp $(ECO1_CHECKS)/shift_cre_top.f $(@D)/shift_cre_top.f
-	cp $(ECO1_CHECKS)/shift_cre_top.args $(@D)/shift_cre_top.args
-	cp $(ECO1_CHECKS)/shift_cre_top.log $@

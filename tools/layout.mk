@@ -24,16 +24,12 @@ layout = mkdir -p $(BUILD)/$(1) && start=$$(date +%s) && \
 KIT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 stream = klayout -zz -r scripts/def2gds.py -rd tech=$(KIT_PLATFORM)/sg13g2.lyt -rd map=$(KIT_PLATFORM)/sg13g2.map \
   -rd lefs="$(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(GDS_MACROS_$(1)),$(KIT_PLATFORM)/lef/$(macro).lef) $(GDS_BLOCK_LEFS_$(1))" \
-  -rd def=$(BUILD)/$(1)/final.def -rd top=$(or $(GDS_TOP_$(1)),$(1)) \
+  -rd def=$(BUILD)/$(1)/final.def -rd top=$(1) \
   -rd cells="$(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(GDS_MACROS_$(1)),$(KIT_PLATFORM)/gds/$(macro).gds) $(GDS_BLOCKS_$(1))" \
   -rd out=$(BUILD)/$(1)/final.gds > $(BUILD)/$(1)/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/gds.log; exit 1; }
 GDS_BLOCK_LEFS_cre_top = $(BUILD)/cre_antenna/abstract/cre_antenna.lef
 GDS_MACROS_cre_antenna = RM_IHPSG13_1P_512x64_c2_bm_bist
 GDS_MACROS_cre_top = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
-# The ECO's top is the same design, cre_top, in a folder of its own
-GDS_TOP_cre_top_eco1 = cre_top
-GDS_BLOCK_LEFS_cre_top_eco1 = $(GDS_BLOCK_LEFS_cre_top)
-GDS_MACROS_cre_top_eco1 = $(GDS_MACROS_cre_top)
 
 # Clock insertion and power per mode of the routed levels, for the integration notes. Each corner or mode
 # of a level is a session of its own, with its log in INTEGRATION_DIR. The tables are committed, so the

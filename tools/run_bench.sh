@@ -1,6 +1,5 @@
 #!/bin/bash
-# Testbench runs of cre_top in poppy; usage: tools/run_bench.sh [RUN...], RUN as in +test=RUN. BENCH_DESIGN
-# names another design description of the same top (designs/cre_top_eco1.json for ECO 1).
+# Testbench runs of cre_top in poppy; usage: tools/run_bench.sh [RUN...], RUN as in +test=RUN
 set -u
 cd "$(dirname "$0")/.."
 
@@ -11,7 +10,7 @@ OUT=${BENCH_OUT:-build/sim}
 mkdir -p "$OUT"
 
 # Sources, runs and clock period as the design description gives them
-design=${BENCH_DESIGN:-designs/cre_top.json}
+design=designs/cre_top.json
 mapfile -t sources < <($PYTHON -c '
 import json, sys
 d = json.load(open(sys.argv[1]))
