@@ -95,8 +95,9 @@ Bits         Field
 127          0
 ===========  ============================================================
 
-Taps are signed 12-bit values. The delay and lock of a refreshed finger are the
-refined ones, the same values that are written back to its entry. A finger that was skipped because its span left
+A tap is the path's complex gain at its delay, in signed 12-bit parts. The
+delay and lock of a refreshed finger are the refined ones, the same values that
+are written back to its entry. A finger that was skipped because its span left
 the window is sent with bit 121 set and with the taps, delay and lock flag that
 the finger table holds. A finger whose user is inactive, or which is disabled,
 is not read and sends nothing.
@@ -189,7 +190,7 @@ SRAM holds bits 63:0 and the second bits 127:64.
 =======  ===================================================================
 Bits     Field
 =======  ===================================================================
-95:0     the four complex taps, laid out as in the tap word
+95:0     the four complex taps (gains at tau), laid out as in the tap word
 111:96   delay tau in eighth chips, unsigned
 123:112  loop integrator nu, signed, in sixteenths of an eighth chip
 124      lock

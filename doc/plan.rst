@@ -275,10 +275,20 @@ The loop works in sixteenths of an eighth chip:
   ``taumax = 4 (5120 - 2o) + 1``, computed signed
 * ``lock = 1`` when ``-8 <= err <= 8``
 
-The refined tap of each antenna is ``h' = sat12((O' + 128) >>> 8)`` for the I
-and Q parts. Here ``>>>`` is an arithmetic shift (rounding towards minus
-infinity) and ``sat12`` clamps to -2,048 to 2,047. The finger entry is written
-back with the new taps, tau', nu' and lock, and its enable bit unchanged.
+The tap is the path's complex gain at the delay tau, the h whose ``2 h R(|d|)``
+the restore adds to the on-time arm. The refined tap of each antenna is
+therefore the restored on-time arm divided by ``2 R(|d|)``, for the I and Q
+parts:
+
+* ``h' = sat12((O' K(|d|) + 2^22) >>> 23)``
+* ``K(0..2) = 32768, 33554, 36472``, that is ``2^22 / R(|d|)`` rounded to the
+  nearest integer, so that ``K(0)`` gives ``(O' + 128) >>> 8``.
+
+Here ``>>>`` is an arithmetic shift (rounding towards minus infinity) and
+``sat12`` clamps to -2,048 to 2,047. A path that the regenerator removed
+exactly leaves ``O' = 2 h R(|d|)``, and h' is h again at every tau. The finger
+entry is written back with the new taps, tau', nu' and lock, and its enable bit
+unchanged.
 
 Clocks, resets and modes
 ------------------------
