@@ -56,7 +56,9 @@ part in the high byte, both two's complement.
 
 The first word of a window has ``res<a>_first`` high, and its ``res<a>_tag``
 names the window: bits 4:1 hold the slot number (0 to 14) and bit 0 the pass
-within the slot (0 or 1). The tag of the other words is not read.
+within the slot (0 or 1). The tag of the other words is not read. A word
+offered stays on the port, with ``res<a>_first`` and ``res<a>_tag``, until it is
+taken. Only a core reset or BIST lets the canceller withdraw it.
 
 ``res<a>_ready`` is a registered output. It is high while the partition can
 take words, and falls at the edge that accepts word 2,047, so that no further
@@ -115,7 +117,8 @@ core domain, drives ``reg_rdata``, and raises ``reg_ack``. The host then lowers
 not rise until the core is out of reset and the access is done.
 
 Addresses are byte addresses of 32-bit registers. Addresses that are not listed
-read as zero and ignore writes.
+read as zero and ignore writes. Bits that are not listed read as zero and ignore
+writes, and COMMAND reads as zero.
 
 =======  ==============  ====  ==================================================
 Address  Name            Type  Contents
@@ -131,7 +134,8 @@ Address  Name            Type  Contents
 0x01C    STAGE3          RW    staging bits 127:96
 0x020    COMMAND         WO    table access, see below
 0x024    PASS_COUNT      RO    passes completed since core reset, 16 bits
-0x028    SKIP_COUNT      RO    fingers skipped (span) in the last pass, 8 bits
+0x028    SKIP_COUNT      RO    fingers skipped (span) in the running or last
+                               pass, cleared when a pass starts, 8 bits
 0x02C    DISCARD_COUNT   RO    results discarded by commits since core reset, 16 bits
 =======  ==============  ====  ==================================================
 
@@ -140,12 +144,14 @@ STATUS fields:
 =====  ===========  ====  =======================================================
 Bits   Name         Type  Meaning
 =====  ===========  ====  =======================================================
-0      invalid      W1C   tables not yet confirmed by the host; set by core reset
-                          and by BIST
+0      invalid      W1C   tables not yet confirmed by the host; set by core reset,
+                          and by BIST as done falls
 1      busy         RO    a pass is running
-2      bist         RO    memory BIST is running or draining towards it
-3      abandoned    W1C   a window was released without a pass
-8:4    aband_tag    RO    tag of the last abandoned window
+2      bist         RO    1 from the request until done falls after run = 0, and
+                          res<a>_ready of an antenna in is low from the start of
+                          March C- until then
+3      abandoned    W1C   the tag rule released a window without a pass
+8:4    aband_tag    RO    tag of the last window that the tag rule released
 15:12  aband_mask   RO    antennas released with that tag, cleared with bit 3 (see below)
 =====  ===========  ====  =======================================================
 
@@ -161,9 +167,12 @@ Op  Name          Action
 0   write user    staging bits 63:0 go to user entry ``index`` (0 to 63)
 1   write finger  staging bits 127:0 go to finger entry ``index`` (0 to 255),
                   both finger SRAMs in the same cycle
-2   read user     user entry ``index`` is loaded into staging bits 63:0
+2   read user     user entry ``index`` is loaded into staging bits 63:0, and
+                  bits 127:64 keep their value
 3   read finger   finger entry ``index`` is loaded into staging bits 127:0
 ==  ============  ============================================================
+
+A write command leaves the staging register as it is.
 
 The staging register, the control and status registers and the counters are
 in the core domain, so they survive a register-port reset.
@@ -205,8 +214,8 @@ Requests that meet
 Case                                           Outcome
 =============================================  =====================================================
 Finger write while the finger is in flight     The commit wins. The finger's write-back is
-(read for a pass, tap not yet accepted)        cancelled and its tap is dropped. If the tap is
-                                               already presented on the port it is completed
+(read for a pass, or skipped for its span,     cancelled and its tap is dropped. If the tap is
+and its tap not yet accepted)                  already presented on the port it is completed
                                                unchanged, but it is still not written back.
                                                DISCARD_COUNT counts the finger.
 User write while a finger of that user is in   The commit wins. Every finger of that user in
@@ -221,7 +230,9 @@ Window offered while a pass runs               Not accepted: ``res<a>_ready`` is
                                                ``win_full`` is high. Accepted once the pass has
                                                read its last finger and released the window.
 Windows full with differing tags               No pass starts. The windows whose tag is older
-                                               than the newest are released one by one, and
+                                               than the newest are released one tag at a time,
+                                               the tag of the lowest-numbered such antenna
+                                               first, whatever run and STATUS.invalid are.
                                                STATUS records the tag and antennas.
 BIST requested during a pass                   The scheduler issues no further finger. Fingers
                                                in flight finish and their taps are sent (waiting
@@ -261,7 +272,8 @@ waiting    ``antenna_off[a]`` is clear, but the antenna has not come back in
 A draining port holds ``res<a>_ready`` high from a top register and passes no
 valid to the partition, so every word offered is accepted and discarded. This
 holds during BIST too. A canceller that writes the four streams in step is
-therefore never held up by an antenna that is out. A waiting port drains in the
+therefore never held up by an antenna that is out. The streams are in step when
+no port is offered word i+1 of a window before every port has taken word i. A waiting port drains in the
 same way, except that ``res<a>_ready`` is low while ``res<a>_first`` is high:
 the first word of a window stays on the port until the antenna comes back in,
 and becomes word 0 of its first window then.
@@ -321,7 +333,8 @@ tap, when BIST abandons the pass, or at core reset), where it is cleared.
   only: when every antenna in holds a full window and their tags differ, the
   windows of antennas in whose tag is older than the newest among them are
   released and reported in STATUS. Where no tag is newer than all others, the
-  lowest-numbered antenna in gives the default, as antenna 0 did before.
+  lowest-numbered antenna in gives the default, as antenna 0 did before, and
+  every window whose tag differs from it is released.
 * No antenna in means no pass, and STATUS.busy stays low.
 
 Taps. For a refreshed finger, the early and late powers PE and PL of the
@@ -351,7 +364,10 @@ Put-back mid-window, another antenna in        Waiting, draining the rest of the
                                                passes (at the pass's release if the others' windows
                                                are being read), opens from J+3, and fills that window
                                                with the others. No window is abandoned when the
-                                               streams run in step.
+                                               streams run in step. A put-back stream that leads
+                                               the others comes in with its next window at once,
+                                               and the tag rule then releases the other antennas'
+                                               current windows.
 Put-back with no antenna in                    It comes in with the first word offered to it, its
                                                window released at J, and a pass starts on it once
                                                its window is full.
@@ -395,7 +411,9 @@ tap update and its queue, the BIST sequencer and every core-domain register.
 clk_core edges after the release, and the partitions then wait for a first
 word. The table SRAMs keep their contents, and STATUS.invalid is set, so no
 pass starts until the host clears it (after checking or rewriting the tables).
-A register request made during the reset waits and is served afterwards.
+A register request made during the reset waits and is served afterwards. So is a
+request still unanswered when the reset asserts, even if it had taken effect, so
+a table write cut by the reset writes the cleared staging register.
 
 ``rst_reg_n`` alone clears the register port's clk_reg side: ``reg_ack`` is low
 from the assertion until a request is served after the release. The clk_reg side
@@ -416,7 +434,11 @@ tck like tms, with its recovery and removal checked in every mode.
 
 A core reset during BIST ends it at once, so A_BIST_EN falls while a macro may
 be enabled, against the macro's rule. The contents of the macros are undefined
-afterwards, as they are after any BIST, and STATUS.invalid is set.
+afterwards, as they are after any BIST, and STATUS.invalid is set. If MBIST_CTRL
+run is still 1 at the release, BIST starts again from the beginning. The ports
+open as after any core reset and close again seven edges after they open, words
+taken in those edges are discarded, and done rises 5,136 clk_core cycles after
+the release, to be read at the TAP's next Capture-DR of MBIST_STAT.
 
 TAP
 ---
@@ -431,7 +453,7 @@ standard TAP.
 Instruction  Code  Data register
 ===========  ====  ============================================================
 IDCODE       0001  32 bits, 0x00000001 until a number is assigned at integration
-MBIST_CTRL   1000  1 bit, run; Update-DR writes it
+MBIST_CTRL   1000  1 bit, run; Capture-DR loads it, Update-DR writes it
 MBIST_STAT   1001  20 bits: bit 0 done, bits 19:1 fail per macro
 BYPASS       1111  1 bit; every other code selects it too
 ===========  ====  ============================================================

@@ -105,7 +105,8 @@ A pass
 
 The scheduler walks fingers 0 to 191 in order, finger k of user u at index 4u + k. Entries of users 48 to 63
 and of fingers 192 to 255 are never read by a pass. For each it reads the user
-entry and the finger entry. An inactive user or a disabled finger is passed over and sends nothing. If the user's
+entry and the finger entry. An inactive user or a disabled finger is passed over and sends nothing. A user with no
+enabled finger is not advanced. If the user's
 slot differs from the window's slot, u_long_code advances the user's x state one slot at a time until they agree,
 and the entry is written back. The advance comes before the span check, so the user of a finger that is
 then skipped is advanced too. Because the window carries its slot, a lost pass or a reset spanning a slot
@@ -557,7 +558,8 @@ Open points
   self-check asserts. The table as a whole has still not been compared with the standard's own text here, and
   must be before tape-out.
 * The block is built and signed off at CORR_CHIPS = 8. At 4 the RTL gives the model's taps in every pass run,
-  but a pass no longer fits in half a slot (77,349 cycles), and no layout was made at 4.
+  but a pass no longer fits in half a slot (77,349 cycles, or 77,353 when its users advance a slot), and no
+  layout was made at 4.
 * The block is delivered without metal fill. Metal1 to Metal5 and TopMetal1 cover less than the kit's global
   minimum density (TopMetal1 22.2% against 25%), so the chip's fill must cover the block; the sign-off run has
   no density deck.
