@@ -24,6 +24,8 @@ X_PERIOD = (1 << STATE_BITS) - 1
 SECOND_CODE_SHIFT = 16777232
 
 PULSE = (128, 125, 115, 100, 81, 59, 37)
+# 2^22 / R(|d|) rounded, for the on-time arm at |d| = 0, 1 and 2
+TAP_GAIN = (32768, 33554, 36472)
 
 # pilot bits per slot, bit 0 first
 PILOT_TABLE = (
@@ -399,6 +401,15 @@ def normalized_error(power_early, power_late):
     return magnitude if difference >= 0 else -magnitude
 
 
+def tap_quotient(restored, distance):
+    """Restored on-time arm over 2 R(distance), rounded, before saturation."""
+    return (restored * TAP_GAIN[distance] + (1 << 22)) >> 23
+
+
+def refined_tap(restored, distance):
+    return sat12(tap_quotient(restored, distance))
+
+
 def tap_update(entry, offset, correlations, antennas=ALL_ANTENNAS):
     """New finger entry from the stored entry and the correlations of the antennas in the pass's set."""
     s, d, _ = finger_position(entry.tau, offset)
@@ -436,9 +447,8 @@ def tap_update(entry, offset, correlations, antennas=ALL_ANTENNAS):
 
     taps = []
     for antenna in range(4):
-        on_i, on_q = restored[antenna][1]
-        taps.append(sat12((on_i + 128) >> 8))
-        taps.append(sat12((on_q + 128) >> 8))
+        for part in restored[antenna][1]:
+            taps.append(refined_tap(part, abs(d)))
 
     new_entry = FingerEntry(tuple(taps), tau, nu, lock, entry.enable)
     return TapUpdate(new_entry, tuple(restored), power_early, power_late, error_norm, error, tau_unclamped, tau_max)

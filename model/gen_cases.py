@@ -504,8 +504,10 @@ def edges_case():
     bottom = records[20].update
     assert bottom.tau_unclamped < 2 and bottom.entry.tau == 2 and bottom.entry.nu == -2048
     strong = records[24].update
+    distance = abs(records[24].position[1])
     assert strong.entry.taps[:2] == (2047, -2048)
-    assert strong.restored[0][1][0] + 128 >= 2048 * 256 and strong.restored[0][1][1] + 128 < -2048 * 256
+    assert cm.tap_quotient(strong.restored[0][1][0], distance) > 2047
+    assert cm.tap_quotient(strong.restored[0][1][1], distance) < -2048
     for result in case.passes:
         for samples_i, samples_q in result.windows:
             assert samples_i.min() == -128 and samples_q.max() == 127
@@ -545,6 +547,47 @@ def advance_race_case():
     first = case.records[0][0]
     assert first.finger == 0 and first.kind == "refreshed" and first.advanced == 0
     assert case.final.users[0] == new_user.pack()
+    return case
+
+
+GAIN_TAUS = (1084, 1085, 1086, 1087)
+# antenna 0 of fingers 1 to 3, whose refined taps are easy to follow by hand
+GAIN_EXAMPLES = {1: (1697, -521), 2: (1294, -1278), 3: (1085, -1444)}
+
+
+def tap_gain_case():
+    rng = np.random.default_rng(1212)
+    scene = Scene(1212, noise=0.0)
+    tables = empty_tables()
+    slot = 5
+    add_user(scene, tables, rng, 0, 400, slot)
+    for finger, tau in enumerate(GAIN_TAUS):
+        taps = []
+        for antenna in range(4):
+            parts = GAIN_EXAMPLES.get(finger) if antenna == 0 else None
+            while parts is None or parts[0] == parts[1]:
+                parts = tuple(int(value) for value in rng.integers(200, 900, 2) * rng.choice([-1, 1], 2))
+            taps.extend(parts)
+        tables.fingers[finger] = cm.FingerEntry(tuple(taps), tau, 0, 0, 1).pack()
+
+    # Zero residual on every antenna: the regenerator removed each path exactly
+    zero = np.zeros(cm.WINDOW_SAMPLES, dtype=np.int64)
+    windows = [(zero, zero)] * 4
+    tag = tag_of(slot, 0)
+    case = Case("tap_gain", tables.copy())
+    final = tables.copy()
+    records = []
+    taps = cm.run_pass(final, windows, tag, records=records)
+    case.passes.append(PassResult(tag, windows, taps))
+    case.records.append(records)
+    case.final = final
+
+    assert sorted(record.position[1] for record in records) == [-2, -1, 0, 1]
+    for record in records:
+        entry = cm.FingerEntry.unpack(case.initial.fingers[record.finger])
+        new = record.update.entry
+        assert record.kind == "refreshed" and 0 not in entry.taps
+        assert new.taps == entry.taps and new.tau == entry.tau and new.lock == 1, (record.finger, new)
     return case
 
 
@@ -749,6 +792,7 @@ BUILDERS = [
     edges_case,
     tap_reset_case,
     advance_race_case,
+    tap_gain_case,
 ]
 
 

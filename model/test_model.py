@@ -183,8 +183,43 @@ def check_tap_update_hand_case():
     # err = 16 * (80 - 81) + (6912 >> 8) = -16 + 27 = 11, nu = 5 + 1 = 6, step = 33 >> 5 = 1
     assert update.error == 11
     assert update.entry.nu == 6 and update.entry.tau == 82 and update.entry.lock == 0
-    # taps: (28100 + 128) >> 8 = 110, (-2000 + 128) >> 8 = -8, ties round up: 128 gives 1, -129 gives -1
-    assert update.entry.taps == (110, -8, 1, -1, 0, 0, 0, 0)
+    # taps with K(1) = 33554: (28100 K + 2^22) >> 23 = 112, (-2000 K + 2^22) >> 23 = -8, 128 gives 1, -129 gives -1
+    assert update.entry.taps == (112, -8, 1, -1, 0, 0, 0, 0)
+
+
+def check_tap_gain_removed_path():
+    # Zero residual: the on-time arm holds only the restore, 2 h R(|d|), and the tap must come back as h
+    zero = [(0,) * 6] * 4
+    for tau in (1084, 1085, 1086, 1087):
+        _, d, _ = cm.finger_position(tau, 0)
+        weight = cm.PULSE[abs(d)]
+        for h in range(-2048, 2048):
+            taps = (h, -1 - h) * 4
+            update = cm.tap_update(cm.FingerEntry(taps, tau, 0, 0, 1), 0, zero)
+            assert update.restored[0][1] == (2 * h * weight, 2 * (-1 - h) * weight)
+            assert update.entry.taps == taps, f"tau {tau}, h {h}: {update.entry.taps[:2]}"
+
+
+def check_tap_rounding():
+    assert cm.TAP_GAIN == tuple(round(2 ** 22 / cm.PULSE[distance]) for distance in range(3))
+
+    # K(0) is (O' + 128) >>> 8, ties up. K(1) and K(2) lie just under 2^22 / R, so O' = R, half a unit, rounds down.
+    corners = {
+        0: [(127, 0), (128, 1), (-128, 0), (-129, -1)],
+        1: [(125, 0), (126, 1), (-125, 0), (-126, -1)],
+        2: [(115, 0), (116, 1), (-115, 0), (-116, -1)],
+    }
+    for distance, pairs in corners.items():
+        for restored, tap in pairs:
+            assert cm.refined_tap(restored, distance) == tap, (distance, restored)
+
+    # first arm values past either rail, then the 21-bit extremes
+    rails = {0: (524160, -524417), 1: (511882, -512132), 2: (470928, -471158)}
+    for distance, (top, bottom) in rails.items():
+        assert cm.tap_quotient(top - 1, distance) == 2047 and cm.tap_quotient(top, distance) == 2048
+        assert cm.tap_quotient(bottom + 1, distance) == -2048 and cm.tap_quotient(bottom, distance) == -2049
+        assert cm.refined_tap(top, distance) == 2047 and cm.refined_tap(bottom, distance) == -2048
+        assert cm.refined_tap((1 << 20) - 1, distance) == 2047 and cm.refined_tap(-(1 << 20), distance) == -2048
 
 
 def check_clamp():
@@ -405,6 +440,8 @@ CHECKS = [
     check_correlation_extremes,
     check_divider,
     check_tap_update_hand_case,
+    check_tap_gain_removed_path,
+    check_tap_rounding,
     check_clamp,
     check_saturation,
     check_entries,
