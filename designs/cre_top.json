@@ -83,7 +83,8 @@
       "+test=host_writes +eco1=all_out",
       "+test=edges +eco1=tag_wrap",
       "+test=tap_reset +eco1=sweep",
-      "+test=advance_race +eco1=in_step"
+      "+test=advance_race +eco1=in_step",
+      "+test=tap_gain"
     ]
   },
   "spec": "doc/plan.rst",

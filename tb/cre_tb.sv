@@ -453,6 +453,8 @@ module cre_tb;
   int tap_stall_length = 300;
   bit tap_held = 1'b0;
   logic [127:0] tap_held_data = '0;
+  bit tap_compare_later = 1'b0;  // the run judges the taps itself once all have come
+  logic [127:0] taps_received [$];
   logic [127:0] last_tap [256];
   bit have_last_tap [256] = '{default: '0};
   int bist_trigger_finger = -1;
@@ -474,7 +476,9 @@ module cre_tb;
       fail($sformatf("unexpected tap %0d (%s)", index, tap_text(t)));
       return;
     end
-    if (t !== expected_taps[index]) begin
+    if (tap_compare_later) begin
+      taps_received.push_back(t);
+    end else if (t !== expected_taps[index]) begin
       fail($sformatf("tap %0d of pass %0d differs: got %h (%s), expected %h (%s)", index, expected_pass[index], t,
                      tap_text(t), expected_taps[index], tap_text(expected_taps[index])));
       return;
@@ -1758,6 +1762,8 @@ module cre_tb;
     tap_stall_after = -1;
     tap_stall_left = 0;
     tap_held = 1'b0;
+    tap_compare_later = 1'b0;
+    taps_received.delete();
     have_last_tap = '{default: '0};
     events_fired = 0;
     event_armed = 1'b0;
@@ -2276,6 +2282,107 @@ module cre_tb;
     // The host's entry is at the window's slot, so nothing may be written back after the race
     if (user_write_cycle[0] >= 0) fail($sformatf("user 0 was written back at cycle %0d", user_write_cycle[0]));
 `endif
+  endtask
+
+  // Tap gain on windows of zeros, the residual of a regenerator that removed every path exactly
+
+  function automatic int tap_part(input logic [127:0] word, input int index);
+    return int'($signed(word[12 * index +: 12]));
+  endfunction
+
+  function automatic string tap_pair(input logic [127:0] word, input int antenna);
+    int i;
+    int q;
+    i = tap_part(word, 2 * antenna);
+    q = tap_part(word, 2 * antenna + 1);
+    if (q < 0) return $sformatf("%0d%0dj", i, q);
+    return $sformatf("%0d+%0dj", i, q);
+  endfunction
+
+  function automatic bit taps_kept(input logic [127:0] word, input logic [127:0] loaded, input int antenna);
+    for (int part = 2 * antenna; part < 2 * antenna + 2; part++) begin
+      int change;
+      change = tap_part(word, part) - tap_part(loaded, part);
+      if (change > 1 || change < -1) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic run_tap_gain();
+    logic [127:0] previous [256];
+    bit user_active [64] = '{default: 1'b0};
+    logic [3:0] phases;
+    int faults;
+    int checks;
+    bring_up();
+    load_tables();
+
+    // Finger entries as loaded, and the tau mod 4 of those that a pass reads
+    step = "fingers of the case";
+    for (int i = 0; i < table_op.size(); i++)
+      if (table_op[i] == 8'h00) user_active[table_index[i][5:0]] = table_data[i][41];
+    phases = '0;
+    for (int i = 0; i < table_op.size(); i++) begin
+      int f;
+      if (table_op[i] != 8'h01) continue;
+      f = int'(table_index[i]);
+      previous[f] = table_data[i];
+      if (f < 192 && user_active[f / 4] && table_data[i][125]) phases[table_data[i][97:96]] = 1'b1;
+    end
+    if (phases != 4'b1111) fail($sformatf("tap_gain has enabled fingers at tau mod 4 = %b only", phases));
+
+    start_scheduler();
+    tap_compare_later = 1'b1;
+    expect_pass_taps(0);
+    for (int a = 0; a < 4; a++) feed_window(a, 0, 0, WORDS - 1);
+    finish_passes(1, 0);
+
+    // Each tap and its entry against the entry as loaded
+    step = "taps against the previous ones";
+    faults = 0;
+    checks = 0;
+    foreach (taps_received[i]) begin
+      logic [127:0] word;
+      logic [127:0] entry;
+      int f;
+      word = taps_received[i];
+      f = tap_finger(word);
+      table_read(1'b1, 8'(f), entry);
+      entries_checked++;
+      for (int a = 0; a < 4; a++) begin
+        bit port_kept;
+        bit entry_kept;
+        port_kept = taps_kept(word, previous[f], a);
+        entry_kept = taps_kept(entry, previous[f], a);
+        checks += 2;
+        if (!port_kept) faults++;
+        if (!entry_kept) faults++;
+        $display("tap_gain: finger %0d, tau %0d (mod 4 = %0d), antenna %0d: %s before, %s on the tap port, %s in the entry%s",
+                 f, previous[f][111:96], previous[f][97:96], a, tap_pair(previous[f], a), tap_pair(word, a),
+                 tap_pair(entry, a), port_kept && entry_kept ? "" : ", more than one unit off");
+      end
+      checks += 2;
+      if (word[111:96] !== previous[f][111:96] || word[120] !== 1'b1 || word[121] !== 1'b0) begin
+        faults++;
+        $display("tap_gain: finger %0d sent delay %0d, lock %b, bit 121 %b, expected delay %0d, lock 1, bit 121 0", f,
+                 word[111:96], word[120], word[121], previous[f][111:96]);
+      end
+      if (entry[111:96] !== previous[f][111:96] || entry[124] !== 1'b1 || entry[125] !== 1'b1) begin
+        faults++;
+        $display("tap_gain: finger %0d entry holds delay %0d, lock %b, enable %b, expected delay %0d, lock 1, enable 1",
+                 f, entry[111:96], entry[124], entry[125], previous[f][111:96]);
+      end
+    end
+    if (faults > 0)
+      fail($sformatf("%0d of %0d checks failed: the refined taps must equal the previous ones within one unit, with the delay unchanged and lock set",
+                     faults, checks));
+
+    step = "taps against the model";
+    foreach (taps_received[i])
+      if (taps_received[i] !== expected_taps[i])
+        fail($sformatf("tap %0d differs: got %h (%s), expected %h (%s)", i, taps_received[i], tap_text(taps_received[i]),
+                       expected_taps[i], tap_text(expected_taps[i])));
+    check_tables(1'b0, 1'b1);
   endtask
 
 
@@ -2844,6 +2951,7 @@ module cre_tb;
         "stall_early", "fractional", "slots", "tap_stall", "host_writes", "edges": run_passes();
         "tap_reset": run_tap_reset();
         "advance_race": run_advance_race();
+        "tap_gain": run_tap_gain();
         default: fail($sformatf("unknown run '%s'", test_name));
       endcase
       step = "end";
