@@ -77,14 +77,13 @@
       "+test=bist_midpass",
       "+test=resets +eco1=resets",
       "+test=stall_early",
-      "+test=fractional",
+      "+test=fractional +then=tap_gain",
       "+test=slots",
       "+test=tap_stall",
       "+test=host_writes +eco1=all_out",
       "+test=edges +eco1=tag_wrap",
       "+test=tap_reset +eco1=sweep",
-      "+test=advance_race +eco1=in_step",
-      "+test=tap_gain"
+      "+test=advance_race +eco1=in_step"
     ]
   },
   "spec": "doc/plan.rst",

@@ -115,6 +115,7 @@ module cre_tb;
 
   // Failure reporting
   string test_name = "";
+  string then_name = "";
   string eco1_name = "";
   bit eco1_case = 1'b0;
   string step = "start";
@@ -2923,10 +2924,29 @@ module cre_tb;
     endcase
   endfunction
 
+  task automatic run_release(input string name);
+    test_name = name;
+    case_dir = {"tests/cases/", name};
+    load_case();
+    case (name)
+      "workload": run_workload();
+      "bist": run_bist();
+      "bist_midpass": run_bist_midpass();
+      "resets": run_resets();
+      "stall_early", "fractional", "slots", "tap_stall", "host_writes", "edges": run_passes();
+      "tap_reset": run_tap_reset();
+      "advance_race": run_advance_race();
+      "tap_gain": run_tap_gain();
+      default: fail($sformatf("unknown run '%s'", name));
+    endcase
+    step = "end";
+    wait_core(20);
+  endtask
+
   initial begin : watchdog
     real limit_us;
     #1;
-    limit_us = run_limit_us(test_name) + eco1_limit_us(eco1_name);
+    limit_us = run_limit_us(test_name) + run_limit_us(then_name) + eco1_limit_us(eco1_name);
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: no end after %0.0f us of simulated time", limit_us));
   end
@@ -2934,28 +2954,17 @@ module cre_tb;
   initial begin : main
     window_reset();
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    if (!$value$plusargs("then=%s", then_name)) then_name = "";
     if (!$value$plusargs("eco1=%s", eco1_name)) eco1_name = "";
     if (!$value$plusargs("period_ns=%f", period_ns)) fail("no +period_ns");
     #0.5;
     if (test_name == "" && eco1_name == "") fail("no +test or +eco1");
 
-    // A release test, then an ECO 1 test after it in the same run
-    if (test_name != "") begin
-      case_dir = {"tests/cases/", test_name};
-      load_case();
-      case (test_name)
-        "workload": run_workload();
-        "bist": run_bist();
-        "bist_midpass": run_bist_midpass();
-        "resets": run_resets();
-        "stall_early", "fractional", "slots", "tap_stall", "host_writes", "edges": run_passes();
-        "tap_reset": run_tap_reset();
-        "advance_race": run_advance_race();
-        "tap_gain": run_tap_gain();
-        default: fail($sformatf("unknown run '%s'", test_name));
-      endcase
-      step = "end";
-      wait_core(20);
+    // One or two release tests, then an ECO 1 test, in the same run
+    if (test_name != "") run_release(test_name);
+    if (then_name != "" && !finished) begin
+      clear_bench();
+      run_release(then_name);
     end
 
     if (eco1_name != "" && !finished) begin
