@@ -283,7 +283,9 @@ parts:
 
 * ``h' = sat12((O' K(|d|) + 2^22) >>> 23)``
 * ``K(0..2) = 32768, 33554, 36472``, that is ``2^22 / R(|d|)`` rounded to the
-  nearest integer, so that ``K(0)`` gives ``(O' + 128) >>> 8``.
+  nearest integer, so that ``K(0)`` gives ``(O' + 128) >>> 8``. K(1) and K(2)
+  lie just under ``2^22 / R``, so a quotient of exactly half a unit rounds down
+  at |d| = 1 and 2 and up at d = 0.
 
 Here ``>>>`` is an arithmetic shift (rounding towards minus infinity) and
 ``sat12`` clamps to -2,048 to 2,047. A path that the regenerator removed
@@ -472,9 +474,8 @@ A sector must keep running when one receive path fails, and the same block must 
 release 1.3 a pass starts only when all four windows are full with one tag, so a single silent antenna stops
 every finger of the sector. ECO 1 lets the host take antennas out through CONTROL bits 7:4. What the host and the
 canceller see is given in Interfaces of rohtang-cre, section Antenna take-out. Release 1.4 is release 1.3 with
-ECO 1, made as a functional change on release 1.3's routed top (layout run 41). The partitions, their GDS and
-their views do not change, so an antenna that is out keeps correlating and keeps drawing its power. Saving that
-power needs a change in the return timing and is not part of ECO 1.
+ECO 1. The partitions, their GDS and their views do not change, so an antenna that is out keeps correlating and
+keeps drawing its power. Saving that power needs a change in the return timing and is not part of ECO 1.
 
 What changes
 ~~~~~~~~~~~~
@@ -507,8 +508,8 @@ The port gate adds one AND-OR gate between the partition's registered ready and 
 0.7 ns of its budget left after the partition's clock-to-output, and one AND gate before the partition's
 registered valid, which has about 5.2 ns. The hold of a first word at a waiting port adds a path from
 res<a>_first to res<a>_ready, which has the period less both port budgets, about 1.3 ns, for two gates
-between neighbouring pins. The gates are placed in the north band beside the res pins. With valid
-gated by the same register as ready, the port and the partition count the same transfers.
+between neighbouring pins. With valid gated by the same register as ready, the port and the partition count
+the same transfers.
 
 Review of the change
 ~~~~~~~~~~~~~~~~~~~~
@@ -525,27 +526,10 @@ comes back with it, with its own release, as soon as no finger read is running.
 How it is built
 ~~~~~~~~~~~~~~~
 
-rtl/, tb/, model/ and the flow of release 1.3 stay as they are, so that make still rebuilds release 1.3. The
-change is a set of patches in eco/eco1/ to copies of the RTL, the reference model and the testbench, which make
-applies in the build folder. The level ``cre_top_eco1`` is the ECO's top, with its own design description and
-sign-off configuration.
-
-1. The patched RTL is synthesized with the top's synthesis settings.
-2. The change list is every compare point that differs between release 1.3's routed netlist and the patched
-   netlist: registers' next states and resets, top outputs, and the input pins of the partitions and the SRAMs.
-   The port gates end on no register, so only a list that holds outputs and partition pins finds them.
-3. For each point that differs, its fan-in cone in the patched netlist is copied into release 1.3's routed
-   database, down to nets that the routed database already has with the same function. Cells left without a
-   load are removed. Equivalence of the edited database with the patched RTL is proved before any routing.
-4. New cells are placed in free sites beside the cells they connect to, with every other cell locked. New flops
-   become scan flops and join the nearest chain of their clock domain, so that the 16 chains stay within 2%
-   of each other and the top's segments still end on rising-edge flops. Their clock pins join the nearest leaf
-   of their clock's tree.
-5. Only the nets whose pins changed are routed again. Extraction, the GDS and the timing views follow as for
-   the release.
-
-The frozen table of ``cre_top_eco1`` keeps release 1.3's ports, pins, pin order, outline, placement and clock
-tree, with each exception named there with its reason.
+Release 1.4 is laid out anew from its RTL, which holds the take-out, the refined tap of section Tap update and
+trst_n's budget of half a TCK period in every mode. The partitions are release 1.3's, rebuilt from the same
+RTL and flow, with the same netlist, DEF and GDS. The top goes through the flow of release 1.3 from synthesis,
+with the same floorplan, grid, clock tree settings and margins.
 
 Open points
 -----------
