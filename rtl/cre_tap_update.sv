@@ -3,7 +3,9 @@
 // write-back of the new finger entry. Contexts wait in two in-order slots that also serve as the output queue:
 // a slot holds the entry as read, then the new entry, and slot 0 drives the tap port and the write-back. The
 // restore products of the next finger are worked out ahead on one shared multiplier while its correlation is
-// outstanding, so corr beat 0 sampled at edge c gives tap_valid high from edge c+18 when slot 0 is free.
+// outstanding, and the restored on-time arms are scaled into taps, h' = sat12((O' K(|d|) + 2^22) >>> 23), one
+// a cycle while the loop runs, so corr beat 0 sampled at edge c gives tap_valid high from edge c+18 when slot 0
+// is free.
 module cre_tap_update (
   input  logic         clk,
   input  logic         rst_n,
@@ -44,6 +46,8 @@ module cre_tap_update (
 
   // Schedule after corr beat 0, in values of step
   localparam int FirstSquare = 1;
+  localparam int FirstScale = 3;
+  localparam int LastScale = 10;
   localparam int FirstSum = 3;
   localparam int LateSum = 7;
   localparam int LastSum = 10;
@@ -127,10 +131,10 @@ module cre_tap_update (
     endcase
   endfunction
 
-  function automatic logic [11:0] saturate12(input logic signed [12:0] value);
-    if (value > 13'sd2047) begin
+  function automatic logic [11:0] saturate12(input logic signed [13:0] value);
+    if (value > 14'sd2047) begin
       saturate12 = 12'h7ff;
-    end else if (value < -13'sd2048) begin
+    end else if (value < -14'sd2048) begin
       saturate12 = 12'h800;
     end else begin
       saturate12 = value[11:0];
@@ -168,7 +172,6 @@ module cre_tap_update (
   logic [7:0]   operand_factor;
   logic         product_valid;
   logic [4:0]   product_lane;
-  logic         product_round;
   logic signed [15:0] product_high;
   logic signed [15:0] product_low;
   logic signed [9:0] error;
@@ -210,7 +213,7 @@ module cre_tap_update (
   assign finish = step == 5'(LoopDelay);
   assign coef_start = has_target && !coef_ready && !coef_busy && !operand_valid && !product_valid && step == 5'd0;
 
-  // Restore products, 2 h R, plus 128 on the on-time arm for the tap rounding
+  // Restore products, 2 h R
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_busy <= 1'b0;
@@ -248,14 +251,13 @@ module cre_tap_update (
     // An antenna outside the pass's set restores nothing, so its taps and powers come out zero.
     operand_factor <= pass_set[antenna] ? pulse(arm_distance(arm, active_tau[1:0])) : 8'd0;
     product_lane <= operand_lane;
-    product_round <= lane_arm(operand_lane) == OnTime;
     product_high <= 16'(operand_tap * $signed({1'b0, operand_factor[7:4]}));
     product_low <= 16'(operand_tap * $signed({1'b0, operand_factor[3:0]}));
   end
 
-  // Restore on arrival: q = X' >>> 9 on the early and late arms, h' = sat12((X' + 128) >>> 8) on the on-time arm
+  // Restore on arrival: q = X' >>> 9 on the early and late arms, O' itself on the on-time arm
   logic [3:0][59:0] corr_data;
-  logic [11:0]      restored [12];
+  logic [20:0]      restored [12];
 
   assign corr_data = {corr_data3, corr_data2, corr_data1, corr_data0};
 
@@ -266,20 +268,84 @@ module cre_tap_update (
       lane = 5'(12 * int'(beat_select) + position);
       sum = 21'($signed(corr_data[position / 3][20*(position % 3) +: 20])) + 21'($signed(coef[lane]));
       if (lane_arm(lane) == OnTime) begin
-        restored[position] = saturate12(13'(sum >>> 8));
+        restored[position] = sum;
       end else begin
-        restored[position] = 12'(sum >>> 9);
+        restored[position] = 21'(sum >>> 9);
+      end
+    end
+  end
+
+  // Tap scaling, h' = sat12((O' K(|d|) + 2^22) >>> 23). The eight on-time lanes turn as a ring for eight
+  // cycles once both beats are in. Each lane takes the next one's value and the last takes the tap of the
+  // first, so every lane ends with its own tap. Bit 20 of each O' rides along in ring_sign.
+  localparam int RingLanes = 8;
+  localparam int Ring [RingLanes] = '{2, 5, 8, 11, 12, 15, 18, 21};
+
+  logic [RingLanes-1:0] ring_sign;
+  logic               scale_turn;
+  logic               scale_near;
+  logic               scale_far;
+  logic signed [36:0] scale_sum;
+  logic [11:0]        scale_tap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_turn <= 1'b0;
+    end else begin
+      scale_turn <= step >= 5'(FirstScale - 1) && step <= 5'(LastScale - 1);
+    end
+  end
+
+  // |d| = 1 for tau mod 4 = 1 or 3, 2 for tau mod 4 = 2
+  always_ff @(posedge clk) begin
+    scale_near <= active_tau[0];
+    scale_far <= active_tau[1:0] == 2'd2;
+  end
+
+  // K is 2^15 + 786 (2^9 + 2^8 + 2^4 + 2^1) at |d| = 1 and 2^15 + 3704 (2^12 - 2^9 + 2^7 - 2^3) at |d| = 2.
+  // The two negative terms are added inverted, with their 1s in the constant.
+  always_comb begin
+    logic signed [36:0] arm;
+    logic signed [36:0] term [4];
+    arm = 37'($signed({ring_sign[0], coef[Ring[0]]}));
+    term[0] = scale_far ? arm <<< 12 : scale_near ? arm <<< 9 : '0;
+    term[1] = scale_far ? ~(arm <<< 9) : scale_near ? arm <<< 8 : '0;
+    term[2] = scale_far ? arm <<< 7 : scale_near ? arm <<< 4 : '0;
+    term[3] = scale_far ? ~(arm <<< 3) : scale_near ? arm <<< 1 : '0;
+    scale_sum = (arm <<< 15) + term[0] + term[1] + term[2] + term[3] + (scale_far ? 37'sd4194306 : 37'sd4194304);
+    scale_tap = saturate12(14'(scale_sum >>> 23));
+  end
+
+  // The on-time arms of beat 0 are the third field of each antenna, those of beat 1 the first.
+  always_ff @(posedge clk) begin
+    if (scale_turn) begin
+      ring_sign <= {scale_tap[11], ring_sign[RingLanes-1:1]};
+    end
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      if (take_beat) begin
+        ring_sign[antenna] <= restored[3 * antenna + 2][20];
+      end
+      if (beat_select) begin
+        ring_sign[4 + antenna] <= restored[3 * antenna][20];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      coef[product_lane] <= 20'(product_high) * 20'sd32 + 20'(product_low) * 20'sd2 + (product_round ? 20'sd128 : 20'sd0);
+      coef[product_lane] <= 20'(product_high) * 20'sd32 + 20'(product_low) * 20'sd2;
+    end else if (scale_turn) begin
+      for (int index = 0; index < RingLanes - 1; index++) begin
+        coef[Ring[index]] <= coef[Ring[index + 1]];
+      end
+      coef[Ring[RingLanes - 1]] <= 20'($signed(scale_tap));
     end
     if (restore_write) begin
       for (int position = 0; position < 12; position++) begin
-        coef[12 * int'(beat_select) + position][11:0] <= restored[position];
+        coef[12 * int'(beat_select) + position][11:0] <= restored[position][11:0];
+        if (lane_arm(5'(12 * int'(beat_select) + position)) == OnTime) begin
+          coef[12 * int'(beat_select) + position][19:12] <= restored[position][19:12];
+        end
       end
     end
   end
@@ -400,7 +466,7 @@ module cre_tap_update (
       tau_max_eighth <= 12'd2560 - active_offset;
     end
     if (step == 5'(LoopFilter)) begin
-      nu_new <= saturate12(nu_sum);
+      nu_new <= saturate12(14'(nu_sum));
       lock_new <= loop_error >= -8'sd8 && loop_error <= 8'sd8;
       // err + nu' + 16 with the saturation of nu' chosen after the sums
       if (nu_sum > 13'sd2047) begin
@@ -549,6 +615,8 @@ module cre_tap_update (
     else $error("correlation beat 1 missing");
   assert property (@(posedge clk) disable iff (!rst_n) discards_total != 2'd3 && (slot_valid[0] || !slot_valid[1]))
     else $error("discard pulses or slot order broken");
+  assert property (@(posedge clk) disable iff (!rst_n) !scale_turn || !(product_valid || restore_write))
+    else $error("tap scaling met a write of coef");
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
