@@ -499,7 +499,7 @@ u_tap_update       The restore factor of an antenna outside the set is zero.
 =================  ==========================================================================================
 
 Zeroing the correlation and the restore factor of an antenna outside the set zeroes all six of its lanes: the
-early and late arms restore to 0, and the on-time arm's rounding constant of 128 shifts out. Its powers are then
+early and late arms restore to 0, and the on-time arm's O' of 0 scales to a tap of 0. Its powers are then
 zero, so PE and PL are summed over the set only, and its taps leave as zero and are written back as zero. The
 restore products are worked out while the finger's correlation is outstanding, inside the pass, so the set is
 stable whenever the factor is formed.

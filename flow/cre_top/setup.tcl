@@ -29,9 +29,10 @@ set macro_block_layers {Metal1 Metal2 Metal3 Metal4}
 set macro_pin_side_gap 0.6
 # Table strips, top to bottom of a stack under the middle channel, with the space above each.
 # The finger tables face each other across one pin channel; the user table abuts the second
-# one back to back, because a narrow channel there overflowed.
+# one back to back, because a narrow channel there overflowed. The broadcast and the returns
+# pass the stack in the channel above it, which overflowed at 20 um.
 set table_stack {
-  {u_finger_table*u_sram0*} R0 20.0
+  {u_finger_table*u_sram0*} R0 40.0
   {u_finger_table*u_sram1*} MX 50.0
   {u_user_table*} R0 6.0
 }
