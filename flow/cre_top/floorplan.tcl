@@ -61,8 +61,16 @@ foreach {pattern orient space} $table_stack {
   flow_place_macro $inst $x $y $orient
   flow_halo $inst $macro_halo
   flow_block_routing_over $inst $macro_block_layers $macro_pin_side_gap
+  if {$top == $block_y} { set channel [list [$inst getBBox] $y $height] }
   set top $y
 }
+
+# The channel between the top table strip and the partitions carries the broadcast and the
+# returns past the stack, so it is kept for their wires: placement may put only buffers there.
+lassign $channel box y height
+set channel_box [odb::dbBlockage_create [ord::get_db_block] [$box xMin] [$box yMax] [$box xMax] \
+  [flow_dbu [expr {$block_y - $macro_halo}]]]
+$channel_box setSoft
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Residual pins stand over the partitions' own pins, so their wires drop straight in.
