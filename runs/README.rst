@@ -129,10 +129,25 @@ Run  Commit   Level, stage reached              WNS (ns)  TNS (ns)  Hold (ns)  O
 42c  571edc6  cre_top_eco1, ECO detailed route  not read  not read  not read   allowed   69   not kept
 42d  571edc6  cre_top_eco1, ECO detailed route  not read  not read  not read   2,587     274  not kept
 42e  571edc6  cre_top_eco1, full route again    not read  not read  not read   1,964     121  not kept
+43a  a96b40b  cre_top, synthesis to GDS         +0.067    0.000     +0.118     556       0    377,156
+43   294cf76  cre_top, synthesis to route       not read  not read  not read   2,643     164  not kept
+44a  02771b1  cre_top, synthesis to GDS         +0.304    0.000     +0.057     885       0    373,723
+44   c738aaf  cre_top, synthesis to GDS         +0.136    0.000     +0.105     49        0    376,174
 ===  =======  ================================  ========  ========  =========  ========  ===  ==========
 
 Runs 42a to 42e are ECO 1's attempts to route its edits on run 41's top. None reached an extracted database,
 and the DRC column gives the detailed router's violations when the run was stopped (runs/cre_top_eco1.rst).
+
+From run 43a the top is laid out anew from RTL that holds the take-out, with run 41's partition. Run 43a has
+the take-out alone and routed clean, and sign-off's timing checks on it read setup +0.341 ns, on the new path
+from res1_first to res1_ready, and hold +0.106 ns. Run 43 (an uncommitted first form of the tap rule of
+294cf76, 16,768 cells) overflowed by 2,643 tracks at global route, almost all of it in the 20 um channel
+between the table stack and the partitions (x 3,000 to 3,800 um, y 550 to 612 um), where the broadcast and the
+correlation returns pass the stack. Detailed routing stalled at 164 violations there and was stopped. Run 44a
+gives that channel 40 um (885 tracks of overflow, routed clean; sign-off setup +0.315 ns on a path from
+u_ant2's win_tag into the tag rule, hold +0.098 ns), and run 44 also keeps placement out of it with a soft
+blockage (49 tracks; setup +0.386 ns on the res1_first to res1_ready path, hold +0.114 ns). The flow's own
+reading of run 44 is 0.25 ns below sign-off's. Run 44 is release 1.4's top.
 
 Run 11 put the partition at 50.7% utilization, below the plan's 53%, so the outline now leaves 12% for the
 tree and the repairs, and run 12 reached 52.6%. Sign-off then found 67 ports without a buffer and a removal
