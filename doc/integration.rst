@@ -9,7 +9,7 @@ clock, power, fill and test the block.
 
 The tables that depend on the layout are written from the routed build by ``make integration-tables`` into
 doc/generated/, and each says in its first line which script wrote it and from which file. The present tables
-come from the build of release 1.3 (commit 6bfedfc; layout run 41 of both levels).
+come from the build of release 1.4 (layout run 44 of the top over run 41 of the partition).
 
 Release 1.3 is signed off: ``make signoff`` on a clean checkout gave SIGNOFF PASS at both levels, the kit's
 extra DRC rules included, and so did the release runs (README, Release 1.3). The hand-off SPEF and the timing
@@ -218,12 +218,12 @@ the macros use metal up to Metal4, and the kit's metal fill scripts
 TRANS and NoMetFiller layers but not the SRAM marker. If the chip's flow keeps fill off the macros, SRAM.drawing
 marks them. The block's timing was extracted without fill, so it must be timed again with the chip's fill in place.
 
-Changes for release 1.4 (ECO 1)
--------------------------------
+Changes in release 1.4
+----------------------
 
-Release 1.4 is to add antenna take-out (Interfaces of rohtang-cre, section Antenna take-out). It has not been
-made: the ECO's top is not yet routed, so the figures and hand-off views of these notes remain release 1.3's.
-What the chip sees once it is:
+Release 1.4 adds antenna take-out (Interfaces of rohtang-cre, section Antenna take-out), makes the refined tap
+the path's gain at its delay (rohtang-cre specification, section Tap update) and gives trst_n half a TCK period
+outside in every mode. Its top is laid out anew, and its partitions are release 1.3's. What the chip sees:
 
 * CONTROL (0x004) bits 7:4 are ``antenna_off[3:0]``, read-write, cleared by core reset. Software that writes
   0x1 sees no change.
@@ -231,10 +231,11 @@ What the chip sees once it is:
   too, and the port takes every word. An antenna put back holds ``res<a>_ready`` low while ``res<a>_first`` is
   high, until it comes back in. That makes one combinational path through the block, from ``res<a>_first`` to
   ``res<a>_ready``, within the two 3.3 ns budgets of the residual port; release 1.3 has no such path.
-* ``res<a>_ready`` passes one AND-OR gate after the partition's registered ready, placed beside the pin.
+* A refined tap at tau mod 4 = 1 or 3 is 128/125 of release 1.3's, and at tau mod 4 = 2 it is 128/115 of it, so
+  a regenerator that uses the tap at tau removes the whole path.
+* trst_n has 25 ns outside in every mode (16 ns in shift and capture in release 1.3).
 * Pins, outline, supply taps, clocks and modes do not change. The partitions and their views are release 1.3's,
   and an antenna that is out still draws its power.
-* The scan chains take the ECO's 44 new flops, three a chain at most, and hold 769 to 773 flops.
 
 Test modes
 ----------
@@ -254,23 +255,22 @@ Scan
 
 Every flop on clk_core and clk_reg is a scan flop, in 16 chains from scan_in[i] to scan_out[i] on the west edge.
 Chain i runs through a first segment of the top's flops, partition i div 4 and a second segment of the top's
-flops, and starts and ends on a rising-edge clk_core flop. The chains hold 769 or 770 flops and 36 lockup latches
-in all (release 1.3, the scan chain report). The TAP's flops are not on the chains, so the TAP works in every
+flops, and starts and ends on a rising-edge clk_core flop. The chains hold 772 or 773 flops and 36 lockup latches
+in all (the scan chain report). The TAP's flops are not on the chains, so the TAP works in every
 mode.
 
 In shift and capture the tester's one clock must reach clk_core and clk_reg in phase, because the two domains
 are timed as one synchronous pair. The chains cross between them through lockup latches, which hold by about half
-a tester period (20.1 ns at the fast corner). In capture the functional paths between the domains are live, and
-they hold by 0.19 ns from clk_reg to clk_core and by 0.20 ns the other way at the fast corner, so the skew between
-the two pins must stay well inside 0.19 ns. tck may keep running. The table below gives these figures at both
+a tester period (20.0 ns at the fast corner). In capture the functional paths between the domains are live, and
+they hold by 0.19 ns each way at the fast corner, so the skew between the two pins must stay well inside 0.19 ns. tck may keep running. The table below gives these figures at both
 corners, from the release build.
 
 scan_mode is static. It passes rst_core_n and rst_reg_n straight through their synchronizers, so the tester
 controls the resets directly, and it turns the SRAMs off (both enables low, A_BIST_EN low). scan_en is 1 while
 shifting and 0 for the capture cycle, and the clock gates are open while it is 1. The constraints hold scan_en
 constant within each mode, so its switching is not covered by sign-off. At the slow corner it reaches the
-top's last scan enable 6.8 ns after it changes at the pin, and a partition's about 11.8 ns after (an estimate:
-6.3 ns to the partition's pin in the top, 5.5 ns inside it from the partition's own database). One tester period
+top's last scan enable 5.6 ns after it changes at the pin, and a partition's about 10.6 ns after (an estimate:
+5.1 ns to the partition's pin in the top, 5.5 ns inside it from the partition's own database). One tester period
 of 40 ns between the last shift edge and the capture edge is therefore ample.
 
 .. include:: generated/test_timing.rst
