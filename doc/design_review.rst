@@ -243,7 +243,8 @@ test in one simulation (``+test=NAME +eco1=NAME``), since the bench has twelve r
      - The change list is every compare point that differs, outputs and partition input pins included, and
        equivalence is proved on the ECO database before routing.
      - the equivalence check of the edited top ahead of its routing (seen to fail on release 1.3's routed
-       netlist, 247 points, res1_ready among them); sign-off's equiv and rtl at cre_top_eco1
+       netlist, 247 points, res1_ready among them), at commit b860855. Release 1.4 lays the top out anew from
+       its RTL, so sign-off's equiv and rtl at cre_top judge the port gates as every other cell
    * - E6
      - The reviewed plan released a put-back antenna at once when no read was running, or at the pass's
        release. Put back while the others are part way through a window, or a few edges after a pass's

@@ -1,11 +1,13 @@
 ECO 1 on release 1.3's routed top
 =================================
 
-ECO 1 (antenna take-out) is made on release 1.3's routed top (layout run 41) as the level ``cre_top_eco1``.
+ECO 1 (antenna take-out) was made on release 1.3's routed top (layout run 41) as the level ``cre_top_eco1``.
 This record covers the change list, the edits on the database, the equivalence before routing, the own checks
-on the edited netlist, and the attempts to route the touched nets. The routing has not converged, so the ECO's
-top has no final database, GDS or views, it is not signed off, and release 1.4 has not been made. The figures
-below come from builds of main on 2026-12-22 in one build folder; the commit of each step is named.
+on the edited netlist, and the attempts to route the touched nets. The routing did not converge, so the ECO's
+top has no final database, GDS or views and was never signed off. Release 1.4 lays its top out anew from RTL
+that holds the take-out instead (runs/README.rst, runs 43a to 44). The scripts of this record stay in the tree,
+outside the build and CI, and run at commit b860855. The figures below come from builds of main on 2026-12-22
+in one build folder; the commit of each step is named.
 
 Release 1.3 still rebuilds equal
 --------------------------------
