@@ -190,7 +190,8 @@ Review of ECO 1
 The plan's section on ECO 1 (antenna take-out) was reviewed in the same way, against the scheduler, the port
 and the partition as built, and gave E1 to E5. E6 came from working the put-back of the reviewed plan through
 the partition's port while its specification was written. The ECO's runs combine a release test and an ECO
-test in one simulation (``+test=NAME +eco1=NAME``), since the bench has twelve runs at most. For the same reason tap_gain follows fractional in one run (``+then=tap_gain``).
+test in one simulation (``+test=NAME +eco1=NAME``), since the bench has twelve runs at most. For the same
+reason tap_gain follows fractional in one run (``+then=tap_gain``).
 
 .. list-table::
    :header-rows: 1
