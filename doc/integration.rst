@@ -11,8 +11,9 @@ The tables that depend on the layout are written from the routed build by ``make
 doc/generated/, and each says in its first line which script wrote it and from which file. The present tables
 come from the build of release 1.4 (layout run 44 of the top over run 41 of the partition).
 
-Release 1.3 is signed off: ``make signoff`` on a clean checkout gave SIGNOFF PASS at both levels, the kit's
-extra DRC rules included, and so did the release runs (README, Release 1.3). The hand-off SPEF and the timing
+Release 1.4 is signed off by sign-off's release runs at both levels and the partition's whole run, all SIGNOFF
+PASS on one ``make signoff`` build of a clean checkout (README, Release 1.4, and runs/signoff_runs.rst, which
+says what of the top's whole run had ended). The hand-off SPEF and the timing
 views of both levels carry the kit's per-cut via resistances, as sign-off's own extraction does.
 
 Hand-off views
@@ -141,11 +142,11 @@ the pass are left out, and with them the whole run's average came to 105.5 mW (r
 =================================  ==========  =========  ===================================================
 Level                              Power (mW)  Rail (mA)  Source
 =================================  ==========  =========  ===================================================
-cre_antenna, each                  63.3        52.8       sign-off's power check, partition, release 1.3
+cre_antenna, each                  63.3        52.8       sign-off's power check, partition, release 1.4
                                                           (layout run 41)
-cre_top, own cells                 19.0        15.8       sign-off's power check, top, release 1.3 (layout
-                                                          run 41)
-block                              272.2       226.9      the same run, the top's own cells and four
+cre_top, own cells                 19.6        16.4       sign-off's power check, top, release 1.4 (layout
+                                                          run 44)
+block                              272.9       227.4      the same run, the top's own cells and four
                                                           partitions
 =================================  ==========  =========  ===================================================
 
@@ -276,7 +277,7 @@ of 40 ns between the last shift edge and the capture edge is therefore ample.
 .. include:: generated/test_timing.rst
 
 The SRAMs are off in capture, so the flops behind their outputs capture unknown values. The shift check on the
-final netlist found 2,304 unknown bits at shift-out after its capture (release 1.3), and the tester must mask
+final netlist found 2,368 unknown bits at shift-out after its capture (release 1.4), and the tester must mask
 them.
 
 Memory BIST
@@ -317,7 +318,7 @@ A BIST run goes as follows:
    request crosses into clk_core.
 3. Wait. With no pass running, done rises within 5,320 clk_core cycles of that Update-DR (43.3 us, 866 tck
    periods at 20 MHz). The testbench's BIST run takes 5,155 cycles on the RTL and on the final netlists of
-   release 1.3.
+   release 1.4.
 4. Load MBIST_STAT and read its 20 bits, done first. Read again until done is 1. The fail bits are then valid.
 5. Load MBIST_CTRL and write run = 0. done falls.
 6. BIST has overwritten every macro and emptied the windows. The host rewrites the tables through the register

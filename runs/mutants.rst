@@ -164,3 +164,7 @@ the top), 90% and 85% (runs/signoff_runs.rst, section Candidate 1.1).
 The partition's whole and release runs of release 1.2 (commit ac24510) and the top's release run leave the
 same survivors again, 90% and 85% at each level (runs/signoff_runs.rst, section Release 1.2); the top's whole
 run is given there too.
+
+The release runs of release 1.4 (commit 29b1b40) leave the same survivors at both levels, 90% and 85% at each:
+3, 13 and 20 with 92, 102 and 104 at the top, where 13 is the long code's word counter held at 0 (numbered 12
+before), and 7, 18 and 28 with 101, 105 and 114 in the partition.
