@@ -413,7 +413,10 @@ word. The table SRAMs keep their contents, and STATUS.invalid is set, so no
 pass starts until the host clears it (after checking or rewriting the tables).
 A register request made during the reset waits and is served afterwards. So is a
 request still unanswered when the reset asserts, even if it had taken effect, so
-a table write cut by the reset writes the cleared staging register.
+a table write cut by the reset writes the cleared staging register: ``reg_ack``
+stays low from the assertion, and the request is performed again once the core
+is out of reset. The TAP reads MBIST_STAT done as 0 from the assertion of
+``rst_core_n`` until BIST is done again.
 
 ``rst_reg_n`` alone clears the register port's clk_reg side: ``reg_ack`` is low
 from the assertion until a request is served after the release. The clk_reg side

@@ -6,10 +6,15 @@
 // falling edge, so the next device sees the same value at its next rising edge.
 // trst_n resets the controller directly, with no synchronizer: IEEE 1149.1 holds TMS
 // high while TRST* rises, so Test-Logic-Reset is its own successor and the edge that
-// first sees the release makes no difference.
+// first sees the release makes no difference. The done synchronizer is cleared by
+// trst_n or rst_core_n, so done reads 0 at the TAP from the moment a core reset
+// clears the BIST sequencer; it leaves reset at the second rising edge of tck after
+// both have risen.
 module cre_jtag (
   input  logic        tck,
   input  logic        trst_n,
+  input  logic        rst_core_n,
+  input  logic        scan_mode,
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -45,10 +50,18 @@ module cre_jtag (
   localparam logic [31:0] IDCODE_VALUE  = 32'h0000_0001;
 
   logic done_seen;
+  logic done_rst_n;
+
+  cre_reset_sync u_done_reset_sync (
+    .clk       (tck),
+    .rst_in_n  (trst_n && rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (done_rst_n)
+  );
 
   cre_sync u_done_sync (
     .clk   (tck),
-    .rst_n (trst_n),
+    .rst_n (done_rst_n),
     .d     (bist_done),
     .q     (done_seen)
   );

@@ -4,9 +4,13 @@
 // the access and answers with an acknowledge level that is synchronized back,
 // holding its read data until the request falls. All registers of the map live
 // in clk_core, and a COMMAND access is acknowledged only after the table is done.
+// The acknowledge synchronizer is cleared by either reset, so an acknowledge that
+// the core raised before a core reset never reaches reg_ack; the held request is
+// then taken again once the core is out of reset.
 module cre_registers (
   input  logic         clk_reg,
   input  logic         rst_reg_n,
+  input  logic         rst_core_n,
   input  logic         reg_req,
   input  logic         reg_write,
   input  logic [11:0]  reg_addr,
@@ -68,9 +72,20 @@ module cre_registers (
     .rst_out_n (reg_rst_n)
   );
 
+  // Either reset clears the acknowledge synchronizer at once; it leaves reset at
+  // the second rising edge of clk_reg after both have risen.
+  logic ack_rst_n;
+
+  cre_reset_sync u_ack_reset_sync (
+    .clk       (clk_reg),
+    .rst_in_n  (rst_reg_n && rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (ack_rst_n)
+  );
+
   cre_sync u_ack_sync (
     .clk   (clk_reg),
-    .rst_n (reg_rst_n),
+    .rst_n (ack_rst_n),
     .d     (core_ack),
     .q     (ack_seen)
   );

@@ -566,6 +566,7 @@ module cre_top #(
   cre_registers u_registers (
     .clk_reg      (clk_reg),
     .rst_reg_n    (rst_reg_n),
+    .rst_core_n   (rst_core_n),
     .reg_req      (reg_req),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
@@ -598,14 +599,16 @@ module cre_top #(
 
   // TAP and memory BIST
   cre_jtag u_jtag (
-    .tck       (tck),
-    .trst_n    (trst_n),
-    .tms       (tms),
-    .tdi       (tdi),
-    .tdo       (tdo),
-    .bist_run  (bist_run),
-    .bist_done (bist_done),
-    .bist_fail (bist_fail)
+    .tck        (tck),
+    .trst_n     (trst_n),
+    .rst_core_n (rst_core_n),
+    .scan_mode  (scan_mode),
+    .tms        (tms),
+    .tdi        (tdi),
+    .tdo        (tdo),
+    .bist_run   (bist_run),
+    .bist_done  (bist_done),
+    .bist_fail  (bist_fail)
   );
 
   cre_mbist_top u_mbist_top (
