@@ -103,9 +103,13 @@ if {$test_mode} {
     set_input_delay {*}$at_core -min 0.0 [get_ports rst_core_n]
     set_input_delay {*}$at_reg -max 16.0 [get_ports rst_reg_n]
     set_input_delay {*}$at_reg -min 0.0 [get_ports rst_reg_n]
+    # rst_core_n also clears the TAP's done synchronizer, which runs on tck, asynchronous to the tester's
+    # clk_core. The TAP is off the chains and idle in these modes, so that reset path is not timed.
+    set_false_path -from [get_ports rst_core_n] -to [get_clocks tck]
 } else {
-    # The resets are asynchronous and reach only reset synchronizers (the partitions keep their own), so their
-    # recovery is bounded instead
+    # The resets are asynchronous and reach only reset synchronizers (the partitions keep their own, and
+    # rst_core_n also reaches those of the register port's acknowledge on clk_reg and the TAP's done on tck),
+    # so their recovery is bounded instead
     set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
     # No removal check on the asynchronous resets
     set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
