@@ -75,7 +75,7 @@
       "+test=workload",
       "+test=bist +eco1=bist",
       "+test=bist_midpass",
-      "+test=resets +eco1=resets",
+      "+test=resets +then=reset_cut +eco1=resets",
       "+test=stall_early",
       "+test=fractional +then=tap_gain",
       "+test=slots",

@@ -520,6 +520,12 @@ def tap_reset_case():
     return case
 
 
+def reset_cut_case():
+    case = Case("reset_cut", empty_tables())
+    case.final = empty_tables()
+    return case
+
+
 def advance_race_case():
     rng, scene, tables = eight_user_scene(1111, 0)
 
@@ -793,6 +799,7 @@ BUILDERS = [
     tap_reset_case,
     advance_race_case,
     tap_gain_case,
+    reset_cut_case,
 ]
 
 

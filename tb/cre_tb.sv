@@ -898,13 +898,18 @@ module cre_tb;
 
   always @(posedge clk_reg) reg_req_at_edge <= reg_req;
 
+  // The core's state is taken as reg_ack rises, because a core reset may assert after a rise and before the
+  // falling edge where the monitor looks
+  logic reg_ack_in_reset = 1'b0;
+  always @(posedge reg_ack) reg_ack_in_reset = !rst_core_n || core_edges_out < 2;
+
   always @(negedge clk_reg) begin : reg_monitor
     if (checks_on) begin
       if ($isunknown(reg_ack)) fail("reg_ack is unknown");
       if (!rst_reg_n && reg_ack) fail("reg_ack high while rst_reg_n is asserted");
       if (rst_reg_n && reg_ack && !reg_ack_seen) begin
         if (!reg_req_at_edge) fail("reg_ack rose without reg_req");
-        if (!rst_core_n || core_edges_out < 2) fail("reg_ack rose while the core was in reset");
+        if (reg_ack_in_reset) fail("reg_ack rose while the core was in reset");
       end
       if (rst_reg_n && !reg_ack && reg_ack_seen && reg_req_at_edge) fail("reg_ack fell while reg_req was high");
       if (rst_reg_n && reg_ack && reg_ack_seen && reg_rdata !== reg_rdata_seen)
@@ -2238,6 +2243,212 @@ module cre_tb;
     tap_release_check(1'b1, IR_IDCODE, 32, '1, IDCODE_VALUE, "IDCODE");
   endtask
 
+  // Register requests and MBIST_STAT captures cut by a core reset
+
+  localparam int CUT_HOLD = 42;
+  localparam int CUT_PAST_ACK = 4;
+
+  bit cut_watch = 1'b0;
+  bit cut_acked = 1'b0;
+  string cut_what = "";
+  int cut_late = 0;
+
+  // reg_ack must not rise while the core is in reset, unless it rose before the assertion. Watching the level
+  // here, rather than at the falling edge of clk_reg, names the cut before the register monitor fires.
+  always @(reg_ack or rst_core_n)
+    if (cut_watch && !rst_core_n && reg_ack === 1'b1 && !cut_acked)
+      fail($sformatf("%s: reg_ack high while rst_core_n is asserted", cut_what));
+
+  // Write driven on the port from a falling edge of clk_reg, with the queue idle. Gives the rising edges of
+  // clk_core from the rise of reg_req to the rise of reg_ack.
+  task automatic write_ack_time(input logic [11:0] addr, input logic [31:0] data, output int edges);
+    int waited;
+    while (reg_served != reg_tickets) @(reg_done);
+    @(negedge clk_reg);
+    reg_write = 1'b1;
+    reg_addr = addr;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    edges = 0;
+    while (reg_ack !== 1'b1) begin
+      @(posedge clk_core or posedge reg_ack);
+      if (reg_ack !== 1'b1 && ++edges > 4 * REG_ACK_LIMIT) fail($sformatf("no reg_ack for the write of %h", addr));
+    end
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0) begin
+      @(negedge clk_reg);
+      if (++waited > REG_ACK_LIMIT) fail($sformatf("reg_ack did not fall after the write of %h", addr));
+    end
+  endtask
+
+  // Write driven on the port and cut by rst_core_n, asserted a quarter period after the offset-th rising edge
+  // of clk_core from the rise of reg_req (with reg_req itself for offset 0) and held for hold edges. reg_req
+  // stays high through the reset until reg_ack. Gives whether reg_ack had risen before the assertion.
+  task automatic cut_write(input logic [11:0] addr, input logic [31:0] data, input int offset, input int hold,
+                           input string what, output bit acked);
+    int waited;
+    while (reg_served != reg_tickets) @(reg_done);
+    @(negedge clk_reg);
+    reg_write = 1'b1;
+    reg_addr = addr;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    if (offset > 0) begin
+      repeat (offset) @(posedge clk_core);
+      #(period_ns / 4.0);
+    end
+
+    cut_what = what;
+    cut_acked = reg_ack === 1'b1;
+    cut_watch = 1'b1;
+    rst_core_n = 1'b0;
+    host_run_ok = 1'b0;
+    repeat (hold) @(posedge clk_core);
+    #(period_ns / 4.0);
+    rst_core_n = 1'b1;
+    cut_watch = 1'b0;
+    acked = cut_acked;
+
+    waited = 0;
+    while (reg_ack !== 1'b1) begin
+      @(negedge clk_reg);
+      if (++waited > REG_ACK_LIMIT) fail($sformatf("%s: no reg_ack within %0d clk_reg cycles of the release", what,
+                                                   REG_ACK_LIMIT));
+    end
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0) begin
+      @(negedge clk_reg);
+      if (++waited > REG_ACK_LIMIT) fail($sformatf("%s: reg_ack did not fall after reg_req", what));
+    end
+  endtask
+
+  // CONTROL.run written across the reset: set if the write was unanswered at the assertion, else cleared by it
+  task automatic control_cut(input int offset, input int hold);
+    string what;
+    bit acked;
+    logic [31:0] value;
+    what = $sformatf("CONTROL write cut at offset %0d, reset held %0d cycles", offset, hold);
+    reg_wr(ADDR_STATUS, 32'h1);
+    cut_write(ADDR_CONTROL, 32'h1, offset, hold, what, acked);
+    reg_rd(ADDR_CONTROL, value);
+    if (value[0] !== !acked)
+      fail($sformatf("%s: CONTROL reads %h, expected run = %0d as reg_ack %s before the assertion", what, value,
+                     !acked, acked ? "had risen" : "had not risen"));
+    reg_expect(ADDR_STATUS, 32'h1, 32'h1, {what, ": STATUS.invalid"});
+    if (acked) cut_late++;
+    reg_wr(ADDR_CONTROL, 32'h0);
+  endtask
+
+  // Finger write across the reset: the entry is the staged one if the write was answered before the assertion,
+  // else zero from the cleared staging register. The entry first gets a third value, so a dropped write shows.
+  task automatic finger_cut(input int offset, input logic [7:0] index);
+    string what;
+    bit acked;
+    logic [127:0] previous;
+    logic [127:0] staged;
+    logic [127:0] entry;
+    what = $sformatf("finger write cut at offset %0d", offset);
+    previous = {2'b00, 30'(rng()), rng(), rng(), rng()} | 128'h1;
+    staged = {2'b00, 30'(rng()), rng(), rng(), rng()} | 128'h2;
+    table_write(8'h01, index, previous);
+    for (int i = 0; i < 4; i++) reg_wr(ADDR_STAGE0 + 12'(4 * i), staged[32 * i +: 32]);
+    cut_write(ADDR_COMMAND, {22'b0, 2'b01, index}, offset, CUT_HOLD, what, acked);
+    table_read(1'b1, index, entry);
+    entries_checked++;
+    if (entry !== (acked ? staged : '0))
+      fail($sformatf("%s: finger entry %0d reads %h, expected %s (reg_ack %s before the assertion, staged %h, before %h)",
+                     what, index, entry, acked ? "the staged entry" : "zeros", acked ? "had risen" : "had not risen",
+                     staged, previous));
+    if (acked) cut_late++;
+  endtask
+
+  // MBIST_STAT captured with rst_core_n asserted lead ns ahead of the capture edge, after a BIST that read done.
+  // Run is lowered before the release, since BIST starts again if it is still 1 then.
+  task automatic done_cut(input real lead);
+    string what;
+    logic [63:0] value;
+    logic [31:0] data;
+    int cycles;
+    bit b;
+    what = $sformatf("MBIST_STAT captured %0.1f ns after a core reset", lead);
+    bist_run_through_tap(cycles, 400);
+    while (tap_served != tap_tickets) @(tap_done);
+
+    // Run-Test/Idle at this edge, Select-DR and Capture-DR at the next two, and the third captures
+    @(posedge tck);
+    fork
+      begin
+        tap_clock(1'b1, 1'b0, b);
+        tap_clock(1'b0, 1'b0, b);
+        tap_clock(1'b0, 1'b0, b);
+      end
+      begin
+        #(150.0 - lead);
+        rst_core_n = 1'b0;
+        host_run_ok = 1'b0;
+        bist_pending = 1'b0;
+        bist_requested = 1'b0;
+        bist_ready_low = 1'b0;
+      end
+    join
+    tap_shift(20, '0, value);
+    tap_clock(1'b1, 1'b0, b);
+    tap_clock(1'b0, 1'b0, b);
+    if (value[0] !== 1'b0) fail($sformatf("%s: done reads %b (MBIST_STAT %h)", what, value[0], value[19:0]));
+
+    step = $sformatf("run lowered in the core reset, lead %0.1f ns", lead);
+    tap_load_ir(IR_MBIST_CTRL);
+    tap_dr(1, 32'h0, data);
+    tap_load_ir(IR_MBIST_STAT);
+    tap_dr(20, '0, data);
+    if (data[0] !== 1'b0) fail($sformatf("%s: done reads 1 later in the core reset", what));
+    @(posedge clk_core);
+    #(period_ns / 4.0);
+    rst_core_n = 1'b1;
+    wait_core(300);
+    reg_expect(ADDR_STATUS, 32'h5, 32'h1, {what, ": STATUS after the release with run = 0"});
+    tap_dr(20, '0, data);
+    if (data[0] !== 1'b0) fail($sformatf("%s: done reads 1 after the release with run = 0", what));
+  endtask
+
+  task automatic run_reset_cut();
+    int control_ack;
+    int command_ack;
+    int control_late;
+    real leads [5] = '{1.0, 24.0, 49.0, 51.0, 97.0};
+    bring_up();
+
+    step = "CONTROL write, uncut";
+    write_ack_time(ADDR_CONTROL, 32'h1, control_ack);
+    reg_wr(ADDR_CONTROL, 32'h0);
+    step = "CONTROL write cut by a core reset";
+    cut_late = 0;
+    for (int k = 0; k <= control_ack + CUT_PAST_ACK; k++) control_cut(k, CUT_HOLD);
+    control_late = cut_late;
+    step = "CONTROL write cut by a short core reset";
+    control_cut(9, 6);
+
+    step = "finger write, uncut";
+    for (int i = 0; i < 4; i++) reg_wr(ADDR_STAGE0 + 12'(4 * i), rng());
+    write_ack_time(ADDR_COMMAND, {22'b0, 2'b01, 8'd255}, command_ack);
+    step = "finger write cut by a core reset";
+    cut_late = 0;
+    for (int k = 0; k <= command_ack + CUT_PAST_ACK; k++) finger_cut(k, 8'(64 + k));
+
+    step = "MBIST_STAT done in a core reset";
+    tap_reset_idle();
+    tap_load_ir(IR_MBIST_STAT);
+    foreach (leads[i]) done_cut(leads[i]);
+    $display("reset_cut: uncut reg_ack %0d edges after reg_req for CONTROL, %0d for COMMAND",
+             control_ack, command_ack);
+    $display("reset_cut: CONTROL offsets 0 to %0d, %0d answered before the assertion; finger offsets 0 to %0d, %0d answered before it",
+             control_ack + CUT_PAST_ACK, control_late, command_ack + CUT_PAST_ACK, cut_late);
+  endtask
+
   // The scheduler reads user 0 about 4 cycles after the last window word and, after fourteen slot steps, writes
   // it back about 48 cycles after the read. A COMMAND write lands about 12 cycles after it is started, so it is
   // started RACE_DELAY cycles after the last word to land near the middle of the advance. RTL runs check the
@@ -2911,6 +3122,7 @@ module cre_tb;
       "": return 0.0;
       "bist": return 800.0;
       "workload", "bist_midpass", "resets": return 2500.0;
+      "reset_cut": return 1000.0;
       default: return 2000.0;
     endcase
   endfunction
@@ -2937,6 +3149,7 @@ module cre_tb;
       "tap_reset": run_tap_reset();
       "advance_race": run_advance_race();
       "tap_gain": run_tap_gain();
+      "reset_cut": run_reset_cut();
       default: fail($sformatf("unknown run '%s'", name));
     endcase
     step = "end";
