@@ -103,9 +103,6 @@ if {$test_mode} {
     set_input_delay {*}$at_core -min 0.0 [get_ports rst_core_n]
     set_input_delay {*}$at_reg -max 16.0 [get_ports rst_reg_n]
     set_input_delay {*}$at_reg -min 0.0 [get_ports rst_reg_n]
-    # rst_core_n also clears the TAP's done synchronizer, which runs on tck, asynchronous to the tester's
-    # clk_core, and idle in these modes. Its recovery gets the 8 ns bound of func past the tester's share.
-    set_max_delay 24.0 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks tck]
 } else {
     # The resets are asynchronous and reach only reset synchronizers (the partitions keep their own, and
     # rst_core_n also reaches those of the register port's acknowledge on clk_reg and the TAP's done on tck),

@@ -7,9 +7,9 @@
 // trst_n resets the controller directly, with no synchronizer: IEEE 1149.1 holds TMS
 // high while TRST* rises, so Test-Logic-Reset is its own successor and the edge that
 // first sees the release makes no difference. The done synchronizer is cleared by
-// trst_n or rst_core_n, so done reads 0 at the TAP from the moment a core reset
-// clears the BIST sequencer; it leaves reset at the second rising edge of tck after
-// both have risen.
+// trst_n or, outside scan_mode, rst_core_n, so done reads 0 at the TAP from the
+// moment a core reset clears the BIST sequencer; it leaves reset at the second
+// rising edge of tck after both have risen.
 module cre_jtag (
   input  logic        tck,
   input  logic        trst_n,
@@ -52,9 +52,11 @@ module cre_jtag (
   logic done_seen;
   logic done_rst_n;
 
+  // The core reset is left out in scan_mode, where the TAP is idle and tck runs
+  // apart from the tester's clk_core.
   cre_reset_sync u_done_reset_sync (
     .clk       (tck),
-    .rst_in_n  (trst_n && rst_core_n),
+    .rst_in_n  (trst_n && (rst_core_n || scan_mode)),
     .scan_mode (scan_mode),
     .rst_out_n (done_rst_n)
   );

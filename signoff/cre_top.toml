@@ -103,7 +103,7 @@ reason = "resets from the pins, asserted asynchronously and released by a reset 
 scheme = "other"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["shift", "capture"]
-reason = "in scan_mode the reset synchronizers pass each reset straight through, and the tester times it like data; the TAP, on tck, is idle there"
+reason = "in scan_mode the reset synchronizers pass each reset straight through, and the tester times it like data"
 
 # Register port, clk_reg to clk_core and back
 [[crossing]]
