@@ -2272,7 +2272,10 @@ module cre_tb;
     edges = 0;
     while (reg_ack !== 1'b1) begin
       @(posedge clk_core or posedge reg_ack);
-      if (reg_ack !== 1'b1 && ++edges > 4 * REG_ACK_LIMIT) fail($sformatf("no reg_ack for the write of %h", addr));
+      if (reg_ack !== 1'b1) begin
+        edges++;
+        if (edges > 4 * REG_ACK_LIMIT) fail($sformatf("no reg_ack for the write of %h", addr));
+      end
     end
     @(negedge clk_reg);
     reg_req = 1'b0;
