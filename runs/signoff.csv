@@ -20,16 +20,16 @@ cre_top,bench_bist_cycles,5155
 cre_top,bench_pass_cycles,40484
 cre_top,bench_pass_end_ns,630139
 cre_top,bench_pass_start_ns,300682
-cre_top,cell_area_um2,376174
+cre_top,cell_area_um2,379121
 cre_top,core_area_um2,9.19347e+06
 cre_top,die_area_um2,9.3926e+06
-cre_top,excepted_endpoints,556
+cre_top,excepted_endpoints,580
 cre_top,exceptions,12
-cre_top,hold_slack_ns,0.114232
+cre_top,hold_slack_ns,0.073025
 cre_top,max_delays_ns,8
 cre_top,period_ns,8.138
-cre_top,power_mw,272.247
-cre_top,setup_slack_ns,0.386153
-cre_top,synth_cells,16651
-cre_top,timed_endpoints,31996
-cre_top,wire_length_um,2.58601e+06
+cre_top,power_mw,272.891
+cre_top,setup_slack_ns,0.28486
+cre_top,synth_cells,16693
+cre_top,timed_endpoints,32032
+cre_top,wire_length_um,2.60955e+06
