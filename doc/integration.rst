@@ -219,6 +219,22 @@ the macros use metal up to Metal4, and the kit's metal fill scripts
 TRANS and NoMetFiller layers but not the SRAM marker. If the chip's flow keeps fill off the macros, SRAM.drawing
 marks them. The block's timing was extracted without fill, so it must be timed again with the chip's fill in place.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 changes how the register port and the TAP see a core reset, and its top is laid out again from its
+RTL (layout run 45). The partitions are release 1.3's. What the chip sees:
+
+* A register request that has not been acknowledged when ``rst_core_n`` asserts is performed again after the
+  release, and ``reg_ack`` stays low until then (Interfaces of rohtang-cre, section Resets). In release 1.4
+  ``reg_ack`` could rise during the core reset for a request that the reset had cut, and the request was not
+  performed again, so a CONTROL write was lost and a cut table write left the staged entry in the table.
+* MBIST_STAT reads done as 0 from the assertion of ``rst_core_n``. In release 1.4 a Capture-DR within two tck
+  edges of the assertion could read done as 1 with the fail bits already cleared.
+* ``rst_core_n`` also reaches a reset synchronizer on clk_reg and, outside scan_mode, one on tck. Its recovery
+  keeps the 8 ns bound in func and bist, and in shift and capture it is timed like data, as before.
+* Pins, outline, supply taps, clocks, modes and port budgets do not change.
+
 Changes in release 1.4
 ----------------------
 

@@ -313,7 +313,10 @@ checks. tck stays asynchronous in every mode.
 
 Each clock has its own reset, asserted asynchronously and released through a reset synchronizer. Each
 partition synchronizes rst_core_n itself. In scan_mode the synchronizers pass the reset straight through, so that
-the tester controls it. What each reset alone does is given in Interfaces of rohtang-cre, section Resets.
+the tester controls it. The synchronizers that bring the register port's acknowledge into clk_reg and BIST done
+into tck are also cleared by rst_core_n (the TAP's outside scan_mode only), through a reset synchronizer of their
+own in that clock, so that a level the core raised before its reset never reaches the other side. What each
+reset alone does is given in Interfaces of rohtang-cre, section Resets.
 
 =======  =========  =======  =============================================
 Mode     scan_mode  scan_en  Clocks
@@ -529,7 +532,8 @@ How it is built
 Release 1.4 is laid out anew from its RTL, which holds the take-out, the refined tap of section Tap update and
 trst_n's budget of half a TCK period in every mode. The partitions are release 1.3's, rebuilt from the same
 RTL and flow, with the same netlist, DEF and GDS. The top goes through the flow of release 1.3 from synthesis,
-with the same floorplan, grid, clock tree settings and margins.
+with the same floorplan, grid, clock tree settings and margins. Release 1.5 lays the top out again with the same
+flow, after the change to the reset of the acknowledge and done synchronizers.
 
 Open points
 -----------
