@@ -9,7 +9,7 @@ clock, power, fill and test the block.
 
 The tables that depend on the layout are written from the routed build by ``make integration-tables`` into
 doc/generated/, and each says in its first line which script wrote it and from which file. The present tables
-come from the build of release 1.4 (layout run 44 of the top over run 41 of the partition).
+come from the build of release 1.5 (layout run 45 of the top over run 41 of the partition).
 
 Release 1.4 is signed off by sign-off's release runs at both levels and the partition's whole run, all SIGNOFF
 PASS on one ``make signoff`` build of a clean checkout (README, Release 1.4, and runs/signoff_runs.rst, which
@@ -233,7 +233,10 @@ RTL (layout run 45). The partitions are release 1.3's. What the chip sees:
   edges of the assertion could read done as 1 with the fail bits already cleared.
 * ``rst_core_n`` also reaches a reset synchronizer on clk_reg and, outside scan_mode, one on tck. Its recovery
   keeps the 8 ns bound in func and bist, and in shift and capture it is timed like data, as before.
-* Pins, outline, supply taps, clocks, modes and port budgets do not change.
+* The pin placement follows the new netlist, so the pins of the south edge's middle group (tap port, clk_core,
+  rst_core_n) and of the west edge (register port, scan, TAP) sit at new positions within their groups, on the
+  same edges and layers (doc/generated/cre_top_pins.rst). The outline, supply taps, clocks, modes and port
+  budgets do not change.
 
 Changes in release 1.4
 ----------------------
