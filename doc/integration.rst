@@ -11,9 +11,10 @@ The tables that depend on the layout are written from the routed build by ``make
 doc/generated/, and each says in its first line which script wrote it and from which file. The present tables
 come from the build of release 1.5 (layout run 45 of the top over run 41 of the partition).
 
-Release 1.4 is signed off by sign-off's release runs at both levels and the partition's whole run, all SIGNOFF
-PASS on one ``make signoff`` build of a clean checkout (README, Release 1.4, and runs/signoff_runs.rst, which
-says what of the top's whole run had ended). The hand-off SPEF and the timing
+Release 1.5 passed sign-off's release runs at both levels and the partition's whole run, all SIGNOFF PASS on
+one ``make signoff`` build of a clean checkout. The top's whole run, which alone runs the kit's extra DRC rules
+on the top, had not ended when this was written, so the block is not signed off (README, Release 1.5, and
+runs/signoff_runs.rst). The hand-off SPEF and the timing
 views of both levels carry the kit's per-cut via resistances, as sign-off's own extraction does.
 
 Hand-off views
@@ -142,10 +143,10 @@ the pass are left out, and with them the whole run's average came to 105.5 mW (r
 =================================  ==========  =========  ===================================================
 Level                              Power (mW)  Rail (mA)  Source
 =================================  ==========  =========  ===================================================
-cre_antenna, each                  63.3        52.8       sign-off's power check, partition, release 1.4
+cre_antenna, each                  63.3        52.8       sign-off's power check, partition, release 1.5
                                                           (layout run 41)
-cre_top, own cells                 19.6        16.4       sign-off's power check, top, release 1.4 (layout
-                                                          run 44)
+cre_top, own cells                 19.6        16.3       sign-off's power check, top, release 1.5 (layout
+                                                          run 45)
 block                              272.9       227.4      the same run, the top's own cells and four
                                                           partitions
 =================================  ==========  =========  ===================================================
@@ -282,7 +283,7 @@ mode.
 In shift and capture the tester's one clock must reach clk_core and clk_reg in phase, because the two domains
 are timed as one synchronous pair. The chains cross between them through lockup latches, which hold by about half
 a tester period (20.0 ns at the fast corner). In capture the functional paths between the domains are live, and
-they hold by 0.19 ns each way at the fast corner, so the skew between the two pins must stay well inside 0.19 ns. tck may keep running. The table below gives these figures at both
+they hold by 0.22 ns and 0.30 ns at the fast corner, so the skew between the two pins must stay well inside 0.22 ns. tck may keep running. The table below gives these figures at both
 corners, from the release build.
 
 scan_mode is static. It passes rst_core_n and rst_reg_n straight through their synchronizers, so the tester
@@ -296,7 +297,7 @@ of 40 ns between the last shift edge and the capture edge is therefore ample.
 .. include:: generated/test_timing.rst
 
 The SRAMs are off in capture, so the flops behind their outputs capture unknown values. The shift check on the
-final netlist found 2,368 unknown bits at shift-out after its capture (release 1.4), and the tester must mask
+final netlist found 2,240 unknown bits at shift-out after its capture (release 1.5), and the tester must mask
 them.
 
 Memory BIST
@@ -337,7 +338,7 @@ A BIST run goes as follows:
    request crosses into clk_core.
 3. Wait. With no pass running, done rises within 5,320 clk_core cycles of that Update-DR (43.3 us, 866 tck
    periods at 20 MHz). The testbench's BIST run takes 5,155 cycles on the RTL and on the final netlists of
-   release 1.4.
+   release 1.5.
 4. Load MBIST_STAT and read its 20 bits, done first. Read again until done is 1. The fail bits are then valid.
 5. Load MBIST_CTRL and write run = 0. done falls.
 6. BIST has overwritten every macro and emptied the windows. The host rewrites the tables through the register

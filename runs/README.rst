@@ -133,6 +133,8 @@ Run  Commit   Level, stage reached              WNS (ns)  TNS (ns)  Hold (ns)  O
 43   294cf76  cre_top, synthesis to route       not read  not read  not read   2,643     164  not kept
 44a  02771b1  cre_top, synthesis to GDS         +0.304    0.000     +0.057     885       0    373,723
 44   c738aaf  cre_top, synthesis to GDS         +0.136    0.000     +0.105     49        0    376,174
+45a  ae1c0f0  cre_top, synthesis to GDS         +0.301    0.000     +0.057     174       0    375,082
+45   4aed180  cre_top, synthesis to GDS         +0.134    0.000     +0.073     46        0    379,121
 ===  =======  ================================  ========  ========  =========  ========  ===  ==========
 
 Runs 42a to 42e are ECO 1's attempts to route its edits on run 41's top. None reached an extracted database,
@@ -148,6 +150,16 @@ gives that channel 40 um (885 tracks of overflow, routed clean; sign-off setup +
 u_ant2's win_tag into the tag rule, hold +0.098 ns), and run 44 also keeps placement out of it with a soft
 blockage (49 tracks; setup +0.386 ns on the res1_first to res1_ready path, hold +0.114 ns). The flow's own
 reading of run 44 is 0.25 ns below sign-off's. Run 44 is release 1.4's top.
+
+Runs 45a and 45 lay the top out from RTL in which a core reset also clears the register port's acknowledge
+synchronizer and the TAP's done synchronizer, with run 41's partition and run 44's flow and floorplan. Run 45a
+(the first form, 5ed9e8e gave the same layout) read setup +0.573 ns and hold +0.072 ns in sign-off's timing
+checks, but its constraints left rst_core_n's path to tck unbounded in shift and capture, which sign-off's
+constrained check failed, and a bound of 24 ns, which its sdc check failed (at most 8 ns). Run 45 keeps the core
+reset out of the TAP's synchronizer in scan_mode instead. One OR gate more moved the placement, so run 45 has
+417 more cells after repair and reads setup +0.285 ns at sign-off, on the scan input path from scan_in[14] to
+u_ant3's scan_in[2] (func mode, where the scan ports keep their shift budget), with res3_first to res3_ready at
++0.370 ns, and hold +0.073 ns. Global route overflows by 46 tracks. Run 45 is release 1.5's top.
 
 Run 11 put the partition at 50.7% utilization, below the plan's 53%, so the outline now leaves 12% for the
 tree and the repairs, and run 12 reached 52.6%. Sign-off then found 67 ports without a buffer and a removal

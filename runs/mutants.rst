@@ -168,3 +168,8 @@ run is given there too.
 The release runs of release 1.4 (commit 29b1b40) leave the same survivors at both levels, 90% and 85% at each:
 3, 13 and 20 with 92, 102 and 104 at the top, where 13 is the long code's word counter held at 0 (numbered 12
 before), and 7, 18 and 28 with 101, 105 and 114 in the partition.
+
+The release runs of release 1.5 (commit c367112) leave the same survivors at both levels, 90% and 85% at each:
+3, 13 and 19 with 92, 102 and 104 at the top, where 19 is start_q of u_ant3's BIST without reset (numbered 20
+before), and 7, 18 and 28 with 101, 105 and 114 in the
+partition.
