@@ -11,10 +11,9 @@ The tables that depend on the layout are written from the routed build by ``make
 doc/generated/, and each says in its first line which script wrote it and from which file. The present tables
 come from the build of release 1.5 (layout run 45 of the top over run 41 of the partition).
 
-Release 1.5 passed sign-off's release runs at both levels and the partition's whole run, all SIGNOFF PASS on
-one ``make signoff`` build of a clean checkout. The top's whole run, which alone runs the kit's extra DRC rules
-on the top, had not ended when this was written, so the block is not signed off (README, Release 1.5, and
-runs/signoff_runs.rst). The hand-off SPEF and the timing
+Release 1.5 is signed off: sign-off's whole runs at both levels, the kit's extra DRC rules among them, and its
+release runs at both levels gave SIGNOFF PASS on one ``make signoff`` build of a clean checkout (README, Release
+1.5, and runs/signoff_runs.rst). The hand-off SPEF and the timing
 views of both levels carry the kit's per-cut via resistances, as sign-off's own extraction does.
 
 Hand-off views
